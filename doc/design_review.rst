@@ -1,0 +1,120 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had not written it
+and who had only the requirements and the plan. They worked concrete cases
+through it and reported faults only where they could show a failing case. A
+second reading of the plan, also without runs, added cases S1 to S5. The table
+keeps each finding, the fix now in the specification, and the test or run that
+must show it. "Open" in the last column means the covering run is planned but
+has not passed yet; the testbench's pending list and the README say which.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 7 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Tile links are registered at both ends with a registered ready. When the writer drops ``tout_ready``, the partition sees it a cycle later and has two to four beats in flight, so beats are lost or repeated and the 256-beat raster shifts.
+     - high
+     - A beat counts when the receiver captures valid. Ready means room for at least four more beats, and every receiver has a four-entry skid buffer.
+     - testbench run ``backpressure`` (random write stalls, bit-exact planes)
+   * - R2
+     - A 10-bit temporal state stalls: at alpha = 1/256, x = 600 and y = 480 the step rounds to zero for ever, 12% of full scale short.
+     - high
+     - State kept as u10.6 in the 16-bit D word, with a guarded 17-bit difference and a 25-bit product.
+     - model test of 64 static frames at alpha 1/256 and 16/256; testbench run ``blend``
+   * - R3
+     - A histogram update that writes two edges after its read collides with the next update's read on the single port.
+     - high
+     - Reads on even edges, write at edge 3 from a registered count, forwarding from the update in flight.
+     - testbench run ``histogram`` (one bin, alternating bins)
+   * - R4
+     - An AHB slave released through a synchronizer misses a transfer in the first cycle after ``hresetn`` rises. An early ``vid_sof`` after ``rst_n`` is missed the same way.
+     - high
+     - The address-phase logic takes ``hresetn`` directly and waits until the crossing is ready. Each port's first cycle counts from the end of the core's internal reset.
+     - testbench runs ``reset_fabric`` and ``reset_core``
+   * - R5
+     - The bus channel's north end carries about 820 wires in 240 um, 119% of the usable tracks, with the template store above it.
+     - high
+     - Channel about 300 um wide, ``u_part0`` and ``u_part1`` links enter from the strip, no macro above the channel, stage 1 beside the ``pass_in`` pins.
+     - global-route overflow and congestion map of the top (open)
+   * - R6
+     - Histograms are never cleared, so the SRAMs' power-up contents or a dropped frame's counts corrupt the weights and the scene-change flag.
+     - medium
+     - Both are cleared after every core reset and at every frame end, kept or dropped. No frame is accepted before the clear ends.
+     - four-state run (open); testbench runs ``reset_core`` and ``drops``
+   * - R7
+     - A host write during the tile phase leaves a seam in the depth map, and template loads hit ERROR part way.
+     - medium
+     - Settings are copied when a frame starts and again at its tile phase. The template port waits and never refuses. The template lock keeps the last prior.
+     - testbench runs ``settings`` and ``scene``
+   * - R8
+     - Tile row 16 covers rows 512 to 543, so every sweep writes 7,680 bytes past a 540-row plane.
+     - medium
+     - The writer drops rows at or below the frame height, and D[prev] reads skip them.
+     - testbench memory model flags any write outside the programmed planes' rows, every run
+   * - R9
+     - With row strides of 960 and 1,920 bytes a row burst crosses a 4 KB boundary.
+     - medium
+     - Row pitch 1,024 bytes (luma) and 2,048 bytes (depth), 4 KB aligned bases.
+     - AXI assertions in the testbench, every run
+   * - R10
+     - With one read ID, the writer's D[prev] bursts queue among the loader's, hold ``rready`` low, and the partition never finishes loading or draining.
+     - medium
+     - Loader and writer read with separate IDs. The writer issues a read only with room for all its beats.
+     - testbench runs ``workload`` and ``backpressure`` (out-of-order returns across IDs, latency 20 to 64)
+   * - R11
+     - Clock gating in blanking stops the histogram owners while the analyser reads and clears them, and drops the last write of each line.
+     - medium
+     - Gates cover datapaths only, stay open while their pipeline holds work, and never stop an SRAM owner that a clear or the analyser needs.
+     - histogram counts checked in every testbench run
+   * - R12
+     - A top strip 430 um high holds the top SRAMs and about 4,000 flip-flops at 72% utilization before halos.
+     - medium
+     - Strip about 520 um for 60%, die about 3,100 x 2,380 um.
+     - placed utilization of the top strip (open)
+   * - R13
+     - The top grid never reaches the top SRAMs, whose supplies are Metal4 stripes.
+     - medium
+     - Metal5 straps across each top SRAM, tied to TopMetal1.
+     - grid and macro checks of the top (open)
+   * - R14
+     - SRAM input hold is up to 1.05 ns at the slow corner, so with the SRAM clock only 0.2 ns early about 860 pins need delay cells the plan had no room for.
+     - medium
+     - SRAM clock branch about 0.6 ns early, about 1,500 delay cells reserved beside the SRAM pins.
+     - hold at both corners in sign-off and flat timing (open)
+   * - R15
+     - About 2,400 partition flip-flops in two chains of 1,200 exceed the 1,000-flop limit.
+     - low
+     - Three chains per partition.
+     - scan shift simulation through every chain (open)
+   * - S1
+     - Room for all beats of 16 outstanding reads costs about 10,000 flip-flops in the loader. With room for only 20 beats the loads take about 1,400 cycles and a residency about 4,700.
+     - high
+     - The loader issues reads against the guaranteed drain of the tile that it loads and may hold ``axi_rready`` low for a few cycles. The writer keeps the room rule for D[prev].
+     - testbench run ``workload`` (TILE_CYCLES at most 4,000 at latency 20 to 64)
+   * - S2
+     - Video has no backpressure, so an AXI write stall of 40 cycles loses luma silently.
+     - high
+     - The luma writer holds eight beats and absorbs a stall of 64 cycles. A longer stall discards luma, sets DROP_LUMA and drops the frame. Luma has priority on the write address channel.
+     - testbench run ``luma_stall``
+   * - S3
+     - A one-cycle gap in ``vid_valid`` moves a counted sample onto an odd cycle, where its read meets the last update's write.
+     - high
+     - Reads start only on the even phase of a free-running two-cycle counter. A counted sample that arrives on the odd phase waits one cycle.
+     - testbench run ``histogram`` with random gaps
+   * - S4
+     - After a core reset the block writes to memory at the reset values of the plane bases before the host has set them.
+     - medium
+     - CTRL.RUN is 0 after reset and sampled at ``vid_sof``. No frame is accepted and no AXI access issued until it is set.
+     - testbench run ``run_enable``
+   * - S5
+     - A plane base written in mid-frame makes that frame's tile phase read luma from the new base, and D[prev] is looked for at the new depth base.
+     - medium
+     - The tile phase copies the set captured at its frame's ``vid_sof``. The base at which D[prev] was written is stored and used.
+     - testbench run ``settings``
