@@ -1,0 +1,257 @@
+import argparse
+import pathlib
+import sys
+
+import numpy as np
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import dg_model as model
+
+MEMORY_BYTES = 1 << 20
+
+PLANES = {
+    "LUMA_BASE0": 0x00000,
+    "LUMA_BASE1": 0x10000,
+    "WORK_BASE0": 0x20000,
+    "WORK_BASE1": 0x38000,
+    "DEPTH_BASE0": 0x50000,
+    "DEPTH_BASE1": 0x68000,
+}
+
+# Every plane of frame 1 of the settings case moves above the planes of frame 0
+MOVED_PLANES = {
+    "LUMA_BASE0": 0x80000,
+    "LUMA_BASE1": 0x88000,
+    "WORK_BASE0": 0x90000,
+    "WORK_BASE1": 0xA8000,
+    "DEPTH_BASE0": 0xC0000,
+    "DEPTH_BASE1": 0xD8000,
+}
+
+FRAME_WORDS = model.FRAME_SETTINGS + ("CTRL",)
+
+
+# TEMPLATES
+
+def make_templates(seed, flip=False):
+    rng = np.random.default_rng(seed)
+    j, i = np.divmod(np.arange(256), 16)
+    ramp = 15 - j if flip else j
+    sky = np.full(256, 80 << 6)
+    ground = (200 + 45 * ramp) << 6
+    wall = (450 + 10 * ((i + j) % 5)) << 6
+    fields = np.stack([sky, ground, wall], axis=1) + rng.integers(0, 64, size=(256, 3))
+    return fields
+
+
+# CASES
+
+def registers(pairs, lines, **changes):
+    value = dict(model.REGISTER_DEFAULTS)
+    value.update(PLANES)
+    value["CTRL"] = 1
+    value["GEOMETRY"] = model.geometry_word(pairs, lines)
+    value.update(changes)
+    return value
+
+
+def frame(image, regs, scene, drop=None, templates=None):
+    return {"image": image, "registers": regs, "scene": scene, "drop": drop, "templates": templates}
+
+
+def workload():
+    regs = registers(128, 96, CUES=model.cues_word(-20, 24))
+    return {
+        "summary": "Two similar outdoor frames of 128 pairs by 96 lines with nonzero cue gains. "
+                   "The bottom tile row holds rows 32 to 47, so the writer drops rows 48 to 63.",
+        "templates": make_templates(11),
+        "frames": [
+            frame(("outdoor", 1), regs, scene=True),
+            frame(("outdoor", 2), regs, scene=False),
+        ],
+    }
+
+
+def blend():
+    first = registers(64, 64, ALPHA=16, SCENE_THRESHOLD=0xFFFFF)
+    later = dict(first, CUES=model.cues_word(40, -16))
+    return {
+        "summary": "One static image in three frames at ALPHA 16. The cue gains change after frame 0, "
+                   "so frames 1 and 2 step the u10.6 state towards a new target in small steps.",
+        "templates": make_templates(12),
+        "frames": [
+            frame(("outdoor", 5), first, scene=True),
+            frame(("outdoor", 5), later, scene=False),
+            frame(("outdoor", 5), later, scene=False),
+        ],
+    }
+
+
+def histogram():
+    regs = registers(128, 64)
+    return {
+        "summary": "Frame 0 is one constant colour, so every colour update goes to one bin. "
+                   "In frame 1 the counted pairs alternate between classes 6 and 10. "
+                   "The histograms are given in expect_<f>_colour.hex and expect_<f>_edge.hex.",
+        "templates": make_templates(13),
+        "frames": [
+            frame(("constant", 0), regs, scene=True),
+            frame(("alternate", 0), regs, scene=False),
+        ],
+    }
+
+
+def scene():
+    regs = registers(64, 64, SCENE_THRESHOLD=300)
+    locked = dict(regs, CTRL=3)
+    return {
+        "summary": "Frame 1 is a different scene and sets SCENE_CHANGE. A new template set "
+                   "(templates_2.hex) is written before frame 2, which runs with TEMPLATE_LOCK "
+                   "and keeps the prior of frame 1.",
+        "templates": make_templates(14),
+        "frames": [
+            frame(("outdoor", 21), regs, scene=True),
+            frame(("indoor", 22), regs, scene=True),
+            frame(("indoor", 23), locked, scene=False, templates=make_templates(15, flip=True)),
+        ],
+    }
+
+
+def settings():
+    first = registers(64, 64, CUES=model.cues_word(16, 8))
+    second = dict(first, LAMBDA=13, ALPHA=200, RANGE_LO=0x2468ACEF, RANGE_HI=0x11112233,
+                  CUES=model.cues_word(-32, 40), **MOVED_PLANES)
+    return {
+        "summary": "The host writes LAMBDA, ALPHA, RANGE_LO, RANGE_HI, CUES and all six bases "
+                   "while the tile phase of frame 0 runs. Frame 1 uses the new values and reads "
+                   "D[prev] at the old DEPTH_BASE0, where frame 0 wrote its map.",
+        "templates": make_templates(16),
+        "frames": [
+            frame(("outdoor", 31), first, scene=True),
+            frame(("outdoor", 31), second, scene=False),
+        ],
+    }
+
+
+def drops():
+    regs = registers(64, 64, CUES=model.cues_word(24, 16))
+    return {
+        "summary": "Frame 1 is dropped for geometry (the testbench shortens one of its lines). "
+                   "Frames 2 and 3 are kept, and their plane indices and D[prev] skip frame 1.",
+        "templates": make_templates(17),
+        "frames": [
+            frame(("outdoor", 41), regs, scene=True),
+            frame(("indoor", 42), regs, scene=False, drop="geometry"),
+            frame(("outdoor", 43), regs, scene=False),
+            frame(("outdoor", 44), regs, scene=False),
+        ],
+    }
+
+
+def reset():
+    regs = registers(64, 64, CUES=model.cues_word(-8, 32))
+    return {
+        "summary": "The two frames sent after a core reset in the middle of an unchecked frame.",
+        "templates": make_templates(18),
+        "frames": [
+            frame(("outdoor", 51), regs, scene=True),
+            frame(("outdoor", 52), regs, scene=False),
+        ],
+    }
+
+
+CASES = {
+    "workload": workload,
+    "blend": blend,
+    "histogram": histogram,
+    "scene": scene,
+    "settings": settings,
+    "drops": drops,
+    "reset": reset,
+}
+
+
+# CHECKS ON THE CASES
+
+def check_planes(regs, lines):
+    height = lines // 2
+    sizes = {"LUMA": height * 1024, "WORK": height * 2048, "DEPTH": height * 2048}
+    spans = []
+    for name in PLANES:
+        base = regs[name]
+        size = sizes[name.split("_")[0]]
+        if base % 4096 or base + size > MEMORY_BYTES:
+            raise ValueError(f"{name} at {base:#x} is not aligned or leaves the memory")
+        spans.append((base, base + size, name))
+    spans.sort()
+    for (_, end, name), (start, _, other) in zip(spans, spans[1:]):
+        if end > start:
+            raise ValueError(f"{name} overlaps {other}")
+
+
+# OUTPUT
+
+def write_hex(path, values, digits):
+    path.write_text("".join(f"{int(v):0{digits}x}\n" for v in values))
+
+
+def write_case(folder, name, case):
+    folder.mkdir(parents=True, exist_ok=True)
+    for old in list(folder.glob("*.hex")) + list(folder.glob("README.txt")):
+        old.unlink()
+
+    frames = case["frames"]
+    results = model.run_case(case["templates"], frames)
+    video = []
+    records = []
+    pairs_max = 0
+    lines_max = 0
+
+    for index, (frame_case, result) in enumerate(zip(frames, results)):
+        regs = frame_case["registers"]
+        settings = model.Settings.from_registers(regs)
+        check_planes(regs, settings.lines)
+        pairs_max = max(pairs_max, settings.pairs)
+        lines_max = max(lines_max, settings.lines)
+
+        kind, seed = frame_case["image"]
+        video.append(model.pair_words(model.make_image(kind, seed, settings.pairs, settings.lines)))
+
+        if result.kept == (frame_case["drop"] is not None) or (
+                result.kept and result.scene_change != frame_case["scene"]):
+            raise ValueError(f"{name} frame {index} does not behave as the case intends")
+        records += [regs[word] for word in FRAME_WORDS] + [result.flags, result.weights_word]
+
+        if frame_case["templates"] is not None:
+            write_hex(folder / f"templates_{index}.hex", model.template_words(frame_case["templates"]), 16)
+        if not result.kept:
+            continue
+        write_hex(folder / f"expect_{index}_luma.hex", result.luma.ravel(), 2)
+        write_hex(folder / f"expect_{index}_work0.hex", result.work0.ravel(), 4)
+        write_hex(folder / f"expect_{index}_work1.hex", result.work1.ravel(), 4)
+        write_hex(folder / f"expect_{index}_depth.hex", result.depth.ravel(), 4)
+        write_hex(folder / f"expect_{index}_prior.hex", result.prior, 4)
+        write_hex(folder / f"expect_{index}_colour.hex", result.colour.ravel(), 8)
+        write_hex(folder / f"expect_{index}_edge.hex", result.edge.ravel(), 8)
+
+    write_hex(folder / "video.hex", np.concatenate(video), 12)
+    write_hex(folder / "frames.hex", records, 8)
+    write_hex(folder / "templates.hex", model.template_words(case["templates"]), 16)
+    write_hex(folder / "case.hex", [len(frames), pairs_max, lines_max], 8)
+    (folder / "README.txt").write_text(
+        f"{case['summary']}\n\nGenerated by model/make_cases.py from model/dg_model.py. "
+        "Edit the generator, not these files.\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", type=pathlib.Path, required=True)
+    parser.add_argument("--case", action="append", choices=sorted(CASES))
+    arguments = parser.parse_args()
+
+    for name in arguments.case or CASES:
+        write_case(arguments.out / name, name, CASES[name]())
+
+
+if __name__ == "__main__":
+    main()
