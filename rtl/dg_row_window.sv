@@ -1,0 +1,136 @@
+// Two-row history of the read stream and the 3 x 3 neighbourhood of every lane.
+module dg_row_window
+  import dg_pkg::*;
+(
+  input  logic                                  clk,            // gated, one edge per step
+  input  logic [63:0]                           read_data_a,
+  input  logic [63:0]                           read_data_b,
+  input  logic                                  read_from_b,
+  input  logic                                  phase_a,
+  input  logic                                  phase_b,
+  input  logic                                  phase_c,
+  input  logic [2:0]                            row_flags,
+  input  logic [5:0]                            column_flags,
+
+  // LANE STAGE A
+  output logic [LANES-1:0][8:0][GUIDE_W-1:0]    guides,
+  output logic [LANES-1:0][8:0]                 enables,
+
+  // LANE STAGE B
+  output logic [LANES-1:0][8:0][DEPTH_W-1:0]    depths,
+
+  // LANE STAGE C
+  output logic [LANES-1:0][DEPTH_W-1:0]         center_depth
+);
+
+  localparam int CPW = (SAMPLES_PER_WORD + LANES - 1) / LANES;
+  localparam int N = SAMPLES_PER_WORD;
+  localparam int LINE = 2 * WORDS_PER_ROW + 1;
+
+  // Word n-k of the read stream sits in line[k] while word n is at the buffer output. Only
+  // the depths and the last guide of word n-24, and the last depth of word n-25, are still read.
+  logic [63:0]                  incoming;
+  logic [63:0]                  line [1:LINE];
+  logic [N-1:0][DEPTH_W-1:0]    tail_depths;
+  logic [GUIDE_W-1:0]           tail_guide;
+  logic [DEPTH_W-1:0]           last_depth;
+
+  // Strips of rows centre-1 to centre+1 and columns 4*word-1 to 4*word+4, taken at a shift
+  // of 0 or 1 steps past the centre step.
+  logic [2:0][5:0][GUIDE_W-1:0] guide_strip;
+  logic [2:0][5:0][DEPTH_W-1:0] depth_strip_now;
+  logic [2:0][5:0][DEPTH_W-1:0] depth_strip_next;
+
+  function automatic logic [GUIDE_W-1:0] guide_of(input logic [63:0] word, input int s);
+    return word[SAMPLE_W*s+DEPTH_W +: GUIDE_W];
+  endfunction
+
+  function automatic logic [DEPTH_W-1:0] depth_of(input logic [63:0] word, input int s);
+    return word[SAMPLE_W*s +: DEPTH_W];
+  endfunction
+
+  // Sample of the word that a lane takes in a phase. At three lanes the second phase has
+  // one sample, and the idle lanes repeat it.
+  function automatic logic [1:0] sample_of(input logic phase, input int lane);
+    return (int'(phase) * LANES + lane > N - 1) ? 2'(N - 1) : 2'(int'(phase) * LANES + lane);
+  endfunction
+
+  // HISTORY
+  assign incoming = read_from_b ? read_data_b : read_data_a;
+
+  always_ff @(posedge clk) begin
+    line[1] <= incoming;
+    for (int k = 2; k <= LINE; k++) begin
+      line[k] <= line[k-1];
+    end
+    for (int s = 0; s < N; s++) begin
+      tail_depths[s] <= depth_of(line[LINE], s);
+    end
+    tail_guide <= guide_of(line[LINE], N - 1);
+    last_depth <= tail_depths[N-1];
+  end
+
+  // STRIPS
+  always_comb begin
+    guide_strip[0][0] = tail_guide;
+    guide_strip[1][0] = guide_of(line[WORDS_PER_ROW + 2], N - 1);
+    guide_strip[2][0] = guide_of(line[2], N - 1);
+    for (int s = 0; s < N; s++) begin
+      guide_strip[0][s+1] = guide_of(line[LINE], s);
+      guide_strip[1][s+1] = guide_of(line[WORDS_PER_ROW + 1], s);
+      guide_strip[2][s+1] = guide_of(line[1], s);
+    end
+    guide_strip[0][5] = guide_of(line[LINE - 1], 0);
+    guide_strip[1][5] = guide_of(line[WORDS_PER_ROW], 0);
+    guide_strip[2][5] = guide_of(incoming, 0);
+
+    depth_strip_now[0][0] = tail_depths[N-1];
+    depth_strip_now[1][0] = depth_of(line[WORDS_PER_ROW + 2], N - 1);
+    depth_strip_now[2][0] = depth_of(line[2], N - 1);
+    for (int s = 0; s < N; s++) begin
+      depth_strip_now[0][s+1] = depth_of(line[LINE], s);
+      depth_strip_now[1][s+1] = depth_of(line[WORDS_PER_ROW + 1], s);
+      depth_strip_now[2][s+1] = depth_of(line[1], s);
+    end
+    depth_strip_now[0][5] = depth_of(line[LINE - 1], 0);
+    depth_strip_now[1][5] = depth_of(line[WORDS_PER_ROW], 0);
+    depth_strip_now[2][5] = depth_of(incoming, 0);
+
+    depth_strip_next[0][0] = last_depth;
+    depth_strip_next[1][0] = depth_of(line[WORDS_PER_ROW + 3], N - 1);
+    depth_strip_next[2][0] = depth_of(line[3], N - 1);
+    for (int s = 0; s < N; s++) begin
+      depth_strip_next[0][s+1] = tail_depths[s];
+      depth_strip_next[1][s+1] = depth_of(line[WORDS_PER_ROW + 2], s);
+      depth_strip_next[2][s+1] = depth_of(line[2], s);
+    end
+    depth_strip_next[0][5] = depth_of(line[LINE], 0);
+    depth_strip_next[1][5] = depth_of(line[WORDS_PER_ROW + 1], 0);
+    depth_strip_next[2][5] = depth_of(line[1], 0);
+  end
+
+  // LANE VIEWS
+  // At four lanes stage B sees the window one step on and stage C two steps on. At two or
+  // three lanes a step lasts two cycles, so stage B sees the next step only in phase 1.
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      for (int r = 0; r < 3; r++) begin
+        for (int c = 0; c < 3; c++) begin
+          guides[k][3*r+c] = guide_strip[r][3'(sample_of(phase_a, k)) + 3'(c)];
+          enables[k][3*r+c] = row_flags[1] && column_flags[3'(sample_of(phase_a, k)) + 3'd1] && row_flags[r] && column_flags[3'(sample_of(phase_a, k)) + 3'(c)];
+          if (CPW == 1 || phase_b) begin
+            depths[k][3*r+c] = depth_strip_next[r][3'(sample_of(phase_b, k)) + 3'(c)];
+          end else begin
+            depths[k][3*r+c] = depth_strip_now[r][3'(sample_of(phase_b, k)) + 3'(c)];
+          end
+        end
+      end
+      if (CPW == 1) begin
+        center_depth[k] = depth_of(line[WORDS_PER_ROW + 3], k);
+      end else begin
+        center_depth[k] = depth_of(line[WORDS_PER_ROW + 2], int'(sample_of(phase_c, k)));
+      end
+    end
+  end
+
+endmodule
