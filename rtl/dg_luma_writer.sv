@@ -1,0 +1,117 @@
+// Luma writer: packs downscaled luma into 4-beat bursts of plane L, holding up to eight beats.
+module dg_luma_writer
+  import dg_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic                  frame_accepted,
+  input  logic [19:0]           frame_luma_base,
+
+  input  logic                  down_valid,
+  input  logic [7:0]            down_luma,
+  input  logic [9:0]            down_x,
+  input  logic [9:0]            down_y,
+
+  output logic                  aw_valid,
+  input  logic                  aw_ready,
+  output logic [AXI_ADDR_W-1:0] aw_addr,
+  output logic                  w_valid,
+  input  logic                  w_ready,
+  output logic [AXI_DATA_W-1:0] w_data,
+  output logic                  w_last,
+
+  output logic                  overflow
+);
+
+  // The buffer is two burst slots of four beats. A slot fills in place, one
+  // sample shifted into its current beat per cycle, and is sent as one burst.
+  logic [AXI_DATA_W-1:0] beat [8];
+  logic [25:0]           slot_address [2];   // burst address [31:6]
+  logic [1:0]            slot_full;
+  logic                  fill_slot;
+  logic                  send_slot;
+  logic                  sending;
+  logic [1:0]            send_beat;
+  logic                  discard;            // rest of the frame dropped after an overflow
+
+  // FILL
+  logic take;
+  logic burst_start;
+  logic burst_end;
+  logic no_room;
+
+  assign take = down_valid & ~discard;
+  assign burst_start = take & (down_x[5:0] == 6'd0);
+  assign burst_end = take & (down_x[5:0] == 6'd63);
+  assign no_room = burst_start & slot_full[fill_slot];
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 8; index++) begin
+      if (take & ~no_room & (3'(index) == {fill_slot, down_x[5:4]})) begin
+        beat[index] <= {down_luma, beat[index][AXI_DATA_W-1:8]};
+      end
+    end
+
+    if (burst_start & ~no_room) begin
+      slot_address[fill_slot] <= {frame_luma_base + 20'(down_y[9:2]), down_y[1:0], down_x[9:6]};
+    end
+  end
+
+  // SEND
+  logic w_done;
+  assign aw_valid = slot_full[send_slot] & ~sending;
+  assign aw_addr = {slot_address[send_slot], 6'b0};
+  assign w_valid = sending;
+  assign w_data = beat[{send_slot, send_beat}];
+  assign w_last = send_beat == 2'd3;
+  assign w_done = w_valid & w_ready & w_last;
+
+  // CONTROL
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_full <= '0;
+      fill_slot <= 1'b0;
+      send_slot <= 1'b0;
+      sending <= 1'b0;
+      send_beat <= '0;
+      discard <= 1'b0;
+      overflow <= 1'b0;
+    end else begin
+      overflow <= no_room;
+
+      if (frame_accepted) begin
+        discard <= 1'b0;
+      end else if (no_room) begin
+        discard <= 1'b1;
+      end
+
+      if (burst_end) begin
+        fill_slot <= ~fill_slot;
+      end
+
+      for (int slot = 0; slot < 2; slot++) begin
+        if (burst_end & (fill_slot == 1'(slot))) begin
+          slot_full[slot] <= 1'b1;
+        end else if (w_done & (send_slot == 1'(slot))) begin
+          slot_full[slot] <= 1'b0;
+        end
+      end
+
+      if (aw_valid & aw_ready) begin
+        sending <= 1'b1;
+      end else if (w_done) begin
+        sending <= 1'b0;
+      end
+
+      if (w_done) begin
+        send_slot <= ~send_slot;
+      end
+
+      if (w_valid & w_ready) begin
+        send_beat <= send_beat + 2'd1;
+      end
+    end
+  end
+
+endmodule
