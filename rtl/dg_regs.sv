@@ -261,10 +261,12 @@ module dg_regs
   end
 
   // FRAME SET
+  // The video input checks a frame's first pair against the copy before it is
+  // loaded, so the copy starts at the register defaults rather than at zero.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_pairs <= '0;
-      frame_lines <= '0;
+      frame_pairs <= 11'd960;
+      frame_lines <= 11'd1080;
       frame_luma_base <= '0;
       frame_scene_threshold <= '0;
       frame_lut <= '0;
@@ -296,8 +298,8 @@ module dg_regs
   // TILE SET
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tile_pairs <= '0;
-      tile_lines <= '0;
+      tile_pairs <= 11'd960;
+      tile_lines <= 11'd1080;
       tile_lut <= '0;
       tile_lambda <= '0;
       tile_alpha <= '0;

@@ -1,10 +1,12 @@
-// Tile writer: takes the cores from the partitions, applies the temporal blend and writes W0, W1 and D.
+// Tile writer: drains one partition at a time, blends sweep 2 with D[prev] and writes W0, W1 and D.
 module dg_tile_writer
   import dg_pkg::*;
 (
   input  logic                         clk,
   input  logic                         rst_n,
-  input  logic                         test_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                         test_mode,     // no macro here
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                         scan_en,
 
   // DISPATCH, WATCHED
@@ -16,8 +18,10 @@ module dg_tile_writer
   input  logic [1:0]                   dispatch_sweep,
 
   // TILE SETTINGS
-  input  logic [10:0]                  tile_pairs,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [10:0]                  tile_pairs,    // every core column lies inside the frame
   input  logic [10:0]                  tile_lines,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [ALPHA_W-1:0]           tile_alpha,
   input  logic                         tile_scene_change,
   input  logic [19:0]                  tile_work_base0,
@@ -55,84 +59,63 @@ module dg_tile_writer
   output logic                         writes_idle
 );
 
-  localparam int SLOTS = 6;                 // core rows held at once
+  localparam int QUEUE = PART_COUNT + 1;                  // tiles dispatched and not yet drained
   localparam int SKID = 4;
-  localparam int ROW_SAMPLES = CORE;
-  localparam int SEGMENTS = CORE / SAMPLES_PER_WORD;
-  localparam int BEAT_SAMPLES = AXI_DATA_W / SAMPLE_W;
-  localparam int BEATS = ROW_SAMPLES / BEAT_SAMPLES;
-  localparam int SLOT_W = $clog2(SLOTS);
+  localparam int PREV_ROWS = 6;                           // D[prev] rows held or requested
+  localparam int BUFFER = 6;                              // write beats held, fewer than two rows
+  localparam int HALF_W = SAMPLES_PER_WORD * SAMPLE_W;
+  localparam int BEATS = CORE * SAMPLE_W / AXI_DATA_W;    // write beats per core row
+  localparam int ROW_BEATS = CORE / SAMPLES_PER_WORD;     // tile-out beats per core row
 
-  typedef enum logic [1:0] {
-    FREE,
-    FETCH,
-    OPEN,
-    FULL
-  } slot_state_t;
-
-  logic       clk_data;
-  logic [7:0] beat [PART_COUNT];           // beats of this core already taken
-  logic [PART_COUNT-1:0] take;
   logic [9:0] height;
 
   assign height = tile_lines[10:1];
 
-  // DATAPATH CLOCK
-  // Opens whenever any beat, row or response is held, which covers every datapath write.
-  dg_clock_gate u_data_gate (
-    .clk       (clk),
-    .enable    (!writes_idle),
-    .scan_en   (scan_en),
-    .gated_clk (clk_data)
-  );
-
-  // TILES HELD BY THE PARTITIONS
-  // A new tile can be dispatched while the last beats of the one before still wait in the skid
-  // buffer, so the dispatch goes to a second set that takes over at the first beat of its core.
-  logic [4:0] next_tile_x [PART_COUNT];
-  logic [4:0] next_tile_y [PART_COUNT];
-  logic [1:0] next_sweep [PART_COUNT];
-  logic [4:0] held_tile_x [PART_COUNT];
-  logic [4:0] held_tile_y [PART_COUNT];
-  logic [1:0] held_sweep [PART_COUNT];
-  logic [4:0] link_tile_x [PART_COUNT];
-  logic [4:0] link_tile_y [PART_COUNT];
-  logic [1:0] link_sweep [PART_COUNT];
+  // TILE QUEUE
+  // Partitions drain in dispatch order, because the loader fills them one after another and
+  // every residency takes the same time. The head stays until its last beat is taken, when its
+  // partition may already hold the next tile, so the queue has one entry more than partitions.
+  logic [1:0] queue_part [QUEUE];
+  logic [4:0] queue_x [QUEUE];
+  logic [4:0] queue_y [QUEUE];
+  logic [2:0] queue_count;
+  logic [2:0] queue_push_index;
+  logic [1:0] sweep;
+  logic       blending;
   logic       dispatch_taken;
+  logic       tile_end;
 
   assign dispatch_taken = dispatch_valid && dispatch_ready;
+  assign queue_push_index = queue_count - 3'(tile_end);
+
+  // Sweeps are separated by a barrier on writes_idle, so every queued tile has the same sweep.
+  assign blending = sweep == 2'd2 && !tile_scene_change;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int p = 0; p < PART_COUNT; p++) begin
-        next_tile_x[p] <= '0;
-        next_tile_y[p] <= '0;
-        next_sweep[p] <= '0;
-        held_tile_x[p] <= '0;
-        held_tile_y[p] <= '0;
-        held_sweep[p] <= '0;
+      queue_count <= '0;
+      sweep <= '0;
+      for (int i = 0; i < QUEUE; i++) begin
+        queue_part[i] <= '0;
+        queue_x[i] <= '0;
+        queue_y[i] <= '0;
       end
     end else begin
+      queue_count <= queue_count + 3'(dispatch_taken) - 3'(tile_end);
       if (dispatch_taken) begin
-        next_tile_x[dispatch_part] <= dispatch_tile_x;
-        next_tile_y[dispatch_part] <= dispatch_tile_y;
-        next_sweep[dispatch_part] <= dispatch_sweep;
+        sweep <= dispatch_sweep;
       end
-      for (int p = 0; p < PART_COUNT; p++) begin
-        if (take[p] && beat[p] == '0) begin
-          held_tile_x[p] <= next_tile_x[p];
-          held_tile_y[p] <= next_tile_y[p];
-          held_sweep[p] <= next_sweep[p];
+      for (int i = 0; i < QUEUE; i++) begin
+        if (dispatch_taken && queue_push_index == 3'(i)) begin
+          queue_part[i] <= dispatch_part;
+          queue_x[i] <= dispatch_tile_x;
+          queue_y[i] <= dispatch_tile_y;
+        end else if (tile_end && i < QUEUE - 1) begin
+          queue_part[i] <= queue_part[i+1];
+          queue_x[i] <= queue_x[i+1];
+          queue_y[i] <= queue_y[i+1];
         end
       end
-    end
-  end
-
-  always_comb begin
-    for (int p = 0; p < PART_COUNT; p++) begin
-      link_tile_x[p] = beat[p] == '0 ? next_tile_x[p] : held_tile_x[p];
-      link_tile_y[p] = beat[p] == '0 ? next_tile_y[p] : held_tile_y[p];
-      link_sweep[p] = beat[p] == '0 ? next_sweep[p] : held_sweep[p];
     end
   end
 
@@ -154,543 +137,445 @@ module dg_tile_writer
     end
   end
 
-  // SKID BUFFERS
-  // A beat bypasses its buffer when the buffer is empty and the beat is taken at once. Otherwise
-  // it enters at entry 0, and the oldest beat sits at entry count-1.
-  logic [TOUT_W-1:0]     skid [PART_COUNT][SKID];
-  logic [2:0]            skid_count [PART_COUNT];
-  logic [PART_COUNT-1:0] push;
-  logic [PART_COUNT-1:0] pop;
-  logic [PART_COUNT-1:0] head_valid;
-  logic [TOUT_W-1:0]     head [PART_COUNT];
-  logic [2:0]            skid_next [PART_COUNT];
+  // ACTIVE LINK
+  // Only the head tile's link gets ready, so one skid buffer serves all four links.
+  logic [1:0]        link;
+  logic              link_valid;
+  logic [TOUT_W-1:0] link_data;
+  logic              active;
+  logic [7:0]        captured;
+  logic              captured_all;
 
-  always_comb begin
-    for (int p = 0; p < PART_COUNT; p++) begin
-      head_valid[p] = skid_count[p] != '0 || pin_valid[p];
-      head[p] = skid_count[p] != '0 ? skid[p][2'(skid_count[p] - 3'd1)] : pin_data[p];
-      pop[p] = take[p] && skid_count[p] != '0;
-      push[p] = pin_valid[p] && (skid_count[p] != '0 || !take[p]);
-      skid_next[p] = skid_count[p] + 3'(push[p]) - 3'(pop[p]);
-    end
-  end
-
-  always_ff @(posedge clk_data) begin
-    for (int p = 0; p < PART_COUNT; p++) begin
-      if (push[p]) begin
-        skid[p][0] <= pin_data[p];
-        for (int i = 1; i < SKID; i++) begin
-          skid[p][i] <= skid[p][i-1];
-        end
-      end
-    end
-  end
-
-  // Ready stays high only while the buffer will be empty after this edge, which leaves room for
-  // the beats still in flight on the link.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tout_ready <= '0;
-      for (int p = 0; p < PART_COUNT; p++) begin
-        skid_count[p] <= '0;
-      end
-    end else begin
-      for (int p = 0; p < PART_COUNT; p++) begin
-        skid_count[p] <= skid_next[p];
-        tout_ready[p] <= skid_next[p] == '0;
-      end
-    end
-  end
-
-  // DRAIN COUNT
-  logic [7:0] captured [PART_COUNT];
+  assign link = queue_part[0];
+  assign link_valid = pin_valid[link];
+  assign link_data = pin_data[link];
+  assign active = queue_count != '0 && !captured_all;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      captured <= '0;
+      captured_all <= 1'b0;
       drain_done <= '0;
-      for (int p = 0; p < PART_COUNT; p++) begin
-        captured[p] <= '0;
-      end
     end else begin
-      for (int p = 0; p < PART_COUNT; p++) begin
-        drain_done[p] <= pin_valid[p] && captured[p] == 8'(CORE_BEATS - 1);
-        if (pin_valid[p]) begin
-          captured[p] <= captured[p] + 8'd1;
+      drain_done <= '0;
+      if (link_valid) begin
+        captured <= captured + 8'd1;
+        if (captured == 8'(CORE_BEATS - 1)) begin
+          drain_done[link] <= 1'b1;
         end
+      end
+      if (tile_end) begin
+        captured_all <= 1'b0;
+      end else if (link_valid && captured == 8'(CORE_BEATS - 1)) begin
+        captured_all <= 1'b1;
       end
     end
   end
 
-  // HEAD BEAT DECODE
-  logic [4:0]            head_row [PART_COUNT];
-  logic [2:0]            head_segment [PART_COUNT];
-  logic [9:0]            head_line [PART_COUNT];
-  logic [PART_COUNT-1:0] dropped;
-  logic [PART_COUNT-1:0] blending;
+  // SKID BUFFER
+  // A beat bypasses the buffer when it is empty and the beat is taken at once. Otherwise it
+  // enters at entry 0 and the oldest beat sits at entry count-1.
+  logic [TOUT_W-1:0] skid [SKID];
+  logic [2:0]        skid_count;
+  logic [2:0]        skid_next;
+  logic              head_valid;
+  logic [TOUT_W-1:0] head;
+  logic              push;
+  logic              pop;
+  logic              take;
+  logic              clk_skid;
+
+  assign head_valid = skid_count != '0 || link_valid;
+  assign head = skid_count != '0 ? skid[2'(skid_count - 3'd1)] : link_data;
+  assign push = link_valid && (skid_count != '0 || !take);
+  assign pop = take && skid_count != '0;
+  assign skid_next = skid_count + 3'(push) - 3'(pop);
+
+  dg_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (push),
+    .scan_en   (scan_en),
+    .gated_clk (clk_skid)
+  );
+
+  always_ff @(posedge clk_skid) begin
+    skid[0] <= link_data;
+    for (int i = 1; i < SKID; i++) begin
+      skid[i] <= skid[i-1];
+    end
+  end
+
+  // Ready stays high only while the buffer is empty after this edge, which leaves four entries
+  // for the beats still in flight on the link.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_count <= '0;
+      tout_ready <= '0;
+    end else begin
+      skid_count <= skid_next;
+      for (int p = 0; p < PART_COUNT; p++) begin
+        tout_ready[p] <= link == 2'(p) && active && !tile_end && skid_next == '0;
+      end
+    end
+  end
+
+  // CONSUMER
+  logic [7:0] beat;                        // beat of the head tile taken next
+  logic [9:0] line;
+  logic       dropped;
+  logic       use_prev;
+  logic       half;
+  logic       row_last;
+  logic       buffer_free;
+  logic       prev_ready;
+  logic [2:0] buffer_count;
+  logic [2:0] filled;
+
+  assign line = {queue_y[0], beat[7:3]};
+  assign dropped = line >= height;
+  assign use_prev = blending && !dropped;
+  assign half = beat[0];
+  assign row_last = beat[2:0] == 3'(ROW_BEATS - 1);
+  assign buffer_free = half || buffer_count != 3'(BUFFER);
+  assign prev_ready = filled != '0;
+  assign take = head_valid && (dropped || (buffer_free && (!blending || prev_ready)));
+  assign tile_end = take && beat == 8'(CORE_BEATS - 1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat <= '0;
+    end else if (take) begin
+      beat <= beat + 8'd1;
+    end
+  end
+
+  // D[PREV] ROWS
+  // Each row is a shift register of four beats behind its own clock gate. Read data shifts in
+  // at the top and the blend shifts it out at the bottom, so no entry needs a multiplexer.
+  localparam int SLOT_W = $clog2(PREV_ROWS);
+
+  logic [AXI_DATA_W-1:0] prev_bottom [PREV_ROWS];
+  logic [SLOT_W-1:0]     fill_slot;
+  logic [SLOT_W-1:0]     read_slot;
+  logic [2:0]            reserved;
+  logic                  prev_shift;
+  logic                  row_used;
+  logic                  fill_end;
+  logic [HALF_W-1:0]     prev_half;
+
+  assign prev_shift = take && use_prev && half;
+  assign row_used = prev_shift && row_last;
+  assign fill_end = r_valid && r_last;
+
+  for (genvar s = 0; s < PREV_ROWS; s++) begin : g_prev
+    logic [AXI_DATA_W-1:0] row [BEATS];
+    logic                  clk_row;
+
+    dg_clock_gate u_gate (
+      .clk       (clk),
+      .enable    ((r_valid && fill_slot == SLOT_W'(s)) || (prev_shift && read_slot == SLOT_W'(s))),
+      .scan_en   (scan_en),
+      .gated_clk (clk_row)
+    );
+
+    always_ff @(posedge clk_row) begin
+      row[BEATS-1] <= r_data;
+      for (int k = 0; k < BEATS - 1; k++) begin
+        row[k] <= row[k+1];
+      end
+    end
+
+    assign prev_bottom[s] = row[0];
+  end
 
   always_comb begin
-    for (int p = 0; p < PART_COUNT; p++) begin
-      head_row[p] = beat[p][7:3];
-      head_segment[p] = beat[p][2:0];
-      head_line[p] = {link_tile_y[p], head_row[p]};
-      dropped[p] = head_line[p] >= height;
-      blending[p] = link_sweep[p] == 2'd2 && !tile_scene_change;
+    prev_half = '0;
+    for (int s = 0; s < PREV_ROWS; s++) begin
+      if (read_slot == SLOT_W'(s)) begin
+        prev_half = prev_bottom[s][HALF_W*half +: HALF_W];
+      end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int p = 0; p < PART_COUNT; p++) begin
-        beat[p] <= '0;
-      end
+      fill_slot <= '0;
+      read_slot <= '0;
+      filled <= '0;
     end else begin
-      for (int p = 0; p < PART_COUNT; p++) begin
-        if (take[p]) begin
-          beat[p] <= beat[p] + 8'd1;
-        end
+      if (fill_end) begin
+        fill_slot <= fill_slot == SLOT_W'(PREV_ROWS - 1) ? '0 : fill_slot + 1'b1;
       end
+      if (row_used) begin
+        read_slot <= read_slot == SLOT_W'(PREV_ROWS - 1) ? '0 : read_slot + 1'b1;
+      end
+      filled <= filled + 3'(fill_end) - 3'(row_used);
     end
   end
 
-  // ROW SLOTS
-  slot_state_t       slot_state [SLOTS];
-  logic [1:0]        slot_link [SLOTS];
-  logic [4:0]        slot_row [SLOTS];
-  logic [9:0]        slot_line [SLOTS];
-  logic [4:0]        slot_tile_x [SLOTS];
-  logic [1:0]        slot_sweep [SLOTS];
-  logic [SAMPLE_W-1:0] slot_data [SLOTS][ROW_SAMPLES];
-
-  logic              free_any;
-  logic [SLOT_W-1:0] free_slot;
+  // D[PREV] REQUESTS
+  // Rows are requested in drain order, as far ahead into the queue as there are free rows.
+  logic [2:0] fetch_index;
+  logic [4:0] fetch_row;
+  logic [4:0] fetch_x;
+  logic [4:0] fetch_y;
+  logic [9:0] fetch_line;
+  logic       fetch_pending;
+  logic       fetch_skip;
+  logic       fetch;
+  logic       fetch_next_tile;
 
   always_comb begin
-    free_any = 1'b0;
-    free_slot = '0;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (slot_state[s] == FREE) begin
-        free_any = 1'b1;
-        free_slot = SLOT_W'(s);
+    fetch_x = '0;
+    fetch_y = '0;
+    for (int i = 0; i < QUEUE; i++) begin
+      if (fetch_index == 3'(i)) begin
+        fetch_x = queue_x[i];
+        fetch_y = queue_y[i];
       end
     end
   end
 
-  // A beat goes to the open slot of its link and row
-  logic [PART_COUNT-1:0] found;
-  logic [SLOT_W-1:0]     found_slot [PART_COUNT];
-
-  always_comb begin
-    for (int p = 0; p < PART_COUNT; p++) begin
-      found[p] = 1'b0;
-      found_slot[p] = '0;
-      for (int s = 0; s < SLOTS; s++) begin
-        if (slot_state[s] == OPEN && slot_link[s] == 2'(p) && slot_row[s] == head_row[p]) begin
-          found[p] = 1'b1;
-          found_slot[p] = SLOT_W'(s);
-        end
-      end
-    end
-  end
-
-  // PREFETCH OF D[PREV]
-  // Rows are fetched for one partition at a time, in dispatch order, which is the order in which
-  // the partitions drain. A read is issued only into a free slot, so read data is never refused.
-  logic [1:0]        queue [PART_COUNT];
-  logic [2:0]        queue_count;
-  logic [4:0]        fetch_row;
-  logic [1:0]        fetch_link;
-  logic [9:0]        fetch_line;
-  logic              fetch_end;
-  logic              fetch_skip;
-  logic              fetch;
-  logic              queue_push;
-  logic              queue_pop;
-
-  assign fetch_link = queue[0];
-  assign fetch_line = {next_tile_y[fetch_link], fetch_row};
-  assign fetch_skip = fetch_line >= height;
-  assign queue_push = dispatch_taken && dispatch_sweep == 2'd2 && !tile_scene_change;
-  assign fetch = queue_count != '0 && !fetch_skip && free_any && (!ar_valid || ar_ready);
-  assign fetch_end = fetch && fetch_row == 5'(CORE - 1);
-  assign queue_pop = (queue_count != '0 && fetch_skip) || fetch_end;
+  assign fetch_line = {fetch_y, fetch_row};
+  assign fetch_pending = blending && fetch_index < queue_count;
+  assign fetch_skip = fetch_pending && fetch_line >= height;
+  assign fetch = fetch_pending && !fetch_skip && reserved != 3'(PREV_ROWS) && (!ar_valid || ar_ready);
+  assign fetch_next_tile = fetch_skip || (fetch && fetch_row == 5'(CORE - 1));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_count <= '0;
+      fetch_index <= '0;
       fetch_row <= '0;
-      for (int i = 0; i < PART_COUNT; i++) begin
-        queue[i] <= '0;
-      end
+      reserved <= '0;
+      ar_valid <= 1'b0;
+      ar_addr <= '0;
     end else begin
-      if (queue_pop) begin
-        for (int i = 0; i < PART_COUNT - 1; i++) begin
-          queue[i] <= queue[i+1];
-        end
+      fetch_index <= fetch_index + 3'(fetch_next_tile) - 3'(tile_end && fetch_index != '0);
+      if (fetch_next_tile) begin
         fetch_row <= '0;
       end else if (fetch) begin
         fetch_row <= fetch_row + 5'd1;
       end
-      if (queue_push) begin
-        queue[2'(queue_count - 3'(queue_pop))] <= dispatch_part;
+      reserved <= reserved + 3'(fetch) - 3'(row_used);
+      if (fetch) begin
+        ar_valid <= 1'b1;
+        ar_addr <= {{tile_prev_base, 1'b0} + 21'(fetch_line), fetch_x, 6'd0};
+      end else if (ar_ready) begin
+        ar_valid <= 1'b0;
       end
-      queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ar_valid <= 1'b0;
-      ar_addr <= '0;
-    end else if (fetch) begin
-      ar_valid <= 1'b1;
-      ar_addr <= {{tile_prev_base, 1'b0} + 21'(fetch_line), next_tile_x[fetch_link], 6'd0};
-    end else if (ar_ready) begin
-      ar_valid <= 1'b0;
     end
   end
 
   assign ar_len = 8'(BEATS - 1);
-
-  // Slots waiting for read data, oldest first
-  logic [SLOT_W-1:0] reading [SLOTS];
-  logic [2:0]        reading_count;
-  logic [1:0]        read_beat;
-  logic              read_take;
-  logic              read_done;
-
   assign r_ready = 1'b1;
-  assign read_take = r_valid;
-  assign read_done = read_take && r_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reading_count <= '0;
-      read_beat <= '0;
-      for (int i = 0; i < SLOTS; i++) begin
-        reading[i] <= '0;
-      end
-    end else begin
-      if (read_done) begin
-        for (int i = 0; i < SLOTS - 1; i++) begin
-          reading[i] <= reading[i+1];
-        end
-        read_beat <= '0;
-      end else if (read_take) begin
-        read_beat <= read_beat + 2'd1;
-      end
-      if (fetch) begin
-        reading[3'(reading_count - 3'(read_done))] <= free_slot;
-      end
-      reading_count <= reading_count + 3'(fetch) - 3'(read_done);
-    end
-  end
+  // BLEND
+  // With y_prev = (x << 6) - diff, the blend becomes ((x << 14) + (alpha - 256) * diff + 128) >> 8,
+  // so the stage holds x and diff, and the sum comes out of one multiplier tree. Outside the
+  // blend alpha is zero, which returns the base (x or x << 6) exactly.
+  logic [DEPTH_W-1:0]       depth [SAMPLES_PER_WORD];
+  logic [STATE_W-1:0]       base [SAMPLES_PER_WORD];
+  logic signed [STATE_W:0]  difference [SAMPLES_PER_WORD];
+  logic [DEPTH_W-1:0]       stage_depth [SAMPLES_PER_WORD];
+  logic signed [STATE_W:0]  stage_difference [SAMPLES_PER_WORD];
+  logic                     stage_valid;
+  logic                     stage_half;
+  logic signed [ALPHA_W:0]  coefficient;
+  logic signed [25:0]       total [SAMPLES_PER_WORD];
+  logic [HALF_W-1:0]        blended;
+  logic                     stage_load;
+  logic                     clk_stage;
 
-  // ARBITRATION
-  // One beat a cycle is taken from the links whose beat can go on, in rotating order.
-  logic [PART_COUNT-1:0] ready_to_go;
-  logic [1:0]            last_grant;
-  logic                  grant;
-  logic [1:0]            grant_link;
-  logic                  allocate;
-
-  always_comb begin
-    for (int p = 0; p < PART_COUNT; p++) begin
-      ready_to_go[p] = head_valid[p] && (dropped[p] || found[p]
-                       || (!blending[p] && head_segment[p] == '0 && free_any && !fetch));
-    end
-
-    grant = 1'b0;
-    grant_link = '0;
-    for (int i = PART_COUNT; i >= 1; i--) begin
-      if (ready_to_go[2'(last_grant + 2'(i))]) begin
-        grant = 1'b1;
-        grant_link = 2'(last_grant + 2'(i));
-      end
-    end
-
-    take = '0;
-    take[grant_link] = grant;
-  end
-
-  assign allocate = grant && !dropped[grant_link] && !found[grant_link];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      last_grant <= '0;
-    end else if (grant) begin
-      last_grant <= grant_link;
-    end
-  end
-
-  // BLEND PIPELINE
-  logic              blend_valid [3];
-  logic [SLOT_W-1:0] blend_slot [3];
-  logic [2:0]        blend_segment [3];
-  logic              blend_use_prev;
-
-  logic [SLOT_W-1:0]   grant_slot;
-  logic [TOUT_W-1:0]   grant_beat;
-  logic [DEPTH_W-1:0]  depth [SAMPLES_PER_WORD];
-  logic [STATE_W-1:0]  base_first [SAMPLES_PER_WORD];
-  logic [DEPTH_W-1:0]  depth_first [SAMPLES_PER_WORD];
-  logic [STATE_W-1:0]  base_second [SAMPLES_PER_WORD];
-  logic signed [16:0]  difference [SAMPLES_PER_WORD];
-  logic [STATE_W-1:0]  base_third [SAMPLES_PER_WORD];
-  logic signed [16:0]  step [SAMPLES_PER_WORD];
-  logic [STATE_W-1:0]  blended [SAMPLES_PER_WORD];
-  logic                use_prev_first;
-  logic [4:0]          grant_sample;
-
-  assign grant_slot = found[grant_link] ? found_slot[grant_link] : free_slot;
-  assign grant_beat = head[grant_link];
-  assign grant_sample = {head_segment[grant_link], 2'd0};
-  assign blend_use_prev = blending[grant_link];
+  assign stage_load = take && !dropped;
+  assign coefficient = {1'b1, blending ? tile_alpha : ALPHA_W'(0)};
 
   always_comb begin
     for (int k = 0; k < SAMPLES_PER_WORD; k++) begin
-      depth[k] = grant_beat[DEPTH_W*k +: DEPTH_W];
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 3; i++) begin
-        blend_valid[i] <= 1'b0;
-        blend_slot[i] <= '0;
-        blend_segment[i] <= '0;
-      end
-    end else begin
-      blend_valid[0] <= grant && !dropped[grant_link];
-      blend_slot[0] <= grant_slot;
-      blend_segment[0] <= head_segment[grant_link];
-      for (int i = 1; i < 3; i++) begin
-        blend_valid[i] <= blend_valid[i-1];
-        blend_slot[i] <= blend_slot[i-1];
-        blend_segment[i] <= blend_segment[i-1];
-      end
-    end
-  end
-
-  // Stage 1: D[prev] from the slot, or the plain target for W and for a scene change
-  always_ff @(posedge clk_data) begin
-    use_prev_first <= blend_use_prev;
-    for (int k = 0; k < SAMPLES_PER_WORD; k++) begin
-      depth_first[k] <= depth[k];
-      if (blend_use_prev) begin
-        base_first[k] <= slot_data[grant_slot][grant_sample + 5'(k)];
-      end else if (link_sweep[grant_link] == 2'd2) begin
-        base_first[k] <= {depth[k], 6'd0};
+      depth[k] = head[DEPTH_W*k +: DEPTH_W];
+      if (use_prev) begin
+        base[k] = prev_half[SAMPLE_W*k +: SAMPLE_W];
+      end else if (sweep == 2'd2) begin
+        base[k] = {depth[k], 6'd0};
       end else begin
-        base_first[k] <= STATE_W'(depth[k]);
+        base[k] = STATE_W'(depth[k]);
       end
+      difference[k] = $signed({1'b0, depth[k], 6'd0}) - $signed({1'b0, base[k]});
     end
   end
 
-  // Stage 2: guarded difference
-  always_ff @(posedge clk_data) begin
-    for (int k = 0; k < SAMPLES_PER_WORD; k++) begin
-      base_second[k] <= base_first[k];
-      if (use_prev_first) begin
-        difference[k] <= $signed({1'b0, depth_first[k], 6'd0}) - $signed({1'b0, base_first[k]});
-      end else begin
-        difference[k] <= '0;
-      end
-    end
-  end
+  dg_clock_gate u_stage_gate (
+    .clk       (clk),
+    .enable    (stage_load),
+    .scan_en   (scan_en),
+    .gated_clk (clk_stage)
+  );
 
-  // Stage 3: product rounded to six fraction bits
-  always_ff @(posedge clk_data) begin
+  always_ff @(posedge clk_stage) begin
     for (int k = 0; k < SAMPLES_PER_WORD; k++) begin
-      base_third[k] <= base_second[k];
-      step[k] <= 17'(($signed({1'b0, tile_alpha}) * difference[k] + 25'sd128) >>> 8);
+      stage_depth[k] <= depth[k];
+      stage_difference[k] <= difference[k];
     end
   end
 
   always_comb begin
     for (int k = 0; k < SAMPLES_PER_WORD; k++) begin
-      blended[k] = 16'($signed({1'b0, base_third[k]}) + step[k]);
+      total[k] = $signed({2'b00, stage_depth[k], 14'd0}) + coefficient * stage_difference[k] + 26'sd128;
+      blended[SAMPLE_W*k +: SAMPLE_W] = total[k][23:8];
     end
   end
 
-  // SLOT CONTROL
-  logic              row_complete;
-  logic [SLOT_W-1:0] full_queue [SLOTS];
-  logic [2:0]        full_count;
-  logic              write_release;
+  // WRITE BUFFER
+  // Beats enter at the top entry, half by half, and move down towards entry 0, which drives
+  // w_data. An entry moves whenever any entry below it is free or entry 0 is sent.
+  logic [AXI_DATA_W-1:0] buffer [BUFFER];
+  logic [BUFFER-1:0]     buffer_valid;
+  logic [BUFFER-1:0]     buffer_move;
+  logic                  send;
 
-  assign row_complete = blend_valid[2] && blend_segment[2] == 3'(SEGMENTS - 1);
+  always_comb begin
+    logic hole;
+    hole = send;
+    for (int e = 0; e < BUFFER - 1; e++) begin
+      hole = hole || !buffer_valid[e];
+      buffer_move[e] = buffer_valid[e+1] && hole;
+    end
+    buffer_move[BUFFER-1] = 1'b0;
+  end
 
+  for (genvar e = 0; e < BUFFER - 1; e++) begin : g_buffer
+    logic [AXI_DATA_W-1:0] data;
+    logic                  clk_entry;
+
+    dg_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (buffer_move[e]),
+      .scan_en   (scan_en),
+      .gated_clk (clk_entry)
+    );
+
+    always_ff @(posedge clk_entry) begin
+      data <= buffer[e+1];
+    end
+
+    assign buffer[e] = data;
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_top
+    logic [HALF_W-1:0] samples;
+    logic              clk_half;
+
+    dg_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (stage_valid && stage_half == 1'(h)),
+      .scan_en   (scan_en),
+      .gated_clk (clk_half)
+    );
+
+    always_ff @(posedge clk_half) begin
+      samples <= blended;
+    end
+  end
+
+  assign buffer[BUFFER-1] = {g_top[1].samples, g_top[0].samples};
+  assign w_data = buffer[0];
+
+  // Room is claimed with the first half of a beat, so the top entry is free or moves down
+  // whenever a first half is written.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        slot_state[s] <= FREE;
-        slot_link[s] <= '0;
-        slot_row[s] <= '0;
-        slot_line[s] <= '0;
-        slot_tile_x[s] <= '0;
-        slot_sweep[s] <= '0;
-      end
+      stage_valid <= 1'b0;
+      stage_half <= 1'b0;
+      buffer_valid <= '0;
+      buffer_count <= '0;
     end else begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if (fetch && free_slot == SLOT_W'(s)) begin
-          slot_state[s] <= FETCH;
-          slot_link[s] <= fetch_link;
-          slot_row[s] <= fetch_row;
-          slot_line[s] <= fetch_line;
-          slot_tile_x[s] <= next_tile_x[fetch_link];
-          slot_sweep[s] <= 2'd2;
-        end else if (allocate && free_slot == SLOT_W'(s)) begin
-          slot_state[s] <= OPEN;
-          slot_link[s] <= grant_link;
-          slot_row[s] <= head_row[grant_link];
-          slot_line[s] <= head_line[grant_link];
-          slot_tile_x[s] <= link_tile_x[grant_link];
-          slot_sweep[s] <= link_sweep[grant_link];
-        end else if (read_done && reading[0] == SLOT_W'(s)) begin
-          slot_state[s] <= OPEN;
-        end else if (row_complete && blend_slot[2] == SLOT_W'(s)) begin
-          slot_state[s] <= FULL;
-        end else if (write_release && full_queue[0] == SLOT_W'(s)) begin
-          slot_state[s] <= FREE;
+      stage_valid <= stage_load;
+      stage_half <= half;
+      for (int e = 0; e < BUFFER - 1; e++) begin
+        if (buffer_move[e]) begin
+          buffer_valid[e] <= 1'b1;
+        end else if (e == 0 ? send : buffer_move[e-1]) begin
+          buffer_valid[e] <= 1'b0;
         end
       end
-    end
-  end
-
-  // SLOT DATA
-  always_ff @(posedge clk_data) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      for (int i = 0; i < ROW_SAMPLES; i++) begin
-        if (read_take && reading[0] == SLOT_W'(s) && 2'(i / BEAT_SAMPLES) == read_beat) begin
-          slot_data[s][i] <= r_data[SAMPLE_W*(i % BEAT_SAMPLES) +: SAMPLE_W];
-        end else if (blend_valid[2] && blend_slot[2] == SLOT_W'(s)
-                     && 3'(i / SAMPLES_PER_WORD) == blend_segment[2]) begin
-          slot_data[s][i] <= blended[i % SAMPLES_PER_WORD];
-        end
+      if (stage_valid && stage_half) begin
+        buffer_valid[BUFFER-1] <= 1'b1;
+      end else if (buffer_move[BUFFER-2]) begin
+        buffer_valid[BUFFER-1] <= 1'b0;
       end
+      buffer_count <= buffer_count + 3'(stage_load && !half) - 3'(send);
     end
   end
 
   // WRITES
-  // A row goes out once all of its samples are held: address first, then its four beats.
-  typedef enum logic [1:0] {
-    WRITE_IDLE,
-    WRITE_ADDRESS,
-    WRITE_DATA
-  } write_state_t;
+  // A row goes out once its four beats sit in entries 0 to 3, so its data follows the address
+  // without a gap. The buffer holds less than two rows, so row_line is not overwritten before
+  // the address has been issued.
+  logic [9:0]  row_line;
+  logic [4:0]  row_x;
+  logic        issue;
+  logic        sending;                    // address issued, data not yet sent
+  logic        address_taken;
+  logic [1:0]  write_beat;
+  logic [7:0]  responses;                  // bursts awaiting their write response
+  logic [19:0] write_base;
 
-  write_state_t      write_state;
-  logic [1:0]        write_beat;
-  logic [7:0]        responses;            // write bursts awaiting their response
-  logic [SLOT_W-1:0] write_slot;
-  logic [19:0]       write_base;
-
-  assign write_slot = full_queue[0];
-  assign write_release = write_state == WRITE_DATA && w_ready && write_beat == 2'(BEATS - 1);
+  assign issue = !sending && buffer_valid[BEATS-1:0] == '1;
+  assign send = w_valid && w_ready;
+  assign w_valid = address_taken;
+  assign w_last = write_beat == 2'(BEATS - 1);
 
   always_comb begin
-    case (slot_sweep[write_slot])
+    case (sweep)
       2'd0: write_base = tile_work_base0;
       2'd1: write_base = tile_work_base1;
       default: write_base = tile_depth_base;
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      full_count <= '0;
-      for (int i = 0; i < SLOTS; i++) begin
-        full_queue[i] <= '0;
-      end
-    end else begin
-      if (write_release) begin
-        for (int i = 0; i < SLOTS - 1; i++) begin
-          full_queue[i] <= full_queue[i+1];
-        end
-      end
-      if (row_complete) begin
-        full_queue[3'(full_count - 3'(write_release))] <= blend_slot[2];
-      end
-      full_count <= full_count + 3'(row_complete) - 3'(write_release);
+  always_ff @(posedge clk) begin
+    if (stage_load && row_last) begin
+      row_line <= line;
+      row_x <= queue_x[0];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_state <= WRITE_IDLE;
-      write_beat <= '0;
+      sending <= 1'b0;
+      address_taken <= 1'b0;
       aw_valid <= 1'b0;
       aw_addr <= '0;
-    end else begin
-      case (write_state)
-        WRITE_IDLE: begin
-          if (full_count != '0) begin
-            write_state <= WRITE_ADDRESS;
-            aw_valid <= 1'b1;
-            aw_addr <= {{write_base, 1'b0} + 21'(slot_line[write_slot]), slot_tile_x[write_slot], 6'd0};
-          end
-        end
-        WRITE_ADDRESS: begin
-          if (aw_ready) begin
-            aw_valid <= 1'b0;
-            write_state <= WRITE_DATA;
-            write_beat <= '0;
-          end
-        end
-        default: begin
-          if (w_ready) begin
-            write_beat <= write_beat + 2'd1;
-            if (write_beat == 2'(BEATS - 1)) begin
-              write_state <= WRITE_IDLE;
-            end
-          end
-        end
-      endcase
-    end
-  end
-
-  assign w_valid = write_state == WRITE_DATA;
-  assign w_last = write_beat == 2'(BEATS - 1);
-
-  always_comb begin
-    for (int i = 0; i < BEAT_SAMPLES; i++) begin
-      w_data[SAMPLE_W*i +: SAMPLE_W] = slot_data[write_slot][{write_beat, 3'(i)}];
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+      write_beat <= '0;
       responses <= '0;
     end else begin
+      if (issue) begin
+        sending <= 1'b1;
+        aw_valid <= 1'b1;
+        aw_addr <= {{write_base, 1'b0} + 21'(row_line), row_x, 6'd0};
+      end else if (aw_ready) begin
+        aw_valid <= 1'b0;
+      end
+      if (aw_valid && aw_ready) begin
+        address_taken <= 1'b1;
+      end else if (send && w_last) begin
+        address_taken <= 1'b0;
+        sending <= 1'b0;
+      end
+      if (send) begin
+        write_beat <= write_beat + 2'd1;
+      end
       responses <= responses + 8'(aw_valid && aw_ready) - 8'(b_done);
     end
   end
 
-  // IDLE
-  logic slots_free;
-
-  always_comb begin
-    slots_free = 1'b1;
-    for (int s = 0; s < SLOTS; s++) begin
-      if (slot_state[s] != FREE) begin
-        slots_free = 1'b0;
-      end
-    end
-  end
-
-  always_comb begin
-    writes_idle = slots_free && pin_valid == '0 && responses == '0 && queue_count == '0
-                  && !blend_valid[0] && !blend_valid[1] && !blend_valid[2];
-    for (int p = 0; p < PART_COUNT; p++) begin
-      if (skid_count[p] != '0) begin
-        writes_idle = 1'b0;
-      end
-    end
-  end
+  assign writes_idle = queue_count == '0 && !stage_valid && buffer_count == '0 && !aw_valid
+                       && responses == '0;
 
   // CHECKS
-  for (genvar p = 0; p < PART_COUNT; p++) begin : g_checks
-    skid_overflow : assert property (@(posedge clk) skid_count[p] <= 3'(SKID));
-  end
+  queue_overflow : assert property (@(posedge clk) queue_count <= 3'(QUEUE));
+  skid_overflow : assert property (@(posedge clk) skid_count <= 3'(SKID));
+  idle_links : assert property (@(posedge clk) (pin_valid & ~(PART_COUNT'(active) << link)) == '0);
+  buffer_overrun : assert property (@(posedge clk) !(stage_valid && !stage_half && buffer_valid[BUFFER-1] && !buffer_move[BUFFER-2]));
+  fill_room : assert property (@(posedge clk) !(r_valid && filled == reserved));
 
 endmodule

@@ -328,7 +328,7 @@ module dg_regs_tb;
     write_register(REG_WORK_BASE1, 32'hB0100000);
     write_register(REG_DEPTH_BASE0, 32'hC0000000);
     write_register(REG_DEPTH_BASE1, 32'hC0100000);
-    check("frame set before accept", frame_pairs, 11'd0);
+    check("frame set before accept", frame_pairs, 11'd960);
     pulse(frame_accepted);
     check("frame_pairs", frame_pairs, 11'd640);
     check("frame_lines", frame_lines, 11'd540);

@@ -237,22 +237,21 @@ module dg_tile_writer_tb;
   int  link_sweep [PART_COUNT];
   int  link_start [PART_COUNT];
   int  link_beat [PART_COUNT];
-  int  drain_start [PART_COUNT];
   bit  link_busy [PART_COUNT];
   logic [PART_COUNT-1:0] ready_seen = '0;
   int  longest_drain = 0;
   int  drains = 0;
+  bit  paced = 1'b0;                     // eight beats in nine cycles, as the partition drains
 
   always @(posedge clk) begin
     for (int p = 0; p < PART_COUNT; p++) begin
       ready_seen[p] <= tout_ready[p];
       tout_valid[p] <= 1'b0;
       if (link_busy[p] && cycle >= link_start[p] && link_beat[p] < CORE_BEATS && ready_seen[p]
-          && (!random_stalls || $urandom_range(0, 9) < 8)) begin
+          && (!random_stalls || $urandom_range(0, 9) < 8) && !(paced && cycle % 9 == 8)) begin
         int r, c;
         r = link_beat[p] / 8;
         c = 4 * (link_beat[p] % 8);
-        if (link_beat[p] == 0) drain_start[p] = cycle;
         for (int k = 0; k < 4; k++) begin
           tout_data[TOUT_W*p + 10*k +: 10] <= 10'(core_depth(link_sweep[p], 32 * link_tile_x[p] + c + k,
                                                               32 * link_tile_y[p] + r));
@@ -265,7 +264,7 @@ module dg_tile_writer_tb;
           $display("ERROR drain_done[%0d] at beat %0d", p, link_beat[p]);
           errors++;
         end
-        if (cycle - drain_start[p] > longest_drain) longest_drain = cycle - drain_start[p];
+        if (cycle - link_start[p] > longest_drain) longest_drain = cycle - link_start[p];
         drains++;
         link_busy[p] = 1'b0;
       end
@@ -276,12 +275,12 @@ module dg_tile_writer_tb;
   // The writer sees the same handshake as the loader; the partition starts draining some time later.
   task automatic run_sweep(int sweep, int compute, int gap);
     int p;
-    p = 0;
     for (int ty = 0; ty < TY; ty++) begin
       for (int tx = 0; tx < TX; tx++) begin
         @(negedge clk);
-        while (link_busy[p]) @(negedge clk);
+        while (link_busy[0] && link_busy[1] && link_busy[2] && link_busy[3]) @(negedge clk);
         repeat (gap + $urandom_range(0, 3)) @(negedge clk);
+        do p = $urandom_range(0, PART_COUNT - 1); while (link_busy[p]);
         link_tile_x[p] = tx;
         link_tile_y[p] = ty;
         link_sweep[p] = sweep;
@@ -297,7 +296,6 @@ module dg_tile_writer_tb;
         @(negedge clk);
         dispatch_valid = 1'b0;
         dispatch_ready = 1'b0;
-        p = (p + 1) % PART_COUNT;
       end
     end
     for (int q = 0; q < PART_COUNT; q++) begin
@@ -347,15 +345,22 @@ module dg_tile_writer_tb;
 
     // Drain time against a fixed 64-cycle latency, with the loads spread as the loader spreads them
     random_stalls = 1'b0;
+    paced = 1'b1;
     fixed_latency = 64;
-    longest_drain = 0;
     alpha = 8'd1;
-    run_sweep(2, 3000, 550);
-    check_plane(2);
-    $display("FIGURE drain_cycles %0d", longest_drain);
+    for (int sweep = 0; sweep < 3; sweep++) begin
+      longest_drain = 0;
+      run_sweep(sweep, 3000, 550);
+      check_plane(sweep);
+      $display("FIGURE drain_cycles_sweep%0d %0d", sweep, longest_drain);
+      if (longest_drain > 500) begin
+        $display("ERROR drain of %0d cycles in sweep %0d", longest_drain, sweep);
+        errors++;
+      end
+    end
 
     $display("drains %0d, rows written %0d, D[prev] reads %0d", drains, row_writes, prev_reads);
-    if (drains != 6 * TX * TY) errors++;
+    if (drains != 8 * TX * TY) errors++;
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish;
