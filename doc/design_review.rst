@@ -101,7 +101,7 @@ has not passed yet; the testbench's pending list and the README say which.
    * - S2
      - Video has no backpressure, so an AXI write stall of 40 cycles loses luma silently.
      - high
-     - The luma writer holds eight beats and absorbs a stall of 64 cycles. A longer stall discards luma, sets DROP_LUMA and drops the frame. Luma has priority on the write address channel.
+     - The luma writer holds eight beats and absorbs a stall of 48 cycles. A longer stall discards luma, sets DROP_LUMA and drops the frame. Luma has priority on the write address channel.
      - testbench run ``luma_stall``
    * - S3
      - A one-cycle gap in ``vid_valid`` moves a counted sample onto an odd cycle, where its read meets the last update's write.

@@ -225,7 +225,8 @@ around it, with ``i = x >> 6``, ``fx = x & 63``, ``j = y // 36``, ``fy = ((y %
 - ``bottom = prior[j+1][i] * (64 - fx) + prior[j+1][i+1] * fx``
 - ``prior(x, y) = (top * (64 - fy) + bottom * fy + 2^17) >> 18``
 
-which gives an integer depth from 0 to 1023. ``i + 1`` and ``j + 1`` never pass
+which gives an integer depth from 0 to 1024. It reaches 1024 only when a prior
+field is 65,504 or more, and the clamp of the initial depth below limits it. ``i + 1`` and ``j + 1`` never pass
 15 inside a 960 x 540 frame.
 
 Initial depth and local cues
@@ -404,7 +405,7 @@ Luma plane
 The luma writer packs downscaled luma into 64-byte bursts of one row, and holds
 up to eight beats. On a full 1080p line the downscaler produces one sample a
 cycle, so a beat is complete every 16 cycles. The frame-buffer fabric must
-therefore accept a luma burst within 64 cycles. A longer stall overflows the
+therefore take a luma burst, address and all four beats, within 48 cycles. A longer stall overflows the
 buffer: the rest of the frame's luma is discarded, ``STATUS.DROP_LUMA`` is set
 and the frame is dropped at its end.
 

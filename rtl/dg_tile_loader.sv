@@ -50,98 +50,85 @@ module dg_tile_loader
   output logic [PART_COUNT-1:0]       load_started
 );
 
-  localparam int WINDOW = TILE + 2;          // samples per stored row, one beyond each side of the tile
-  localparam int SLICE = SAMPLES_PER_WORD + 2;
-  localparam int LAST_WORD = WORDS_PER_ROW - 1;
-  localparam int LAST_ROW = TILE - 1;
-  localparam int POINTS = 12;                // template points around one tile, 4 rows of 3
-  localparam int V_W = 22;                   // prior field times 64
+  localparam logic [3:0] LAST_WORD = 4'(WORDS_PER_ROW - 1);
+  localparam logic [5:0] LAST_ROW = 6'(TILE - 1);
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     IDLE,
-    PRIME,
-    HEADER_LUT,
-    HEADER_WINDOW,
+    FILL,
+    HEADER,
     ROWS
   } state_t;
 
-  typedef enum logic [1:0] {
-    KIND_DATA,
-    KIND_LUT,
-    KIND_WINDOW
-  } kind_t;
+  // Lane selection on the way out, for the columns that repeat the frame edge
+  typedef enum logic [2:0] {
+    SEND_WORD,
+    SEND_LEFT_FIRST,                          // all lanes from lane 2
+    SEND_LEFT_SECOND,                         // lanes 0 and 1 from lane 2
+    SEND_RIGHT_FIRST,                         // lanes 2 and 3 from lane 1
+    SEND_RIGHT_SECOND,                        // all lanes from lane 1 of the word before
+    SEND_LUT,
+    SEND_WINDOW
+  } send_t;
 
   state_t state;
-  logic   clk_data;
-  logic   busy;
   logic   accept;
-  logic   advance;                           // the pipeline moves on at this edge
+  logic   advance;                            // the pipeline moves on at this edge
 
   assign dispatch_ready = state == IDLE;
   assign accept = dispatch_valid && dispatch_ready;
 
   // TILE GEOMETRY
-  logic [1:0]        part;
-  logic [1:0]        sweep;
-  logic              first_sweep;
-  logic [4:0]        tile_x;
-  logic [4:0]        tile_y;
-  logic              left;
-  logic              right;
-  logic [5:0]        row_first;               // first tile row inside the frame
-  logic [5:0]        row_last;                // last tile row inside the frame
-  logic [5:0]        column_last;
-  logic [3:0]        grid_column;
-  logic signed [10:0] left_column;            // frame column of tile column 0
-  logic [9:0]        height;
-  logic [4:0]        columns;
-  logic [9:0]        bottom;
-
-  assign height = tile_lines[10:1];
-  assign columns = tile_pairs[9:5];
-  assign bottom = height + 10'd5 - {dispatch_tile_y, 5'd0};
-
-  // Geometry of the tile being accepted, for the fetch counters
+  logic       tile_clk;
+  logic [1:0] part;
+  logic [1:0] sweep;
+  logic       first_sweep;
+  logic [4:0] tile_x;
+  logic [4:0] tile_y;
+  logic       left;
+  logic       right;
+  logic [5:0] row_first;                      // tile rows inside the frame
+  logic [5:0] row_last;
+  logic [9:0] height;
+  logic [4:0] columns;
+  logic [9:0] bottom;
   logic [5:0] row_first_next;
   logic [5:0] row_last_next;
   logic [9:0] line_first_next;
 
+  assign height = tile_lines[10:1];
+  assign columns = tile_pairs[9:5];
+  assign bottom = height + 10'd5 - {dispatch_tile_y, 5'd0};
   assign row_first_next = dispatch_tile_y == '0 ? 6'(HALO) : '0;
-  assign row_last_next = bottom < 10'(LAST_ROW) ? bottom[5:0] : 6'(LAST_ROW);
+  assign row_last_next = bottom < 10'(LAST_ROW) ? bottom[5:0] : LAST_ROW;
   assign line_first_next = dispatch_tile_y == '0 ? '0 : {dispatch_tile_y, 5'd0} - 10'(HALO);
 
-  always_ff @(posedge clk_data) begin
-    if (accept) begin
-      part <= dispatch_part;
-      sweep <= dispatch_sweep;
-      first_sweep <= dispatch_sweep == 2'd0;
-      tile_x <= dispatch_tile_x;
-      tile_y <= dispatch_tile_y;
-      left <= dispatch_tile_x == '0;
-      right <= dispatch_tile_x == columns - 5'd1;
-      row_first <= row_first_next;
-      row_last <= row_last_next;
-      column_last <= dispatch_tile_x == columns - 5'd1 ? 6'(CORE + HALO - 1) : 6'(LAST_ROW);
-      grid_column <= dispatch_tile_x == '0 ? '0 : 4'(({dispatch_tile_x, 5'd0} - 10'(HALO)) >> 6);
-      left_column <= $signed({1'b0, dispatch_tile_x, 5'd0}) - 11'sd6;
-    end
-  end
-
-  // DATAPATH CLOCK
-  dg_clock_gate u_data_gate (
+  dg_clock_gate u_tile_gate (
     .clk       (clk),
-    .enable    (busy || dispatch_valid),
+    .enable    (accept),
     .scan_en   (scan_en),
-    .gated_clk (clk_data)
+    .gated_clk (tile_clk)
   );
 
+  always_ff @(posedge tile_clk) begin
+    part <= dispatch_part;
+    sweep <= dispatch_sweep;
+    first_sweep <= dispatch_sweep == 2'd0;
+    tile_x <= dispatch_tile_x;
+    tile_y <= dispatch_tile_y;
+    left <= dispatch_tile_x == '0;
+    right <= dispatch_tile_x == columns - 5'd1;
+    row_first <= row_first_next;
+    row_last <= row_last_next;
+  end
+
   // ROW FETCH
-  // Sweep 0 fetches the luma rows from one above to one below the tile rows inside the frame,
-  // sweeps 1 and 2 the rows inside the frame, luma and then depth. Rows beyond the frame repeat
-  // the edge row on the way out, so they are never fetched.
-  logic [5:0]         fetch_left;              // rows still to request
+  // Sweep 0 fetches luma from one row above to one row below the tile rows inside the
+  // frame, sweeps 1 and 2 fetch luma and then depth for the rows inside. Rows beyond the
+  // frame are sent again from the store rather than fetched.
+  logic [5:0]         fetch_left;             // rows still to request
   logic signed [10:0] fetch_line;
-  logic               fetch_depth;             // the luma burst of this row is out
+  logic               fetch_depth;            // the luma burst of this row is out
   logic [4:0]         outstanding;
   logic               request;
   logic               burst_done;
@@ -173,7 +160,7 @@ module dg_tile_loader
       ar_addr <= '0;
       ar_len <= '0;
     end else begin
-      if (state == IDLE && accept) begin
+      if (accept) begin
         if (dispatch_sweep == 2'd0) begin
           fetch_left <= (row_last_next - row_first_next) + 6'd3;
           fetch_line <= $signed({1'b0, line_first_next}) - 11'sd1;
@@ -207,40 +194,42 @@ module dg_tile_loader
     end
   end
 
-  // Byte of the four fetched luma beats that holds window entry j
-  function automatic int luma_source(int j, logic at_left, logic at_right);
-    if (at_left) begin
-      return j > 7 ? j - 7 : 0;
-    end else if (at_right) begin
-      return j + 9 < 47 ? j + 9 : 47;
-    end
-    return j + 9;
-  endfunction
-
-  // Sample of the six fetched depth beats that holds window entry j
-  function automatic int depth_source(int j, logic at_left, logic at_right);
-    if (at_left) begin
-      return j > 7 ? j - 7 : 0;
-    end else if (at_right) begin
-      return j + 1 < 39 ? j + 1 : 39;
-    end
-    return j + 1;
-  endfunction
-
   // ROW RECEIVE
-  // Incoming luma goes to the next-row store N and depth to C, both already clamped to the frame:
-  // entry j holds frame column clamp(left_column - 1 + j). The stored rows move on together.
-  logic [7:0]         store_next [WINDOW];     // N: incoming luma
-  logic [7:0]         store_below [WINDOW];    // B
-  logic [DEPTH_W-1:0] store_centre [WINDOW];   // C: centre luma, or incoming depth after sweep 0
-  logic [DEPTH_W-1:0] store_above [WINDOW];    // A: upper luma, or current depth after sweep 0
-  logic               row_full;
-  logic [3:0]         row_beat;
-  logic               beat_in;
-  logic               shift_rows;
+  // A row is complete after four luma beats, and in sweeps 1 and 2 six depth beats more.
+  // The beats of a left tile go one slot further, because it is fetched from column 0.
+  // The first three depth beats go straight into the row being sent, so each waits until
+  // the words that read its slot are out, or the row is finished with.
+  logic       row_full;
+  logic [3:0] row_beat;
+  logic       beat_in;
+  logic       luma_beat;
+  logic [3:0] luma_write;
+  logic [5:0] depth_write;
+  logic [2:0] depth_slot;
+  logic [3:0] slot_word;                      // last word that reads the depth slot
+  logic       slot_free;
+  logic       load;
+  logic       below_valid;
+  logic       moving;
+  logic       step;
+  logic [3:0] word;
 
-  assign r_ready = state != IDLE && !row_full;
+  assign depth_slot = 3'(row_beat - 4'd4) + 3'(left);
+  assign slot_word = {depth_slot, 1'b1};
+  assign slot_free = depth_slot >= 3'd3 || !below_valid
+                     || (moving && (word > slot_word || (word == slot_word && step)));
+  assign r_ready = state != IDLE && !row_full && (row_beat < 4'd4 || slot_free);
   assign beat_in = r_valid && r_ready;
+  assign luma_beat = beat_in && row_beat < 4'd4;
+
+  assign luma_write[0] = luma_beat && row_beat == 4'd0;
+  assign luma_write[1] = luma_beat && row_beat == (left ? 4'd0 : 4'd1);
+  assign luma_write[2] = luma_beat && row_beat == (left ? 4'd1 : 4'd2);
+  assign luma_write[3] = luma_beat && row_beat == (left || right ? 4'd2 : 4'd3);
+
+  for (genvar k = 0; k < 6; k++) begin : g_depth_write
+    assign depth_write[k] = beat_in && row_beat >= 4'd4 && depth_slot == 3'(k);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -254,293 +243,85 @@ module dg_tile_loader
         end else begin
           row_beat <= row_beat + 4'd1;
         end
-      end else if (shift_rows) begin
+      end else if (load) begin
         row_full <= 1'b0;
       end
     end
   end
 
-  always_ff @(posedge clk_data) begin
-    for (int j = 0; j < WINDOW; j++) begin
-      if (beat_in && row_beat < 4'd4 && row_beat[1:0] == 2'(luma_source(j, left, right) / 16)) begin
-        store_next[j] <= r_data[8*(luma_source(j, left, right) % 16) +: 8];
-      end
-      if (shift_rows) begin
-        store_below[j] <= store_next[j];
-        store_above[j] <= store_centre[j];
-      end
-      if (shift_rows && first_sweep) begin
-        store_centre[j] <= DEPTH_W'(store_below[j]);
-      end else if (beat_in && row_beat >= 4'd4
-                   && row_beat - 4'd4 == 4'(depth_source(j, left, right) / 8)) begin
-        store_centre[j] <= r_data[SAMPLE_W*(depth_source(j, left, right) % 8) +: DEPTH_W];
-      end
-    end
-  end
+  // ROW SEQUENCE
+  // Sweep 0 first passes two rows through the store without sending them, so that the
+  // window holds the rows above, at and below tile row 0. A row that is sent again
+  // rotates in place, and a row that moves on is replaced by the incoming row at its end.
+  logic [1:0] prime;                          // rows still to pass before sending
+  logic [5:0] row;
+  logic       second_header;
+  logic       row_end;
+  logic       points_ready;
+  logic       issue_word;
+  logic       issue_header;
 
-  // TEMPLATE POINTS
-  // The twelve grid points around the tile are read once per tile in sweep 0, after the grid
-  // row of the first frame row has been found by repeated subtraction.
-  logic [15:0] points [POINTS];
-  logic [3:0]  point_asked;
-  logic [3:0]  point_got;
-  logic        dividing;
-  logic [9:0]  divide_rest;
-  logic [3:0]  grid_row;
-  logic        points_ready;
-  logic [3:0]  ask_row;
-  logic [3:0]  ask_column;
-  logic [4:0]  ask_row_sum;
-  logic [4:0]  ask_column_sum;
-
-  assign ask_row_sum = 5'(grid_row) + 5'(point_asked / 4'd3);
-  assign ask_column_sum = 5'(grid_column) + 5'(point_asked % 4'd3);
-  assign ask_row = ask_row_sum > 5'd15 ? 4'd15 : ask_row_sum[3:0];
-  assign ask_column = ask_column_sum > 5'd15 ? 4'd15 : ask_column_sum[3:0];
-  assign template_point = {ask_row, ask_column};
-  assign points_ready = point_got == 4'(POINTS);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      dividing <= 1'b0;
-      divide_rest <= '0;
-      grid_row <= '0;
-      point_asked <= '0;
-      point_got <= '0;
-      template_request <= 1'b0;
-    end else begin
-      if (accept) begin
-        dividing <= dispatch_sweep == 2'd0;
-        divide_rest <= line_first_next;
-        grid_row <= '0;
-        point_asked <= '0;
-        point_got <= dispatch_sweep == 2'd0 ? '0 : 4'(POINTS);
-      end else if (dividing) begin
-        if (divide_rest >= 10'(GRID_DY)) begin
-          divide_rest <= divide_rest - 10'(GRID_DY);
-          grid_row <= grid_row + 4'd1;
-        end else begin
-          dividing <= 1'b0;
-          template_request <= 1'b1;
-        end
-      end
-      if (template_request && template_grant) begin
-        point_asked <= point_asked + 4'd1;
-        if (point_asked == 4'(POINTS - 1)) begin
-          template_request <= 1'b0;
-        end
-      end
-      if (template_valid && !points_ready) begin
-        point_got <= point_got + 4'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk_data) begin
-    if (template_valid && !points_ready) begin
-      points[point_got] <= template_read_data[63:48];
-    end
-  end
-
-  // ROW PRIOR
-  // For each tile row the prior is first interpolated down the three grid columns,
-  // V = P[j] * (64 - fy) + P[j+1] * fy, one column a cycle through a three-stage pipeline.
-  // The two column slopes are then taken, and the row set waits until its first word passes.
-  logic              v_ready;                  // v_next holds the row that goes out next
-  logic              v_running;
-  logic              v_finished;
-  logic [5:0]        v_row;
-  logic [5:0]        v_remainder;              // frame row modulo 36
-  logic [1:0]        v_grid;                   // grid row relative to the first one
-  logic [5:0]        v_fraction;
-  logic [1:0]        v_column;
-  logic [2:0]        v_stage_valid;
-  logic [1:0]        v_stage_column [3];
-  logic signed [16:0] v_difference;
-  logic [15:0]       v_base [2];
-  logic signed [22:0] v_product;
-  logic [V_W-1:0]    v_column_value [3];
-  logic [V_W-1:0]    v_next_base [2];
-  logic signed [V_W:0] v_next_slope [2];
-  logic [V_W-1:0]    v_base_row [2];
-  logic signed [V_W:0] v_slope_row [2];
-  logic              v_start;
-  logic              v_capture;
-  logic [3:0]        v_point;
-  logic [14:0]       v_scaled;
-
-  assign v_start = first_sweep && state != IDLE && points_ready && !v_ready && !v_running
-                   && !v_finished;
-  assign v_point = 4'(v_grid) * 4'd3 + 4'(v_column);
-  assign v_scaled = 15'(v_remainder) * 15'd455;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      v_ready <= 1'b0;
-      v_running <= 1'b0;
-      v_finished <= 1'b0;
-      v_row <= '0;
-      v_remainder <= '0;
-      v_grid <= '0;
-      v_column <= '0;
-      v_stage_valid <= '0;
-    end else begin
-      if (accept) begin
-        v_ready <= 1'b0;
-        v_running <= 1'b0;
-        v_finished <= 1'b0;
-        v_row <= '0;
-        v_grid <= '0;
-      end else if (dividing) begin
-        v_remainder <= 6'(divide_rest);
-      end else begin
-        if (v_start) begin
-          v_running <= 1'b1;
-          v_column <= '0;
-        end else if (v_running && v_column != 2'd3) begin
-          v_column <= v_column + 2'd1;
-        end
-
-        v_stage_valid <= {v_stage_valid[1:0], v_running && v_column != 2'd3};
-
-        if (v_stage_valid[2] && v_stage_column[2] == 2'd2) begin
-          v_running <= 1'b0;
-          v_ready <= 1'b1;
-        end
-
-        if (v_capture) begin
-          v_ready <= 1'b0;
-          v_row <= v_row + 6'd1;
-          if (v_row == 6'(LAST_ROW)) begin
-            v_finished <= 1'b1;
-          end
-          if (v_row >= row_first && v_row < row_last) begin
-            if (v_remainder == 6'(GRID_DY - 1)) begin
-              v_remainder <= '0;
-              v_grid <= v_grid + 2'd1;
-            end else begin
-              v_remainder <= v_remainder + 6'd1;
-            end
-          end
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk_data) begin
-    if (v_start) begin
-      v_fraction <= v_scaled[13:8];
-    end
-
-    // Column pipeline
-    v_stage_column[0] <= v_column;
-    v_stage_column[1] <= v_stage_column[0];
-    v_stage_column[2] <= v_stage_column[1];
-    v_difference <= $signed({1'b0, points[v_point + 4'd3]}) - $signed({1'b0, points[v_point]});
-    v_base[0] <= points[v_point];
-    v_product <= v_difference * $signed({1'b0, v_fraction});
-    v_base[1] <= v_base[0];
-    if (v_stage_valid[1]) begin
-      v_column_value[v_stage_column[1]] <= V_W'($signed({1'b0, v_base[1], 6'd0}) + v_product);
-    end
-
-    // Slopes of the two grid cells
-    if (v_stage_valid[2] && v_stage_column[2] == 2'd2) begin
-      v_next_base[0] <= v_column_value[0];
-      v_next_base[1] <= v_column_value[1];
-      v_next_slope[0] <= $signed({1'b0, v_column_value[1]}) - $signed({1'b0, v_column_value[0]});
-      v_next_slope[1] <= $signed({1'b0, v_column_value[2]}) - $signed({1'b0, v_column_value[1]});
-    end
-
-    if (v_capture) begin
-      v_base_row <= v_next_base;
-      v_slope_row <= v_next_slope;
-    end
-  end
-
-  // WORD ISSUE
-  // Tile row r is built from the stored rows of frame row clamp(32 ty - 6 + r). The rows move on
-  // only while that frame row moves, so edge rows are sent again without a new fetch.
-  logic [1:0]  prime_left;
-  logic [5:0]  row;
-  logic [3:0]  word;
-  logic        shift_due;
-  logic        issue;
-  logic        issue_data;
-  logic        row_moves;
-  logic        word_last;
-
-  assign row_moves = row >= row_first && row < row_last;
-  assign word_last = word == 4'(LAST_WORD);
-  assign issue_data = state == ROWS && advance && !shift_due
-                      && !(word == '0 && first_sweep && !v_ready);
-  assign issue = issue_data || (advance && (state == HEADER_LUT || state == HEADER_WINDOW));
-
-  always_comb begin
-    shift_rows = 1'b0;
-    if (state == PRIME && prime_left != '0 && row_full) begin
-      shift_rows = 1'b1;
-    end else if (state == ROWS && shift_due && row_full) begin
-      shift_rows = 1'b1;
-    end else if (issue_data && word_last && row_moves && row_full) begin
-      shift_rows = 1'b1;
-    end
-  end
+  assign moving = state == FILL || (row >= row_first && row < row_last);
+  assign step = below_valid && (state == FILL ? prime != '0 && (prime != 2'd1 || word != 4'd5 || points_ready)
+                                              : state == ROWS && advance);
+  assign row_end = step && word == LAST_WORD;
+  assign load = row_full && (!below_valid || (row_end && moving));
+  assign issue_word = step && state == ROWS;
+  assign issue_header = state == HEADER && advance;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      prime_left <= '0;
-      row <= '0;
+      prime <= '0;
+      below_valid <= 1'b0;
       word <= '0;
-      shift_due <= 1'b0;
+      row <= '0;
+      second_header <= 1'b0;
     end else begin
+      if (load) begin
+        below_valid <= 1'b1;
+      end else if (row_end && moving) begin
+        below_valid <= 1'b0;
+      end
+
+      if (step) begin
+        word <= word == LAST_WORD ? '0 : word + 4'd1;
+      end
+
       case (state)
         IDLE: begin
           if (accept) begin
-            state <= PRIME;
-            prime_left <= dispatch_sweep == 2'd0 ? 2'd3 : 2'd1;
+            state <= FILL;
+            prime <= dispatch_sweep == 2'd0 ? 2'd2 : 2'd0;
+            below_valid <= 1'b0;
             row <= '0;
-            word <= '0;
-            shift_due <= 1'b0;
+            second_header <= 1'b0;
           end
         end
 
-        PRIME: begin
-          if (shift_rows) begin
-            prime_left <= prime_left - 2'd1;
+        FILL: begin
+          if (row_end) begin
+            prime <= prime - 2'd1;
           end
-          if (prime_left == '0 && (!first_sweep || v_ready)) begin
-            state <= HEADER_LUT;
+          if (prime == '0 && below_valid) begin
+            state <= HEADER;
           end
         end
 
-        HEADER_LUT: begin
+        HEADER: begin
           if (advance) begin
-            state <= HEADER_WINDOW;
-          end
-        end
-
-        HEADER_WINDOW: begin
-          if (advance) begin
-            state <= ROWS;
+            second_header <= 1'b1;
+            if (second_header) begin
+              state <= ROWS;
+            end
           end
         end
 
         default: begin
-          if (shift_due && row_full) begin
-            shift_due <= 1'b0;
-          end
-          if (issue_data) begin
-            if (word_last) begin
-              word <= '0;
-              row <= row + 6'd1;
-              shift_due <= row_moves && !row_full;
-              if (row == 6'(LAST_ROW)) begin
-                state <= IDLE;
-              end
-            end else begin
-              word <= word + 4'd1;
+          if (row_end) begin
+            row <= row + 6'd1;
+            if (row == LAST_ROW) begin
+              state <= IDLE;
             end
           end
         end
@@ -548,234 +329,173 @@ module dg_tile_loader
     end
   end
 
-  // ISSUE STAGE
-  // Words of an edge tile take their values from the nearest sample inside the frame, which
-  // may sit in the next word (left edge) or the word before (right edge). The word is therefore
-  // computed at the clamped word position and each lane picks its source lane on the way out.
-  logic [3:0]         compute_word;
-  logic [5:0]         column_first;
-  logic signed [10:0] word_column;
+  // ROW STORE
+  logic [7:0]         above [6];
+  logic [7:0]         centre [6];
+  logic [7:0]         below [6];
+  logic [DEPTH_W-1:0] depth [SAMPLES_PER_WORD];
+  logic               left_word;
 
-  assign column_first = left ? 6'(HALO) : '0;
-  assign compute_word = (left && word == '0) ? 4'd1 : (right && word == 4'(LAST_WORD)) ? 4'(LAST_WORD - 1) : word;
-  assign word_column = left_column + $signed({5'd0, compute_word, 2'd0});
+  assign left_word = left && word == '0;
 
-  logic                p0_valid;
-  kind_t               p0_kind;
-  logic [1:0]          p0_part;
-  logic                p0_first;
-  logic [1:0]          p0_source [SAMPLES_PER_WORD];
-  logic                p0_cell [SAMPLES_PER_WORD];
-  logic [5:0]          p0_fraction [SAMPLES_PER_WORD];
-  logic [7:0]          p0_above [SLICE];
-  logic [7:0]          p0_centre [SLICE];
-  logic [7:0]          p0_below [SLICE];
-  logic [DEPTH_W-1:0]  p0_depth [SLICE];
+  dg_tile_loader_rows u_rows (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .first_sweep (first_sweep),
+    .left        (left),
+    .right       (right),
+    .r_data      (r_data),
+    .luma_write  (luma_write),
+    .depth_write (depth_write),
+    .step        (step),
+    .load        (load),
+    .hold        (!moving),
+    .word        (word),
+    .left_word   (left_word),
+    .above       (above),
+    .centre      (centre),
+    .below       (below),
+    .depth       (depth)
+  );
+
+  // PRIOR
+  logic [10:0] prior [SAMPLES_PER_WORD];
+
+  dg_tile_loader_prior u_prior (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .start              (accept && dispatch_sweep == 2'd0),
+    .tile_x             (dispatch_tile_x),
+    .first_line         (line_first_next),
+    .even               (!tile_x[0]),
+    .template_request   (template_request),
+    .template_point     (template_point),
+    .template_grant     (template_grant),
+    .template_valid     (template_valid),
+    .template_read_data (template_read_data),
+    .points_ready       (points_ready),
+    .step               (step),
+    .word               (word),
+    .live               (first_sweep && moving && (state == ROWS || prime == 2'd1)),
+    .prior              (prior)
+  );
+
+  // PIPELINE
+  // Every stage moves together and holds while the word at the end waits for its link.
+  logic                  pipe_clk;
+  logic [PART_COUNT-1:0] ready_seen;
+  logic                  launch;
+  logic                  valid [1:2];
+  send_t                 send [1:2];
+  logic [1:0]            target [1:2];
+  logic                  cues [1:2];         // the word carries the local cues of sweep 0
+  send_t                 send_next;
+
+  assign launch = valid[2] && ready_seen[target[2]];
+  assign advance = !valid[2] || ready_seen[target[2]];
+
+  always_comb begin
+    send_next = SEND_WORD;
+    if (state == HEADER) begin
+      send_next = second_header ? SEND_WINDOW : SEND_LUT;
+    end else if (left && word == 4'd0) begin
+      send_next = SEND_LEFT_FIRST;
+    end else if (left && word == 4'd1) begin
+      send_next = SEND_LEFT_SECOND;
+    end else if (right && word == LAST_WORD - 4'd1) begin
+      send_next = SEND_RIGHT_FIRST;
+    end else if (right && word == LAST_WORD) begin
+      send_next = SEND_RIGHT_SECOND;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      p0_valid <= 1'b0;
-      p0_kind <= KIND_DATA;
-      p0_part <= '0;
-      p0_first <= 1'b0;
+      valid[1] <= 1'b0;
+      valid[2] <= 1'b0;
     end else if (advance) begin
-      p0_valid <= issue;
-      p0_kind <= state == HEADER_LUT ? KIND_LUT : state == HEADER_WINDOW ? KIND_WINDOW : KIND_DATA;
-      p0_part <= part;
-      p0_first <= issue_data && word == '0 && first_sweep;
+      valid[1] <= issue_word || issue_header;
+      valid[2] <= valid[1];
     end
   end
 
-  always_ff @(posedge clk_data) begin
-    if (advance) begin
-      for (int k = 0; k < SAMPLES_PER_WORD; k++) begin
-        logic [5:0]          column;
-        logic [5:0]          clamped;
-        logic signed [10:0] frame_column;
-        column = {word, 2'(k)};
-        if (column < column_first) begin
-          clamped = column_first;
-        end else if (column > column_last) begin
-          clamped = column_last;
-        end else begin
-          clamped = column;
-        end
-        p0_source[k] <= 2'(clamped - {compute_word, 2'd0});
-        frame_column = word_column + 11'(k);
-        p0_cell[k] <= frame_column[9:6] != grid_column;
-        p0_fraction[k] <= frame_column[5:0];
-      end
-      for (int i = 0; i < SLICE; i++) begin
-        p0_above[i] <= store_above[{compute_word, 2'd0} + 6'(i)][7:0];
-        p0_centre[i] <= store_centre[{compute_word, 2'd0} + 6'(i)][7:0];
-        p0_below[i] <= store_below[{compute_word, 2'd0} + 6'(i)];
-        p0_depth[i] <= store_above[{compute_word, 2'd0} + 6'(i)];
-      end
+  dg_clock_gate u_pipe_gate (
+    .clk       (clk),
+    .enable    (advance),
+    .scan_en   (scan_en),
+    .gated_clk (pipe_clk)
+  );
+
+  always_ff @(posedge pipe_clk) begin
+    send[1] <= send_next;
+    target[1] <= part;
+    cues[1] <= first_sweep;
+    send[2] <= send[1];
+    target[2] <= target[1];
+    cues[2] <= cues[1];
+  end
+
+  // STAGE 1: COLUMN SUMS AND PRIOR
+  // The centre luma also gives the guide. After sweep 0 the guide comes from the row being
+  // sent and the loaded depth takes the place of the prior.
+  logic [9:0]        column_sum [6];
+  logic signed [8:0] rise [6];
+  logic [7:0]        luma [SAMPLES_PER_WORD];
+  logic [10:0]       base [SAMPLES_PER_WORD];
+
+  always_ff @(posedge pipe_clk) begin
+    for (int j = 0; j < 6; j++) begin
+      column_sum[j] <= 10'(above[j]) + {1'b0, centre[j], 1'b0} + 10'(below[j]);
+      rise[j] <= $signed({1'b0, below[j]}) - $signed({1'b0, above[j]});
+    end
+    for (int k = 0; k < SAMPLES_PER_WORD; k++) begin
+      luma[k] <= first_sweep ? centre[k + 1] : below[k + 1];
+      base[k] <= first_sweep ? prior[k] : 11'(depth[k]);
     end
   end
 
-  assign v_capture = advance && p0_valid && p0_first;
+  // STAGE 2: GRADIENT MAGNITUDE AND LUMA TERM
+  // A term (gain * x) >> 6 plus an integer p is (gain * x + 64 p) >> 6, so each gain
+  // product and the sum that follows it are one multiply-accumulate.
+  logic [7:0]          magnitude [SAMPLES_PER_WORD];
+  logic signed [11:0]  partial [SAMPLES_PER_WORD];
+  logic [GUIDE_W-1:0]  guide [SAMPLES_PER_WORD];
+  logic signed [7:0]   gain_luma;
+  logic signed [7:0]   gain_contrast;
 
-  // STAGE 1: COLUMN SUMS AND LUMA TERM
-  logic                p1_valid;
-  kind_t               p1_kind;
-  logic [1:0]          p1_part;
-  logic [1:0]          p1_source [SAMPLES_PER_WORD];
-  logic                p1_cell [SAMPLES_PER_WORD];
-  logic [5:0]          p1_fraction [SAMPLES_PER_WORD];
-  logic [9:0]          p1_sum [SLICE];
-  logic signed [8:0]   p1_rise [SLICE];
-  logic signed [16:0]  p1_luma [SAMPLES_PER_WORD];
-  logic [GUIDE_W-1:0]  p1_guide [SAMPLES_PER_WORD];
+  assign gain_luma = cues[1] ? $signed(tile_gain_luma) : '0;
+  assign gain_contrast = cues[2] ? $signed(tile_gain_contrast) : '0;
 
-  always_ff @(posedge clk_data) begin
-    if (advance) begin
-      p1_kind <= p0_kind;
-      p1_part <= p0_part;
-      p1_source <= p0_source;
-      p1_cell <= p0_cell;
-      p1_fraction <= p0_fraction;
-      for (int i = 0; i < SLICE; i++) begin
-        p1_sum[i] <= 10'(p0_above[i]) + {1'b0, p0_centre[i], 1'b0} + 10'(p0_below[i]);
-        p1_rise[i] <= $signed({1'b0, p0_below[i]}) - $signed({1'b0, p0_above[i]});
-      end
-      for (int k = 0; k < SAMPLES_PER_WORD; k++) begin
-        if (first_sweep) begin
-          p1_luma[k] <= $signed(tile_gain_luma) * (17'($signed({1'b0, p0_centre[k+1]})) - 17'sd128);
-          p1_guide[k] <= p0_centre[k+1][7:2];
-        end else begin
-          p1_luma[k] <= 17'(p0_depth[k+1]);
-          p1_guide[k] <= p0_below[k+1][7:2];
-        end
-      end
+  always_ff @(posedge pipe_clk) begin
+    for (int k = 0; k < SAMPLES_PER_WORD; k++) begin
+      logic signed [10:0] gradient_x;
+      logic signed [10:0] gradient_y;
+      logic [10:0]        sum;
+      logic signed [17:0] scaled;
+      gradient_x = $signed({1'b0, column_sum[k + 2]}) - $signed({1'b0, column_sum[k]});
+      gradient_y = 11'(rise[k]) + (11'(rise[k + 1]) <<< 1) + 11'(rise[k + 2]);
+      // |g| = (g ^ s) + s with s the sign, so both magnitudes fold into one add
+      sum = 11'(gradient_x ^ {11{gradient_x[10]}}) + 11'(gradient_y ^ {11{gradient_y[10]}})
+            + 11'(gradient_x[10]) + 11'(gradient_y[10]);
+      magnitude[k] <= sum[10:8] != '0 ? 8'd255 : sum[7:0];
+      scaled = gain_luma * $signed({~luma[k][7], luma[k][6:0]}) + $signed({1'b0, base[k], 6'd0});
+      partial[k] <= 12'(scaled >>> 6);
+      guide[k] <= luma[k][7:2];
     end
   end
 
-  // STAGE 2: GRADIENTS AND PRIOR PRODUCT
-  logic                p2_valid;
-  kind_t               p2_kind;
-  logic [1:0]          p2_part;
-  logic [1:0]          p2_source [SAMPLES_PER_WORD];
-  logic signed [10:0]  p2_gx [SAMPLES_PER_WORD];
-  logic signed [10:0]  p2_gy [SAMPLES_PER_WORD];
-  logic signed [28:0]  p2_product [SAMPLES_PER_WORD];
-  logic [V_W-1:0]      p2_base [SAMPLES_PER_WORD];
-  logic signed [10:0]  p2_luma [SAMPLES_PER_WORD];
-  logic [GUIDE_W-1:0]  p2_guide [SAMPLES_PER_WORD];
-
-  always_ff @(posedge clk_data) begin
-    if (advance) begin
-      p2_kind <= p1_kind;
-      p2_part <= p1_part;
-      p2_source <= p1_source;
-      p2_guide <= p1_guide;
-      for (int k = 0; k < SAMPLES_PER_WORD; k++) begin
-        p2_gx[k] <= $signed({1'b0, p1_sum[k+2]}) - $signed({1'b0, p1_sum[k]});
-        p2_gy[k] <= 11'(p1_rise[k]) + (11'(p1_rise[k+1]) <<< 1) + 11'(p1_rise[k+2]);
-        if (first_sweep) begin
-          p2_product[k] <= v_slope_row[p1_cell[k]] * $signed({1'b0, p1_fraction[k]});
-          p2_base[k] <= v_base_row[p1_cell[k]];
-          p2_luma[k] <= 11'(p1_luma[k] >>> 6);
-        end else begin
-          // The loaded depth rides the prior path, as a base whose interpolation returns it
-          p2_product[k] <= '0;
-          p2_base[k] <= {p1_luma[k][DEPTH_W-1:0], 12'd0};
-          p2_luma[k] <= '0;
-        end
-      end
-    end
-  end
-
-  // STAGE 3: MAGNITUDE AND PRIOR
-  logic                p3_valid;
-  kind_t               p3_kind;
-  logic [1:0]          p3_part;
-  logic [1:0]          p3_source [SAMPLES_PER_WORD];
-  logic [10:0]         p3_magnitude [SAMPLES_PER_WORD];
-  logic [DEPTH_W-1:0]  p3_prior [SAMPLES_PER_WORD];
-  logic signed [10:0]  p3_luma [SAMPLES_PER_WORD];
-  logic [GUIDE_W-1:0]  p3_guide [SAMPLES_PER_WORD];
-
-  always_ff @(posedge clk_data) begin
-    if (advance) begin
-      p3_kind <= p2_kind;
-      p3_part <= p2_part;
-      p3_source <= p2_source;
-      p3_guide <= p2_guide;
-      p3_luma <= p2_luma;
-      for (int k = 0; k < SAMPLES_PER_WORD; k++) begin
-        logic [28:0] numerator;
-        // |g| = (g ^ s) + s with s the sign, so both magnitudes fold into one add
-        p3_magnitude[k] <= 11'(p2_gx[k] ^ {11{p2_gx[k][10]}}) + 11'(p2_gy[k] ^ {11{p2_gy[k][10]}})
-                           + 11'(p2_gx[k][10]) + 11'(p2_gy[k][10]);
-        numerator = 29'({p2_base[k], 6'd0}) + 29'(p2_product[k]) + 29'(1 << 17);
-        p3_prior[k] <= numerator[27:18];
-      end
-    end
-  end
-
-  // STAGE 4: CONTRAST TERM
-  logic                p4_valid;
-  kind_t               p4_kind;
-  logic [1:0]          p4_part;
-  logic [1:0]          p4_source [SAMPLES_PER_WORD];
-  logic signed [15:0]  p4_contrast [SAMPLES_PER_WORD];
-  logic signed [11:0]  p4_partial [SAMPLES_PER_WORD];
-  logic [GUIDE_W-1:0]  p4_guide [SAMPLES_PER_WORD];
-
-  always_ff @(posedge clk_data) begin
-    if (advance) begin
-      p4_kind <= p3_kind;
-      p4_part <= p3_part;
-      p4_source <= p3_source;
-      p4_guide <= p3_guide;
-      for (int k = 0; k < SAMPLES_PER_WORD; k++) begin
-        logic [7:0] limited;
-        limited = p3_magnitude[k][10:8] != '0 ? 8'd255 : p3_magnitude[k][7:0];
-        if (first_sweep) begin
-          p4_contrast[k] <= $signed(tile_gain_contrast) * $signed({1'b0, limited});
-        end else begin
-          p4_contrast[k] <= '0;
-        end
-        p4_partial[k] <= $signed({2'b0, p3_prior[k]}) + 12'(p3_luma[k]);
-      end
-    end
-  end
-
-  // STAGE 5: SUM AND CLAMP
-  logic                p5_valid;
-  kind_t               p5_kind;
-  logic [1:0]          p5_part;
-  logic [1:0]          p5_source [SAMPLES_PER_WORD];
-  logic [DEPTH_W-1:0]  p5_depth [SAMPLES_PER_WORD];
-  logic [GUIDE_W-1:0]  p5_guide [SAMPLES_PER_WORD];
-
-  always_ff @(posedge clk_data) begin
-    if (advance) begin
-      p5_kind <= p4_kind;
-      p5_part <= p4_part;
-      p5_source <= p4_source;
-      p5_guide <= p4_guide;
-      for (int k = 0; k < SAMPLES_PER_WORD; k++) begin
-        logic signed [12:0] total;
-        total = 13'(p4_partial[k]) + 13'(p4_contrast[k] >>> 6);
-        if (total < 0) begin
-          p5_depth[k] <= '0;
-        end else if (total > 13'sd1023) begin
-          p5_depth[k] <= 10'd1023;
-        end else begin
-          p5_depth[k] <= total[DEPTH_W-1:0];
-        end
-      end
-    end
-  end
-
-  // STAGE 6: WORD
-  logic                out_valid;
-  logic [1:0]          out_part;
-  logic                out_first;
-  logic [TIN_W-1:0]    out_word;
+  // OUTPUT WORD
+  logic [TIN_W-1:0]    link_word;
+  logic [SAMPLE_W-1:0] sample [SAMPLES_PER_WORD];
+  logic [SAMPLE_W-1:0] sent [SAMPLES_PER_WORD];
+  logic [TIN_W-1:0]    word_out;
   logic [TIN_W-1:0]    header;
+  logic [5:0]          column_first;
+  logic [5:0]          column_last;
+
+  assign column_first = left ? 6'(HALO) : '0;
+  assign column_last = right ? 6'(CORE + HALO - 1) : LAST_ROW;
 
   always_comb begin
     header = '0;
@@ -787,53 +507,52 @@ module dg_tile_loader
     header[H1_SWEEP_LSB +: 2] = sweep;
     header[H1_TILE_X_LSB +: 5] = tile_x;
     header[H1_TILE_Y_LSB +: 5] = tile_y;
-  end
 
-  always_ff @(posedge clk_data) begin
-    if (advance) begin
-      out_part <= p5_part;
-      out_first <= p5_kind == KIND_LUT;
-      case (p5_kind)
-        KIND_LUT: out_word <= tile_lut;
-        KIND_WINDOW: out_word <= header;
-        default: begin
-          for (int k = 0; k < SAMPLES_PER_WORD; k++) begin
-            out_word[SAMPLE_W*k +: SAMPLE_W] <= {p5_guide[p5_source[k]], p5_depth[p5_source[k]]};
-          end
-        end
-      endcase
+    for (int k = 0; k < SAMPLES_PER_WORD; k++) begin
+      logic signed [18:0] scaled;
+      logic signed [12:0] total;
+      logic [DEPTH_W-1:0] limited;
+      scaled = gain_contrast * $signed({1'b0, magnitude[k]}) + $signed({partial[k], 6'd0});
+      total = 13'(scaled >>> 6);
+      if (total < 0) begin
+        limited = '0;
+      end else if (total > 13'sd1023) begin
+        limited = 10'd1023;
+      end else begin
+        limited = total[DEPTH_W-1:0];
+      end
+      sample[k] = {guide[k], limited};
+      sent[k] = link_word[SAMPLE_W*k +: SAMPLE_W];
     end
-  end
 
-  // PIPELINE CONTROL
-  // Every stage moves together and holds while the word at the end waits for its link.
-  logic [PART_COUNT-1:0] ready_seen;
-  logic                  launch;
-
-  assign launch = out_valid && ready_seen[out_part];
-  assign advance = !out_valid || ready_seen[out_part];
-  assign busy = state != IDLE || p0_valid || p1_valid || p2_valid || p3_valid || p4_valid
-                || p5_valid || out_valid;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      p1_valid <= 1'b0;
-      p2_valid <= 1'b0;
-      p3_valid <= 1'b0;
-      p4_valid <= 1'b0;
-      p5_valid <= 1'b0;
-      out_valid <= 1'b0;
-    end else if (advance) begin
-      p1_valid <= p0_valid;
-      p2_valid <= p1_valid;
-      p3_valid <= p2_valid;
-      p4_valid <= p3_valid;
-      p5_valid <= p4_valid;
-      out_valid <= p5_valid;
-    end
+    case (send[2])
+      SEND_LUT: word_out = tile_lut;
+      SEND_WINDOW: word_out = header;
+      SEND_LEFT_FIRST: word_out = {4{sample[2]}};
+      SEND_LEFT_SECOND: word_out = {sample[3], sample[2], sample[2], sample[2]};
+      SEND_RIGHT_FIRST: word_out = {sample[1], sample[1], sample[1], sample[0]};
+      SEND_RIGHT_SECOND: word_out = {4{sent[1]}};
+      default: word_out = {sample[3], sample[2], sample[1], sample[0]};
+    endcase
   end
 
   // TILE-IN LINKS
+  // One word register feeds all four links, and only the link whose valid is set takes it.
+  logic launch_clk;
+
+  assign tin_data = {PART_COUNT{link_word}};
+
+  dg_clock_gate u_launch_gate (
+    .clk       (clk),
+    .enable    (launch),
+    .scan_en   (scan_en),
+    .gated_clk (launch_clk)
+  );
+
+  always_ff @(posedge launch_clk) begin
+    link_word <= word_out;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_seen <= '0;
@@ -842,16 +561,8 @@ module dg_tile_loader
     end else begin
       ready_seen <= tin_ready;
       for (int p = 0; p < PART_COUNT; p++) begin
-        tin_valid[p] <= launch && out_part == 2'(p);
-        load_started[p] <= launch && out_part == 2'(p) && out_first;
-      end
-    end
-  end
-
-  always_ff @(posedge clk_data) begin
-    for (int p = 0; p < PART_COUNT; p++) begin
-      if (launch && out_part == 2'(p)) begin
-        tin_data[p*TIN_W +: TIN_W] <= out_word;
+        tin_valid[p] <= launch && target[2] == 2'(p);
+        load_started[p] <= launch && target[2] == 2'(p) && send[2] == SEND_LUT;
       end
     end
   end

@@ -1,20 +1,16 @@
-// Unit bench of the tile loader: every tile-in beat of three sweeps over a small frame is checked.
+// Unit bench of the tile loader: every tile-in beat is checked, on a small frame and at the edges of a full-size one.
 module dg_tile_loader_tb;
   import dg_pkg::*;
 
-  localparam int PAIRS = 128;
-  localparam int LINES = 136;
-  localparam int W = PAIRS;
-  localparam int H = LINES / 2;
-  localparam int TX = W / 32;
-  localparam int TY = (H + 31) / 32;
+  int W = 128;                                // downscaled frame, set per phase
+  int H = 68;
   localparam logic [19:0] LUMA_BASE = 20'h00100;
   localparam logic [19:0] WORK_BASE0 = 20'h00200;
   localparam logic [19:0] WORK_BASE1 = 20'h00400;
   localparam int TEMPLATE_LATENCY = 3;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   always #4.35 clk = ~clk;
 
   // DUT
@@ -57,8 +53,8 @@ module dg_tile_loader_tb;
     .dispatch_tile_x    (dispatch_tile_x),
     .dispatch_tile_y    (dispatch_tile_y),
     .dispatch_sweep     (dispatch_sweep),
-    .tile_pairs         (11'(PAIRS)),
-    .tile_lines         (11'(LINES)),
+    .tile_pairs         (11'(W)),
+    .tile_lines         (11'(2 * H)),
     .tile_lut           (lut),
     .tile_lambda        (lambda),
     .tile_gain_luma     (gain_luma),
@@ -196,6 +192,9 @@ module dg_tile_loader_tb;
   } burst_t;
 
   burst_t bursts[$];
+  int     latency_least = 20;
+  int     latency_most = 64;
+  int     beat_gaps = 1;                      // the memory leaves one cycle in ten empty
   int     reads_outstanding = 0;
   int     reads_peak = 0;
   int     read_beat = 0;
@@ -205,7 +204,7 @@ module dg_tile_loader_tb;
       burst_t b;
       b.address = ar_addr;
       b.beats = int'(ar_len) + 1;
-      b.due = cycle + $urandom_range(20, 64);
+      b.due = cycle + $urandom_range(latency_least, latency_most);
       if (ar_addr[3:0] != 0 || (ar_addr[11:0] + 16 * b.beats) > 4096) begin
         $display("ERROR burst at %h crosses 4 KB or is unaligned", ar_addr);
         errors++;
@@ -224,7 +223,7 @@ module dg_tile_loader_tb;
     end
     if ((!r_valid || r_ready) && bursts.size() > 0 && cycle >= bursts[0].due
         && !(r_valid && r_ready && r_last && bursts.size() == 0)) begin
-      if ($urandom_range(0, 9) < 9) begin
+      if (beat_gaps == 0 || $urandom_range(0, 9) < 9) begin
         for (int i = 0; i < 16; i++) begin
           r_data[8*i +: 8] <= memory_byte(bursts[0].address + 32'(16 * read_beat + i));
         end
@@ -270,6 +269,8 @@ module dg_tile_loader_tb;
   bit           link_busy [PART_COUNT];
   int           tiles_done = 0;
   int           longest_load = 0;
+  longint       load_total = 0;
+  int           loads = 0;
   bit           stall_links = 1'b1;
 
   always @(posedge clk) begin
@@ -303,10 +304,12 @@ module dg_tile_loader_tb;
           link_busy[p] = 1'b0;
           tiles_done++;
           if (cycle - first_cycle[p] > longest_load) longest_load = cycle - first_cycle[p];
+          load_total += cycle - first_cycle[p];
+          loads++;
         end
       end
       tin_ready[p] <= held[p].size() == 0;
-      if (load_started[p]) begin
+      if (load_started[p] && rst_n) begin
         if (!tin_valid[p] || beats_of_link[p] != 0) begin
           $display("ERROR load_started[%0d] away from the first beat", p);
           errors++;
@@ -317,37 +320,65 @@ module dg_tile_loader_tb;
   end
 
   // DISPATCH
-  task automatic run_sweep(int sweep, bit stall);
-    int p;
-    stall_links = stall;
-    p = 0;
-    for (int ty = 0; ty < TY; ty++) begin
-      for (int tx = 0; tx < TX; tx++) begin
-        @(negedge clk);
-        while (link_busy[p]) @(negedge clk);
-        tile_of_link_x[p] = tx;
-        tile_of_link_y[p] = ty;
-        sweep_of_link[p] = sweep;
-        beats_of_link[p] = 0;
-        link_busy[p] = 1'b1;
-        while (!dispatch_ready) @(negedge clk);
-        dispatch_valid = 1'b1;
-        dispatch_part = 2'(p);
-        dispatch_tile_x = 5'(tx);
-        dispatch_tile_y = 5'(ty);
-        dispatch_sweep = 2'(sweep);
-        @(negedge clk);
-        dispatch_valid = 1'b0;
-        p = (p + 1) % PART_COUNT;
-      end
-    end
+  task automatic send_tile(int sweep, int tx, int ty, inout int p);
+    @(negedge clk);
+    while (link_busy[p]) @(negedge clk);
+    tile_of_link_x[p] = tx;
+    tile_of_link_y[p] = ty;
+    sweep_of_link[p] = sweep;
+    beats_of_link[p] = 0;
+    link_busy[p] = 1'b1;
+    while (!dispatch_ready) @(negedge clk);
+    dispatch_valid = 1'b1;
+    dispatch_part = 2'(p);
+    dispatch_tile_x = 5'(tx);
+    dispatch_tile_y = 5'(ty);
+    dispatch_sweep = 2'(sweep);
+    @(negedge clk);
+    dispatch_valid = 1'b0;
+    p = (p + 1) % PART_COUNT;
+  endtask
+
+  task automatic drain_links();
     for (int q = 0; q < PART_COUNT; q++) begin
       while (link_busy[q]) @(posedge clk);
     end
   endtask
 
+  task automatic run_sweep(int sweep, bit stall);
+    int p;
+    stall_links = stall;
+    p = 0;
+    for (int ty = 0; ty < (H + 31) / 32; ty++) begin
+      for (int tx = 0; tx < W / 32; tx++) begin
+        send_tile(sweep, tx, ty, p);
+      end
+    end
+    drain_links();
+  endtask
+
+  // Tiles of a full-size frame: both edges, the grid column that is clamped at 15, and
+  // tile row 8, whose rows reach into three grid rows.
+  task automatic run_corners(int sweep);
+    int p;
+    stall_links = 1'b1;
+    p = 0;
+    foreach (corner_x[i]) begin
+      send_tile(sweep, corner_x[i], corner_y[i], p);
+    end
+    drain_links();
+  endtask
+
+  int corner_x [8] = '{0, 1, 14, 28, 29, 29, 0, 15};
+  int corner_y [8] = '{0, 8, 8, 8, 8, 16, 16, 3};
+  int tiles_expected = 0;
+
   initial begin
+    // Give the asynchronous reset an edge, so that registers that power up at random clear
+    #1 rst_n = 1'b0;
     for (int i = 0; i < 256; i++) prior_field[i] = 16'($urandom);
+    prior_field[17] = 16'hFFFF;
+    prior_field[18] = 16'hFFFF;
     gain_luma = 8'sd37;
     gain_contrast = -8'sd50;
     for (int p = 0; p < PART_COUNT; p++) link_busy[p] = 1'b0;
@@ -355,6 +386,7 @@ module dg_tile_loader_tb;
     rst_n <= 1'b1;
     repeat (5) @(posedge clk);
 
+    // Small frame, all tiles
     run_sweep(0, 1'b1);
     run_sweep(1, 1'b1);
     run_sweep(2, 1'b1);
@@ -363,10 +395,37 @@ module dg_tile_loader_tb;
     gain_contrast = 8'sd127;
     run_sweep(0, 1'b0);
     run_sweep(2, 1'b0);
-
+    tiles_expected += 5 * (W / 32) * ((H + 31) / 32);
     $display("tiles %0d, longest load %0d cycles with free links, reads outstanding at most %0d",
              tiles_done, longest_load, reads_peak);
-    if (tiles_done != 5 * TX * TY) errors++;
+
+    // Full-size frame, selected tiles
+    W = MAX_WIDTH;
+    H = MAX_HEIGHT;
+    gain_luma = 8'sd100;
+    gain_contrast = -8'sd7;
+    run_corners(0);
+    run_corners(1);
+    run_corners(2);
+    tiles_expected += 3 * $size(corner_x);
+
+    // Load time at a fixed read latency of 64 cycles, free links and no gaps in the data
+    latency_least = 64;
+    beat_gaps = 0;
+    for (int sweep = 0; sweep < 3; sweep += 2) begin
+      longest_load = 0;
+      load_total = 0;
+      loads = 0;
+      run_sweep(sweep, 1'b0);
+      tiles_expected += (W / 32) * ((H + 31) / 32);
+      $display("sweep %0d at 64 cycles of read latency: load %0d cycles on average, %0d at most",
+               sweep, int'(load_total / loads), longest_load);
+    end
+
+    if (tiles_done != tiles_expected) begin
+      $display("ERROR %0d tiles done, %0d expected", tiles_done, tiles_expected);
+      errors++;
+    end
     if (reads_peak > MAX_READS) errors++;
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
@@ -374,7 +433,7 @@ module dg_tile_loader_tb;
   end
 
   initial begin
-    #5ms;
+    #40ms;
     $display("ERROR watchdog");
     $display("BENCH FAIL");
     $finish;
