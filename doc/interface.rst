@@ -69,9 +69,9 @@ Ports
      - scan shift enable and test mode, both low in functional operation
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 24
+     - 32
      -
-     - scan chains 0 to 11 run through the partitions, 12 to 22 are core-clock chains, 23 is the fabric-clock chain
+     - scan chains 0 to 11 run through the partitions, 12 to 30 are core-clock chains, 31 is the fabric-clock chain
 
 The AXI4 port drives ``axi_awid``, ``axi_awaddr``, ``axi_awlen``,
 ``axi_awsize``, ``axi_awburst``, ``axi_awvalid``, ``axi_wdata``, ``axi_wstrb``,
@@ -95,7 +95,7 @@ treated alike.
    * - ``clk``, ``rst_n``
      - in
      - 1
-     - core clock, and a reset released by the top's synchronizer
+     - core clock, and the chip reset, which the partition releases through its own synchronizer
    * - ``tin_data``, ``tin_valid``, ``tin_ready``
      - in, in, out
      - 64, 1, 1

@@ -213,8 +213,8 @@ targets hold at the slow corner (1.08 V, 125 C) and hold also at the fast one.
 
 Full scan uses the kit's scan flip-flops in chains per clock domain of at most
 1,000 flip-flops. Each partition has three chains, which the top brings to
-ports 0 to 11 through lockup latches. The top adds eleven core-clock chains and
-one fabric-clock chain. Clock gates are ``dg_clock_gate`` around
+ports 0 to 11 through lockup latches. The top adds nineteen core-clock chains
+and one fabric-clock chain. Clock gates are ``dg_clock_gate`` around
 sg13g2_slgcp_1 with the test enable on ``scan_en``.
 
 Floorplan

@@ -24,6 +24,17 @@ module dg_diffuse
 
   localparam int N = SAMPLES_PER_WORD;
 
+  // RESET
+  // Each copy releases its own reset, so that no recovery path crosses the top.
+  logic part_rst_n;
+
+  dg_reset_sync u_reset_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (part_rst_n)
+  );
+
   logic                              loading;
   logic                              load_write;
   logic [8:0]                        load_address;
@@ -77,7 +88,7 @@ module dg_diffuse
   // TILE-IN
   dg_tin_rx u_tin (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (part_rst_n),
     .tin_data     (tin_data),
     .tin_valid    (tin_valid),
     .tin_ready    (tin_ready),
@@ -101,7 +112,7 @@ module dg_diffuse
   // SEQUENCER
   dg_pass_seq u_seq (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (part_rst_n),
     .loading        (loading),
     .load_write     (load_write),
     .load_address   (load_address),
@@ -232,7 +243,7 @@ module dg_diffuse
   // TILE-OUT
   dg_tout_tx u_tout (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (part_rst_n),
     .scan_en    (scan_en),
     .tout_data  (tout_data),
     .tout_valid (tout_valid),

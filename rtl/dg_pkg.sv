@@ -37,7 +37,7 @@ package dg_pkg;
   localparam int PASS_W = 272;
   localparam int PART_COUNT = 4;
   localparam int PART_CHAINS = 3;
-  localparam int TOP_CHAINS = 24;           // 12 partition chains, 11 core chains, 1 fabric chain
+  localparam int TOP_CHAINS = 32;           // 12 partition chains, 19 core chains, 1 fabric chain
 
   // TILE-IN HEADER 1 FIELDS
   localparam int H1_LAMBDA_LSB = 0;

@@ -19,7 +19,13 @@ module dg_reset_sync (
     end
   end
 
-  // Scan needs the port's reset on every flop, so the synchronizer is bypassed
-  assign rst_n_sync = test_mode ? rst_n : held;
+  // Scan needs the port's reset on every flop, so the synchronizer is bypassed.
+  // A kit mux keeps the reset free of glitches that a gate-level mux could add.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (held),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (rst_n_sync)
+  );
 
 endmodule

@@ -662,9 +662,10 @@ module dg_top
   );
 
   // DIFFUSION PARTITIONS
+  // Each partition releases the chip reset through its own synchronizer.
   dg_diffuse u_part0 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (rst_n),
     .tin_data   (tin_data[0*TIN_W +: TIN_W]),
     .tin_valid  (tin_valid[0]),
     .tin_ready  (tin_ready[0]),
@@ -679,7 +680,7 @@ module dg_top
 
   dg_diffuse u_part1 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (rst_n),
     .tin_data   (tin_data[1*TIN_W +: TIN_W]),
     .tin_valid  (tin_valid[1]),
     .tin_ready  (tin_ready[1]),
@@ -694,7 +695,7 @@ module dg_top
 
   dg_diffuse u_part2 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (rst_n),
     .tin_data   (tin_data[2*TIN_W +: TIN_W]),
     .tin_valid  (tin_valid[2]),
     .tin_ready  (tin_ready[2]),
@@ -709,7 +710,7 @@ module dg_top
 
   dg_diffuse u_part3 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (rst_n),
     .tin_data   (tin_data[3*TIN_W +: TIN_W]),
     .tin_valid  (tin_valid[3]),
     .tin_ready  (tin_ready[3]),
