@@ -1,0 +1,52 @@
+# CORE CLOCK
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup 0.26 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# SCAN MODE
+# The flow leaves both pins free, so that shift paths get hold repair too.
+if {[info exists scan_state]} {
+  set_case_analysis $scan_state [get_ports test_mode]
+  set_case_analysis $scan_state [get_ports scan_en]
+}
+
+# PORT DRIVERS AND LOADS
+# Timing views are written without drivers, which would count the clock port's buffer into every arc.
+if {![info exists port_drivers] || $port_drivers} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+set_load 0.020 [all_outputs]
+set_max_fanout 8 [current_design]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# LINK BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set link_inputs [get_ports {tin_data[*] tin_valid tout_ready}]
+set_input_delay {*}$outside -max 3.0 $link_inputs
+set_input_delay {*}$outside -min 0.1 $link_inputs
+
+set link_outputs [get_ports {tout_data[*] tout_valid tin_ready}]
+set_output_delay {*}$outside -max 3.0 $link_outputs
+set_output_delay {*}$outside -min -0.1 $link_outputs
+
+# CORE RESET
+# rst_n is the chip reset, released through the partition's own synchronizer and bypassing
+# it in test mode. Its paths are bounded by one core period from the port, not timed against
+# a clock edge, and have no hold check. The zero delay only gives its paths a start.
+set_input_delay {*}$outside 0.0 [get_ports rst_n]
+set_max_delay 8.7 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# SCAN PORTS
+set scan_inputs [get_ports {scan_in[*] scan_en test_mode}]
+set_input_delay {*}$outside -max 3.0 $scan_inputs
+set_input_delay {*}$outside -min 0.1 $scan_inputs
+set_output_delay {*}$outside -max 3.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min -0.1 [get_ports {scan_out[*]}]

@@ -1,0 +1,4 @@
+set core_period 8.7
+set scan_state 0
+set port_drivers 0
+source constraints/dg_diffuse.common.sdc

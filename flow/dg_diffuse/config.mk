@@ -1,0 +1,27 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+include $(PROJECT_ROOT)/flow/common.mk
+
+# DESIGN
+export DESIGN_NAME = dg_diffuse
+export DESIGN_NICKNAME = dg_diffuse
+LEVEL_BUILD = $(PROJECT_ROOT)/build/dg_diffuse
+export SDC_FILE = $(PROJECT_ROOT)/constraints/dg_diffuse.flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+export VERILOG_FILES ?= $(shell python3 $(PROJECT_ROOT)/flow/rtl_files.py dg_diffuse)
+export SYNTH_NETLIST_FILES = $(LEVEL_BUILD)/synth/dg_diffuse.v
+SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist
+include $(PROJECT_ROOT)/flow/libraries.mk
+
+# FLOORPLAN
+# The outline and the macro and pin places come from flow/floorplan.py.
+-include $(LEVEL_BUILD)/floorplan/floorplan.mk
+export MACRO_PLACEMENT_TCL = $(LEVEL_BUILD)/floorplan/macros.tcl
+export IO_CONSTRAINTS = $(LEVEL_BUILD)/floorplan/pins.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/dg_diffuse/pdn.tcl
+export MAX_ROUTING_LAYER = Metal5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+
+# SCAN
+export SCAN_CHAINS = clk:0:3

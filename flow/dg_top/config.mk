@@ -1,0 +1,40 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+include $(PROJECT_ROOT)/flow/common.mk
+
+# DESIGN
+export DESIGN_NAME = dg_top
+export DESIGN_NICKNAME = dg_top
+LEVEL_BUILD = $(PROJECT_ROOT)/build/dg_top
+export SDC_FILE = $(PROJECT_ROOT)/constraints/dg_top.flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+export VERILOG_FILES ?= $(shell python3 $(PROJECT_ROOT)/flow/rtl_files.py dg_top --boxes $(SYNTH_BLACKBOXES))
+export SYNTH_NETLIST_FILES = $(LEVEL_BUILD)/synth/dg_top.v
+export SYNTH_RESETS = rst_n hresetn
+SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# PARTITION
+# Four copies of the hardened partition, by the views that its own flow writes.
+export SYNTH_BLACKBOXES = dg_diffuse
+PARTITION_VIEWS = $(PROJECT_ROOT)/build/dg_diffuse/views
+BLOCK_LEFS = $(PARTITION_VIEWS)/dg_diffuse.lef
+BLOCK_SLOW_VIEWS = $(PARTITION_VIEWS)/dg_diffuse_slow.lib
+BLOCK_FAST_VIEWS = $(PARTITION_VIEWS)/dg_diffuse_fast.lib
+include $(PROJECT_ROOT)/flow/libraries.mk
+
+# FLOORPLAN
+# The outline and the macro and pin places come from flow/floorplan.py.
+-include $(LEVEL_BUILD)/floorplan/floorplan.mk
+export MACRO_PLACEMENT_TCL = $(LEVEL_BUILD)/floorplan/macros.tcl
+export IO_CONSTRAINTS = $(LEVEL_BUILD)/floorplan/pins.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/dg_top/pdn.tcl
+export MAX_ROUTING_LAYER = TopMetal1
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+
+# SCAN
+# Chains 0 to 11 run through the partitions, 12 to 22 through the core clock's flops, and 23
+# through the fabric clock's.
+export SCAN_PARTITIONS = u_part0 u_part1 u_part2 u_part3
+export SCAN_CHAINS = clk:12:11 hclk:23:1
+export SCAN_GATED_OUTPUTS = 1

@@ -1,0 +1,426 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import math
+import os
+import re
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+BUILD = ROOT / "build"
+PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2"
+KIT_SRAM = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram"
+CELL_LIBERTY = PLATFORM / "lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+# TARGETS
+PARTITION_UTILIZATION = 0.52      # cells and macros over the partition core
+STRIP_UTILIZATION = 0.60          # top cells and SRAMs over the top strip
+DIE_ASPECT = 1.30
+ROW_GAP = 41.58                   # between the partition rows, 11 rows
+CHANNEL_USE = 0.70                # share of the channel's vertical tracks that its wires take
+TOP_LOGIC_ESTIMATE = 600000.0     # um2 of top cells, until the top has a netlist
+
+# GRID
+SITE = 0.48
+ROW = 3.78
+PART_MARGIN_X = 20 * SITE
+PART_MARGIN_Y = 2 * ROW
+TOP_MARGIN_X = 42 * SITE
+TOP_MARGIN_Y = 6 * ROW
+MACRO_HALO = 30.0
+PIN_PITCH = 4 * SITE              # on one layer; neighbouring pins alternate layers at the top
+
+# Vertical tracks per um in the channel, after the global-route adjustments.
+CHANNEL_TRACKS = (1 - 0.65) / 0.48 + (1 - 0.15) / 0.48 + (1 - 0.15) / 2.28   # Metal2, Metal4, TopMetal1
+
+
+def snap(value, grid):
+    return math.ceil(value / grid - 1e-9) * grid
+
+
+def lef_size(name):
+    text = (KIT_SRAM / "lef" / f"{name}.lef").read_text()
+    width, height = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text).groups()
+    return float(width), float(height)
+
+
+def liberty_areas(path):
+    areas = {}
+    cell = None
+    for line in open(path):
+        found = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
+        if found:
+            cell = found.group(1)
+        found = re.match(r"\s*area\s*:\s*([\d.]+)", line)
+        if found and cell:
+            areas[cell] = float(found.group(1))
+            cell = None
+    return areas
+
+
+def package_sizes():
+    text = (ROOT / "rtl/dg_pkg.sv").read_text()
+    return {name: int(value) for name, value in re.findall(r"localparam int (\w+) = (\d+);", text)}
+
+
+def netlist(path):
+    """Instance counts by master, and port widths, of a flat gate netlist."""
+    text = Path(path).read_text()
+    masters = {}
+    for master in re.findall(r"^\s*([A-Za-z]\w*)\s+\\?\S+\s*\(", text, re.M):
+        if master not in ("module", "input", "output", "inout", "wire", "assign"):
+            masters[master] = masters.get(master, 0) + 1
+    ports = {}
+    for direction, high, name in re.findall(r"^\s*(input|output)\s+(?:\[(\d+):0\]\s+)?(\w+)\s*;", text, re.M):
+        ports[name] = (direction, int(high) + 1 if high else 1)
+    return masters, ports
+
+
+def synthesized_area(path, blocks):
+    """Standard-cell area and macro area of a netlist; blocks gives the size of hardened blocks."""
+    masters, _ = netlist(path)
+    areas = liberty_areas(CELL_LIBERTY)
+    cells = macros = 0.0
+    for master, count in masters.items():
+        if master in areas:
+            cells += count * areas[master]
+        elif master in blocks:
+            macros += count * blocks[master][0] * blocks[master][1]
+        elif master.startswith("RM_IHPSG13"):
+            width, height = lef_size(master)
+            macros += count * width * height
+        else:
+            raise SystemExit(f"floorplan: no size for {master}")
+    return cells, macros
+
+
+# OUTLINES
+def channel_width():
+    sizes = package_sizes()
+    link = sizes["TIN_W"] + sizes["TOUT_W"] + 4                 # data, valid and ready both ways
+    wires = (sizes["PASS_W"]                                    # pass-through, stage 1 to stage 2
+             + 2 * (link + 2 * sizes["PART_CHAINS"] + 3)        # links, scan and reset of the far pair
+             + 12 + 32 + 32 + 8                                 # register crossing: address, data both ways, control
+             + 2 * sizes["TOP_CHAINS"]                          # scan ports on the south edge
+             + 8)                                               # clock trunk, resets, test pins
+    return wires, snap(wires / (CHANNEL_TRACKS * CHANNEL_USE), 10 * SITE)
+
+
+def chip_plan(part_area, top_area, strip_floor):
+    """Partition core (w, h) and strip height so that the die is DIE_ASPECT wide."""
+    wires, channel = channel_width()
+    core_area = part_area / PARTITION_UTILIZATION
+    width = 3000.0
+    for _ in range(50):
+        strip = max(top_area / (STRIP_UTILIZATION * (width - 2 * TOP_MARGIN_X)), strip_floor)
+        # 2 (wc + 2 mx) + C + 2 ex = a (S + 2 (A / wc + 2 my) + G + 2 ey), solved for the core width wc
+        k = (4 * PART_MARGIN_X + channel + 2 * TOP_MARGIN_X
+             - DIE_ASPECT * (strip + ROW_GAP + 2 * TOP_MARGIN_Y + 4 * PART_MARGIN_Y))
+        core_w = (-k + math.sqrt(k * k + 16 * DIE_ASPECT * core_area)) / 4
+        width = 2 * (core_w + 2 * PART_MARGIN_X) + channel + 2 * TOP_MARGIN_X
+    part_w = snap(core_w + 2 * PART_MARGIN_X, 10 * SITE)
+    part_h = snap(core_area / core_w + 2 * PART_MARGIN_Y, 2 * ROW)
+    die_w = snap(2 * part_w + channel + 2 * TOP_MARGIN_X, 10 * SITE)
+    strip = snap(strip, 2 * ROW)
+    die_h = snap(strip + 2 * part_h + ROW_GAP + 2 * TOP_MARGIN_Y, 2 * ROW)
+    return {
+        "partition": [part_w, part_h],
+        "partition_core_area": core_area,
+        "channel": channel,
+        "channel_wires": wires,
+        "strip": strip,
+        "die": [die_w, die_h],
+        "aspect": die_w / die_h,
+    }
+
+
+def top_strip_floor():
+    luma = lef_size("RM_IHPSG13_1P_512x32_c2_bm_bist")
+    line = lef_size("RM_IHPSG13_1P_256x32_c2_bm_bist")
+    return luma[1] + line[1] + 2 * MACRO_HALO + 60.0           # a column of two, pins facing a 60 um lane
+
+
+def plan(args):
+    part_cells, part_macros = synthesized_area(args.partition_netlist, {})
+    top_area = TOP_LOGIC_ESTIMATE
+    top_srams = sum(math.prod(lef_size(name)) * count for name, count in
+                    (("RM_IHPSG13_1P_512x32_c2_bm_bist", 1), ("RM_IHPSG13_1P_256x32_c2_bm_bist", 4),
+                     ("RM_IHPSG13_1P_256x64_c2_bm_bist", 1)))
+    estimate = True
+    if args.top_netlist and Path(args.top_netlist).exists():
+        top_cells, top_srams_found = synthesized_area(args.top_netlist, {"dg_diffuse": (0.0, 0.0)})
+        top_area, top_srams, estimate = top_cells, top_srams_found, False
+    result = chip_plan(part_cells + part_macros, top_area + top_srams, top_strip_floor())
+    result.update({
+        "partition_cells_um2": part_cells,
+        "partition_macros_um2": part_macros,
+        "top_cells_um2": top_area,
+        "top_srams_um2": top_srams,
+        "top_cells_estimated": estimate,
+    })
+    return result
+
+
+# PARTITION
+def partition_files(chip, out, ports):
+    width, height = chip["partition"]
+    core = [PART_MARGIN_X, PART_MARGIN_Y, width - PART_MARGIN_X, height - PART_MARGIN_Y]
+    _, sram_h = lef_size("RM_IHPSG13_1P_512x64_c2_bm_bist")
+    used = chip["partition_cells_um2"] + chip["partition_macros_um2"]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+
+    write_mk(out, [0, 0, width, height], core)
+
+    # Both tile buffers sit flush west, the north one upright and the south one flipped, so that
+    # their pins (all on the macro's lower edge) face the lanes between them.
+    macros = [
+        "set srams {}",
+        "foreach inst [$block getInsts] {",
+        "  if {[[$inst getMaster] getName] eq \"RM_IHPSG13_1P_512x64_c2_bm_bist\"} { lappend srams [$inst getName] }",
+        "}",
+        "set srams [lsort $srams]",
+        "if {[llength $srams] != 2} { error \"floorplan: expected two tile buffers, found [llength $srams]\" }",
+        f"place_macro -macro_name [lindex $srams 0] -location {{{core[0]:.2f} {core[3] - sram_h:.2f}}} -orientation R0",
+        f"place_macro -macro_name [lindex $srams 1] -location {{{core[0]:.2f} {core[1]:.2f}}} -orientation MX",
+    ]
+    write_macros(out, macros)
+
+    # Link, clock and scan pins on the north edge, from the east corner westwards.
+    order = ["scan_out", "scan_in", "test_mode", "scan_en", "rst_n", "clk", "tout_ready", "tout_valid",
+             "tout_data", "tin_ready", "tin_valid", "tin_data"]
+    names = [bit for port in order for bit in bits(port, ports)]
+    missing = set(ports) - set(order)
+    if missing:
+        raise SystemExit(f"floorplan: no side for ports {sorted(missing)}")
+    start = width - 40.0
+    lines = []
+    for index, name in enumerate(names):
+        x = round((start - index * PIN_PITCH) / SITE) * SITE
+        lines.append(pin_line(name, "Metal4", x, height))
+    (out / "pins.tcl").write_text("\n".join(lines) + "\n")
+
+    summary = {"level": "dg_diffuse", "die": [0, 0, width, height], "core": core,
+               "utilization": used / core_area, "srams": "north R0, south MX, flush west",
+               "pins": {"north": [start - (len(names) - 1) * PIN_PITCH, start]}, "chip": chip}
+    (out / "floorplan.json").write_text(json.dumps(summary, indent=2) + "\n")
+
+
+# TOP
+def top_files(chip, out, ports):
+    # The partition's own outline counts, as its views give it; the strip takes up the rest of the
+    # height that the die's aspect asks for.
+    part_w, part_h = partition_size()
+    channel = chip["channel"]
+    die_w = snap(2 * part_w + channel + 2 * TOP_MARGIN_X, 10 * SITE)
+    stack = 2 * part_h + ROW_GAP + 2 * TOP_MARGIN_Y
+    strip_needed = chip["strip"]
+    die_h = snap(max(strip_needed + stack, die_w / DIE_ASPECT), 2 * ROW)
+    chip = dict(chip, partition=[part_w, part_h], die=[die_w, die_h], strip=die_h - stack, aspect=die_w / die_h)
+    core = [TOP_MARGIN_X, TOP_MARGIN_Y, die_w - TOP_MARGIN_X, die_h - TOP_MARGIN_Y]
+    write_mk(out, [0, 0, die_w, die_h], core)
+
+    # Partitions in a 2 x 2 block below the strip, the east column mirrored so that every
+    # partition's link pins face the channel between the columns.
+    west, east = core[0], core[0] + part_w + channel
+    lower, upper = core[1], core[1] + part_h + ROW_GAP
+    strip_bottom = upper + part_h
+    places = {"u_part0": (west, upper, "R0"), "u_part1": (east, upper, "MY"),
+              "u_part2": (west, lower, "R0"), "u_part3": (east, lower, "MY")}
+    lines = [f"place_macro -macro_name {name} -location {{{x:.2f} {y:.2f}}} -orientation {orient}"
+             for name, (x, y, orient) in places.items()]
+
+    # SRAMs of the strip at the west end, by the video pins: upright ones along the north edge and
+    # flipped ones along the strip's south edge, so that the pins of each column face one lane.
+    luma = lef_size("RM_IHPSG13_1P_512x32_c2_bm_bist")
+    line = lef_size("RM_IHPSG13_1P_256x32_c2_bm_bist")
+    store = lef_size("RM_IHPSG13_1P_256x64_c2_bm_bist")
+    video_lane = 60.0
+    column = [core[0] + video_lane + index * (line[0] + MACRO_HALO) for index in range(3)]
+    north = core[3]
+    south = strip_bottom + MACRO_HALO
+    lines += [
+        "set lines [lsort [macros_of RM_IHPSG13_1P_256x32_c2_bm_bist]]",
+        "if {[llength $lines] != 4} { error \"floorplan: expected four 256 x 32 SRAMs, found [llength $lines]\" }",
+        f"place_macro -macro_name [macros_of RM_IHPSG13_1P_512x32_c2_bm_bist] -location {{{column[0]:.2f} {north - luma[1]:.2f}}} -orientation R0",
+        f"place_macro -macro_name [lindex $lines 0] -location {{{column[0]:.2f} {south:.2f}}} -orientation MX",
+        f"place_macro -macro_name [lindex $lines 1] -location {{{column[1]:.2f} {north - line[1]:.2f}}} -orientation R0",
+        f"place_macro -macro_name [lindex $lines 2] -location {{{column[1]:.2f} {south:.2f}}} -orientation MX",
+        f"place_macro -macro_name [lindex $lines 3] -location {{{column[2]:.2f} {north - line[1]:.2f}}} -orientation R0",
+    ]
+
+    # The template store sits by the centre on the strip's south edge, east of the channel and
+    # clear of the column into which u_part1's link pins rise.
+    centre = west + part_w + channel / 2
+    link_span = partition_pin_span()
+    store_x = centre + channel / 2 + link_span + MACRO_HALO
+    lines.append(f"place_macro -macro_name [macros_of RM_IHPSG13_1P_256x64_c2_bm_bist] "
+                 f"-location {{{store_x:.2f} {south:.2f}}} -orientation MX")
+
+    # Pass-through stage 1 under the pass_in pins, stage 2 and the AHB slave at the south end of
+    # the channel by their pins. The rest of the channel is kept for wires and their repeaters.
+    stage_depth = 150.0
+    slave_depth = 100.0
+    left, right = centre - channel / 2, centre + channel / 2
+    regions = {
+        "u_pass_north": [left, core[3] - stage_depth, right, core[3]],
+        "u_pass_south": [left, core[1], right, core[1] + stage_depth],
+        "u_ahb_slave": [left, core[1] + stage_depth, right, core[1] + stage_depth + slave_depth],
+    }
+    for name, box in regions.items():
+        lines.append(f"region_for {name} {{{' '.join(f'{v:.2f}' for v in box)}}}")
+    channel_box = [left, core[1] + stage_depth + slave_depth, right, strip_bottom]
+    lines.append(f"soft_blockage {{{' '.join(f'{v:.2f}' for v in channel_box)}}}")
+    write_macros(out, lines, TOP_PROCS)
+
+    # Pins: west video in the lane between the SRAM rows, north AXI, clock and pass_in over the
+    # channel, south scan, pass_out over the channel and the AHB port, each edge in this order.
+    edges = {
+        "left": ["vid_data", "vid_valid", "vid_sof", "vid_eol"],
+        "top": ["axi_awid", "axi_awaddr", "axi_awlen", "axi_awsize", "axi_awburst", "axi_awvalid", "axi_awready",
+                "axi_wdata", "axi_wstrb", "axi_wlast", "axi_wvalid", "axi_wready",
+                "axi_bid", "axi_bresp", "axi_bvalid", "axi_bready",
+                "axi_arid", "axi_araddr", "axi_arlen", "axi_arsize", "axi_arburst", "axi_arvalid", "axi_arready",
+                "axi_rid", "axi_rdata", "axi_rresp", "axi_rlast", "axi_rvalid", "axi_rready",
+                "clk", "rst_n", "pass_in"],
+        "bottom": ["scan_en", "test_mode", "scan_in", "scan_out", "pass_out",
+                   "hclk", "hresetn", "ahb_hsel", "ahb_haddr", "ahb_htrans", "ahb_hwrite", "ahb_hsize",
+                   "ahb_hburst", "ahb_hprot", "ahb_hwdata", "ahb_hready", "ahb_hreadyout", "ahb_hrdata",
+                   "ahb_hresp", "irq"],
+    }
+    placed = {port for names in edges.values() for port in names}
+    missing = set(ports) - placed
+    if missing:
+        raise SystemExit(f"floorplan: no side for ports {sorted(missing)}")
+    pins = []
+    lane_centre = (strip_bottom + MACRO_HALO + line[1] + north - luma[1]) / 2
+    pins += edge_pins(edges["left"], ports, "left", lane_centre, 0.0, ("Metal3", "Metal5"), 2 * 0.42)
+    pass_in = bits("pass_in", ports)
+    north_names = [bit for port in edges["top"] for bit in bits(port, ports)]
+    north_pitch = 2 * SITE
+    # pass_in is centred over the channel, the rest of the north pins to its west
+    first = centre - (len(north_names) - len(pass_in) / 2) * north_pitch
+    pins += edge_pins(edges["top"], ports, "top", first, die_h, ("Metal2", "Metal4"), north_pitch)
+    south_names = [bit for port in edges["bottom"] for bit in bits(port, ports)]
+    south_pitch = max(SITE, min(2 * SITE, math.floor(channel / len(south_names) / SITE) * SITE))
+    first = centre - len(south_names) * south_pitch / 2
+    pins += edge_pins(edges["bottom"], ports, "bottom", first, 0.0, ("Metal2", "Metal4"), south_pitch)
+    (out / "pins.tcl").write_text("\n".join(pins) + "\n")
+
+    used = chip["top_cells_um2"] + chip["top_srams_um2"]
+    summary = {"level": "dg_top", "die": [0, 0, die_w, die_h], "core": core,
+               "partitions": {name: [x, y, x + part_w, y + part_h, orient] for name, (x, y, orient) in places.items()},
+               "strip": [core[0], strip_bottom, core[2], core[3]],
+               "strip_utilization": used / ((core[2] - core[0]) * (core[3] - strip_bottom)),
+               "regions": regions, "channel_blockage": channel_box, "chip": chip}
+    (out / "floorplan.json").write_text(json.dumps(summary, indent=2) + "\n")
+
+
+TOP_PROCS = [
+    "proc macros_of {master} {",
+    "  set names {}",
+    "  foreach inst [[ord::get_db_block] getInsts] {",
+    "    if {[[$inst getMaster] getName] eq $master} { lappend names [$inst getName] }",
+    "  }",
+    "  return $names",
+    "}",
+    "",
+    "# A soft region draws a unit's cells to a box without fencing other cells out.",
+    "proc region_for {unit box} {",
+    "  set block [ord::get_db_block]",
+    "  set region [odb::dbRegion_create $block $unit]",
+    "  $region setRegionType SUGGESTED",
+    "  lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1",
+    "  odb::dbBox_create $region $x0 $y0 $x1 $y1",
+    "  set count 0",
+    "  foreach inst [$block getInsts] {",
+    "    if {[string match \"$unit.*\" [$inst getName]]} { $region addInst $inst; incr count }",
+    "  }",
+    "  if {!$count} { error \"floorplan: no cells of $unit\" }",
+    "}",
+    "",
+    "# Global placement keeps out of a soft blockage, which repair buffers may still use.",
+    "proc soft_blockage {box} {",
+    "  lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1",
+    "  [odb::dbBlockage_create [ord::get_db_block] $x0 $y0 $x1 $y1] setSoft",
+    "}",
+    "",
+]
+
+
+def edge_pins(ports_in_order, ports, edge, first, fixed, layers, pitch):
+    names = [bit for port in ports_in_order for bit in bits(port, ports)]
+    lines = []
+    for index, name in enumerate(names):
+        along = round((first + index * pitch) / (SITE if edge in ("top", "bottom") else 0.42)) * \
+            (SITE if edge in ("top", "bottom") else 0.42)
+        layer = layers[index % 2]
+        x, y = (along, fixed) if edge in ("top", "bottom") else (fixed, along)
+        lines.append(pin_line(name, layer, x, y))
+    return lines
+
+
+def partition_size():
+    view = BUILD / "dg_diffuse/views/dg_diffuse.lef"
+    if not view.exists():
+        raise SystemExit(f"floorplan: {view} is missing; write the partition's views first")
+    width, height = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", view.read_text()).groups()
+    return float(width), float(height)
+
+
+def partition_pin_span():
+    placed = BUILD / "dg_diffuse/floorplan/floorplan.json"
+    if placed.exists():
+        low, high = json.loads(placed.read_text())["pins"]["north"]
+        width = json.loads(placed.read_text())["die"][2]
+        return width - low
+    return 300.0
+
+
+def bits(port, ports):
+    direction, width = ports[port]
+    return [port] if width == 1 else [f"{port}[{index}]" for index in range(width)]
+
+
+def pin_line(name, layer, x, y):
+    return f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:.3f} {y:.3f}}} -force_to_die_boundary"
+
+
+def write_mk(out, die, core):
+    text = (f"export DIE_AREA = {' '.join(f'{v:.2f}' for v in die)}\n"
+            f"export CORE_AREA = {' '.join(f'{v:.2f}' for v in core)}\n")
+    (out / "floorplan.mk").write_text(text)
+
+
+def write_macros(out, lines, procs=()):
+    body = list(procs) + ["set block [ord::get_db_block]", ""] + lines + [
+        "",
+        "# Placed macros stay where they are for the macro placer that follows.",
+        "foreach inst [$block getInsts] {",
+        "  if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }",
+        "}",
+    ]
+    (out / "macros.tcl").write_text("\n".join(body) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Outline, macro places and pin places of one level.")
+    parser.add_argument("level", choices=["dg_diffuse", "dg_top"])
+    parser.add_argument("--partition-netlist", default=BUILD / "dg_diffuse/synth/dg_diffuse.v")
+    parser.add_argument("--top-netlist", default=BUILD / "dg_top/synth/dg_top.v")
+    parser.add_argument("--out", type=Path)
+    args = parser.parse_args()
+    out = args.out or BUILD / args.level / "floorplan"
+    out.mkdir(parents=True, exist_ok=True)
+
+    chip = plan(args)
+    if args.level == "dg_diffuse":
+        _, ports = netlist(args.partition_netlist)
+        partition_files(chip, out, ports)
+    else:
+        _, ports = netlist(args.top_netlist)
+        top_files(chip, out, ports)
+    print(json.dumps(json.loads((out / "floorplan.json").read_text()), indent=2))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,74 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT ?= $(abspath $(FLOW_DIR)/..)
+include $(PROJECT_ROOT)/tools/tools.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+export NUM_CORES ?= 4
+STAGE = python3 $(FLOW_DIR)/stage.py
+FLOW_SCRIPTS = $(FLOW_DIR)/common.mk $(FLOW_DIR)/libraries.mk $(FLOW_DIR)/tracks.tcl $(FLOW_DIR)/route_layers.tcl
+
+# DEF, picture and, after placement, timing of one stage: $(1) design, $(2) stage
+EXPORT = $($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/export.tcl RUN_LOG_NAME_STEM=export_$(2) EXPORT_STEM=$(2) \
+	  PROJECT_ROOT=$(PROJECT_ROOT) > /dev/null && \
+	$(VIEWER_ENV) $($(1)_ORFS) run OPENROAD_EXE="$(VIEWER_EXE)" RUN_SCRIPT=$(FLOW_DIR)/image.tcl \
+	  RUN_LOG_NAME_STEM=image_$(2) EXPORT_STEM=$(2) > /dev/null
+
+# One set of targets for each level: LEVEL-synth, -floorplan, -place, -views, -check and -clean.
+# $(1) short name, $(2) design, $(3) further inputs of synthesis and floorplan, $(4) hardened blocks
+define LEVEL_RULES
+$(2)_BUILD = $(PROJECT_ROOT)/build/$(2)
+$(2)_CONFIG = $(FLOW_DIR)/$(2)/config.mk
+$(2)_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$$($(2)_CONFIG)
+$(2)_RESULTS = $$($(2)_BUILD)/results/ihp-sg13g2/$(2)/base
+$(2)_STAMPS = $$($(2)_BUILD)/stamps
+$(2)_PLACE_CORES ?= $(NUM_CORES)
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-views $(1)-check $(1)-clean
+$(1)-synth:
+	$(STAGE) $$($(2)_STAMPS)/synth --env NUM_CORES \
+	  --inputs $$(shell python3 $(FLOW_DIR)/rtl_files.py $(2) $(4)) $$(wildcard $(PROJECT_ROOT)/constraints/$(2).*.sdc) \
+	    $(PROJECT_ROOT)/tools/synth.tcl $(PROJECT_ROOT)/tools/synth.mk $(PROJECT_ROOT)/tools/tools.mk $$($(2)_CONFIG) $(FLOW_SCRIPTS) $(3) \
+	  --outputs $$($(2)_RESULTS)/1_synth.odb -- \
+	  "$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/synth.mk DESIGN_CONFIG=$$($(2)_CONFIG) netlist && \
+	   $$($(2)_ORFS) do-yosys do-1_synth"
+
+$(1)-floorplan: $(1)-synth
+	python3 $(FLOW_DIR)/floorplan.py $(2) > $$($(2)_BUILD)/floorplan.txt
+	$(STAGE) $$($(2)_STAMPS)/floorplan --env NUM_CORES \
+	  --inputs $$($(2)_BUILD)/synth/$(2).v $$(wildcard $$($(2)_BUILD)/floorplan/*.tcl $$($(2)_BUILD)/floorplan/*.mk) \
+	    $(FLOW_DIR)/$(2)/pdn.tcl $(FLOW_DIR)/scan_swap.tcl $$($(2)_CONFIG) $(FLOW_SCRIPTS) $(3) \
+	  --outputs $$($(2)_RESULTS)/2_floorplan.odb $$($(2)_RESULTS)/2_floorplan.def -- \
+	  "$$($(2)_ORFS) do-floorplan && $$(call EXPORT,$(2),2_floorplan)"
+
+$(1)-place: $(1)-floorplan
+	$(STAGE) $$($(2)_STAMPS)/place --env NUM_CORES --after $$($(2)_STAMPS)/floorplan \
+	  --inputs $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/report_place.tcl $$($(2)_CONFIG) $(FLOW_SCRIPTS) \
+	  --outputs $$($(2)_RESULTS)/3_place.odb $$($(2)_RESULTS)/3_place.def -- \
+	  "$$($(2)_ORFS) do-place NUM_CORES=$$($(2)_PLACE_CORES) && $$(call EXPORT,$(2),3_place) && \
+	   cp $$($(2)_RESULTS)/3_place.def $$($(2)_BUILD)/placed.def"
+
+$(1)-views: $(1)-place
+	$(STAGE) $$($(2)_STAMPS)/views --after $$($(2)_STAMPS)/place \
+	  --inputs $(FLOW_DIR)/views.tcl $(PROJECT_ROOT)/constraints/$(2).views.sdc $(PROJECT_ROOT)/constraints/$(2).common.sdc \
+	  --outputs $$($(2)_BUILD)/views/$(2).lef $$($(2)_BUILD)/views/$(2)_slow.lib $$($(2)_BUILD)/views/$(2)_fast.lib -- \
+	  "$$($(2)_ORFS) run CORNERS=slow VIEWS_SOURCE=3_place RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views_slow \
+	     PROJECT_ROOT=$(PROJECT_ROOT) > /dev/null && \
+	   $$($(2)_ORFS) run CORNERS=fast VIEWS_SOURCE=3_place RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views_fast \
+	     PROJECT_ROOT=$(PROJECT_ROOT) > /dev/null"
+
+$(1)-check: $(1)-place
+	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py $(2)
+
+$(1)-clean:
+	rm -rf $$($(2)_BUILD)
+endef
+
+# The top's placement alone runs on 8 threads.
+dg_top_PLACE_CORES = 8
+PARTITION_VIEWS = $(addprefix $(PROJECT_ROOT)/build/dg_diffuse/views/dg_diffuse,.lef _slow.lib _fast.lib)
+
+$(eval $(call LEVEL_RULES,diffuse,dg_diffuse,,))
+$(eval $(call LEVEL_RULES,top,dg_top,$(PARTITION_VIEWS),--boxes dg_diffuse))
+
+# The top reads the partition by its views.
+top-synth: diffuse-views

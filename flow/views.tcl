@@ -1,0 +1,19 @@
+# PARTITION VIEWS
+# One corner is loaded in each session, since with several the fast view takes the slow
+# clock-to-output. The constraints leave out the port drivers, which write_timing_model would
+# count into every arc.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(VIEWS_SOURCE).odb
+read_sdc $::env(PROJECT_ROOT)/constraints/$::env(DESIGN_NAME).views.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set corner [lindex $::env(CORNERS) 0]
+set views $::env(WORK_HOME)/views
+file mkdir $views
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+}
