@@ -5,7 +5,7 @@ BUILD := $(PROJECT_ROOT)/build
 
 include $(PROJECT_ROOT)/flow/flow.mk
 
-.PHONY: all ci model cases check-cases function early signoff clean
+.PHONY: all ci ci-flow model cases check-cases function early signoff clean
 
 all: diffuse-place top-place
 
@@ -32,7 +32,12 @@ early: diffuse-place top-synth
 	$(SIGNOFF) run signoff/dg_diffuse.toml --early build/dg_diffuse/placed.def --out $(BUILD)/signoff/dg_diffuse.early
 	$(SIGNOFF) run signoff/dg_top.toml --early build/dg_top/synth/dg_top.v --out $(BUILD)/signoff/dg_top.early
 
-ci: model check-cases function early
+# LAYOUT IN CI
+# The partition through placement, its floorplan and layout checks and its equivalence proof,
+# and the early checks of both levels.
+ci-flow: diffuse-check diffuse-equivalence early
+
+ci: model check-cases function ci-flow
 
 clean:
 	rm -rf $(BUILD)/*

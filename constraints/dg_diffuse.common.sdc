@@ -28,8 +28,10 @@ set_timing_derate -late 1.05 -net_delay
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# The far pair's inputs come from registers in the strip, 1.3 mm away, and took up to 5.1 ns
+# when the top was placed. Outputs end in registers beside the pins at every placement.
 set link_inputs [get_ports {tin_data[*] tin_valid tout_ready}]
-set_input_delay {*}$outside -max 3.0 $link_inputs
+set_input_delay {*}$outside -max 5.5 $link_inputs
 set_input_delay {*}$outside -min 0.1 $link_inputs
 
 set link_outputs [get_ports {tout_data[*] tout_valid tin_ready}]

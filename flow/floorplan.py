@@ -234,7 +234,7 @@ def top_files(chip, out, ports):
     luma = lef_size("RM_IHPSG13_1P_512x32_c2_bm_bist")
     line = lef_size("RM_IHPSG13_1P_256x32_c2_bm_bist")
     store = lef_size("RM_IHPSG13_1P_256x64_c2_bm_bist")
-    video_lane = 60.0
+    video_lane = 40.0                                           # keeps the third column clear of the channel
     column = [core[0] + video_lane + index * (line[0] + MACRO_HALO) for index in range(3)]
     north = core[3]
     south = strip_bottom + MACRO_HALO
@@ -270,6 +270,15 @@ def top_files(chip, out, ports):
         lines.append(f"region_for {name} {{{' '.join(f'{v:.2f}' for v in box)}}}")
     channel_box = [left, core[1] + stage_depth + slave_depth, right, strip_bottom]
     lines.append(f"soft_blockage {{{' '.join(f'{v:.2f}' for v in channel_box)}}}")
+
+    # The gap between the partition rows is kept for the lower partitions' link logic, by their
+    # pins. Left open along its whole length, it took strip logic that overflowed there, and paths
+    # ran 800 um down to it and back.
+    gap_window = [west + part_w - link_span - MACRO_HALO, east + link_span + MACRO_HALO]
+    gap_boxes = [[core[0], lower + part_h, gap_window[0], upper],
+                 [gap_window[1], lower + part_h, core[2], upper]]
+    for box in gap_boxes:
+        lines.append(f"soft_blockage {{{' '.join(f'{v:.2f}' for v in box)}}}")
     write_macros(out, lines, TOP_PROCS)
 
     # Pins: west video in the lane between the SRAM rows, north AXI, clock and pass_in over the
@@ -311,7 +320,7 @@ def top_files(chip, out, ports):
                "partitions": {name: [x, y, x + part_w, y + part_h, orient] for name, (x, y, orient) in places.items()},
                "strip": [core[0], strip_bottom, core[2], core[3]],
                "strip_utilization": used / ((core[2] - core[0]) * (core[3] - strip_bottom)),
-               "regions": regions, "channel_blockage": channel_box, "chip": chip}
+               "regions": regions, "channel_blockage": channel_box, "gap_blockages": gap_boxes, "chip": chip}
     (out / "floorplan.json").write_text(json.dumps(summary, indent=2) + "\n")
 
 

@@ -36,7 +36,7 @@ $(1)-floorplan: $(1)-synth
 	python3 $(FLOW_DIR)/floorplan.py $(2) > $$($(2)_BUILD)/floorplan.txt
 	$(STAGE) $$($(2)_STAMPS)/floorplan --env NUM_CORES \
 	  --inputs $$($(2)_BUILD)/synth/$(2).v $$(wildcard $$($(2)_BUILD)/floorplan/*.tcl $$($(2)_BUILD)/floorplan/*.mk) \
-	    $(FLOW_DIR)/$(2)/pdn.tcl $(FLOW_DIR)/scan_swap.tcl $$($(2)_CONFIG) $(FLOW_SCRIPTS) $(3) \
+	    $$(wildcard $(PROJECT_ROOT)/constraints/$(2).*.sdc) $(FLOW_DIR)/$(2)/pdn.tcl $(FLOW_DIR)/scan_swap.tcl $$($(2)_CONFIG) $(FLOW_SCRIPTS) $(3) \
 	  --outputs $$($(2)_RESULTS)/2_floorplan.odb $$($(2)_RESULTS)/2_floorplan.def -- \
 	  "$$($(2)_ORFS) do-floorplan && $$(call EXPORT,$(2),2_floorplan)"
 
@@ -50,14 +50,14 @@ $(1)-place: $(1)-floorplan
 $(1)-views: $(1)-place
 	$(STAGE) $$($(2)_STAMPS)/views --after $$($(2)_STAMPS)/place \
 	  --inputs $(FLOW_DIR)/views.tcl $(PROJECT_ROOT)/constraints/$(2).views.sdc $(PROJECT_ROOT)/constraints/$(2).common.sdc \
-	  --outputs $$($(2)_BUILD)/views/$(2).lef $$($(2)_BUILD)/views/$(2)_slow.lib $$($(2)_BUILD)/views/$(2)_fast.lib -- \
-	  "$$($(2)_ORFS) run CORNERS=slow VIEWS_SOURCE=3_place RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views_slow \
-	     PROJECT_ROOT=$(PROJECT_ROOT) > /dev/null && \
-	   $$($(2)_ORFS) run CORNERS=fast VIEWS_SOURCE=3_place RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views_fast \
-	     PROJECT_ROOT=$(PROJECT_ROOT) > /dev/null"
+	  --outputs $$($(2)_BUILD)/views/$(2).lef $$(foreach corner,slow fast typ,$$($(2)_BUILD)/views/$(2)_$$(corner).lib) -- \
+	  "$$(foreach corner,slow fast typ,$$($(2)_ORFS) run CORNERS=$$(corner) VIEWS_SOURCE=3_place RUN_SCRIPT=$(FLOW_DIR)/views.tcl \
+	     RUN_LOG_NAME_STEM=views_$$(corner) PROJECT_ROOT=$(PROJECT_ROOT) > /dev/null &&) true"
 
 $(1)-check: $(1)-place
 	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py $(2)
+	$$($(2)_ORFS) run OPENROAD_EXE="$(CHECK_EXE)" RUN_SCRIPT=$(FLOW_DIR)/check_layout.tcl RUN_LOG_NAME_STEM=check_layout \
+	  > $$($(2)_BUILD)/check_layout.txt 2>&1 || (tail -20 $$($(2)_BUILD)/check_layout.txt; exit 1)
 
 $(1)-clean:
 	rm -rf $$($(2)_BUILD)
@@ -72,3 +72,18 @@ $(eval $(call LEVEL_RULES,top,dg_top,$(PARTITION_VIEWS),--boxes dg_diffuse))
 
 # The top reads the partition by its views.
 top-synth: diffuse-views
+
+# EQUIVALENCE
+# The partition's placed netlist, with scan held off, against its RTL.
+EQUIVALENCE_DIR = $(realpath $(PROJECT_ROOT)/build)/dg_diffuse/equivalence
+
+.PHONY: diffuse-equivalence
+diffuse-equivalence: diffuse-place
+	$(STAGE) $(dg_diffuse_STAMPS)/equivalence --after $(dg_diffuse_STAMPS)/place \
+	  --inputs $(shell python3 $(FLOW_DIR)/rtl_files.py dg_diffuse) $(FLOW_DIR)/netlist.tcl \
+	    $(PROJECT_ROOT)/tools/equivalence.mk $(PROJECT_ROOT)/tools/equivalence.yaml $(PROJECT_ROOT)/tools/tools.mk -- \
+	  "rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in && \
+	   $(dg_diffuse_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/netlist.tcl RUN_LOG_NAME_STEM=netlist NETLIST_SOURCE=3_place \
+	     FUNCTIONAL_NETLIST=$(EQUIVALENCE_DIR)/in/placed.v > /dev/null && \
+	   $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/equivalence.mk DESIGN_CONFIG=$(dg_diffuse_CONFIG) \
+	     EQUIVALENCE_DIR=$(EQUIVALENCE_DIR) proof"

@@ -12,6 +12,9 @@ export SLOW_LIB_FILES = $(KIT_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach sram,$(SRAMS),$(KIT_SRAM)/lib/$(sram)_slow_1p08V_125C.lib) $(BLOCK_SLOW_VIEWS)
 export FAST_LIB_FILES = $(KIT_CELLS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach sram,$(SRAMS),$(KIT_SRAM)/lib/$(sram)_fast_1p32V_m55C.lib) $(BLOCK_FAST_VIEWS)
+# The typical corner serves only the partition's typical view, which sign-off reads at the top.
+export TYP_LIB_FILES = $(KIT_CELLS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach sram,$(SRAMS),$(KIT_SRAM)/lib/$(sram)_typ_1p20V_25C.lib)
 export LIB_FILES = $(SLOW_LIB_FILES)
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(KIT_SRAM)/lef/$(sram).lef) $(BLOCK_LEFS)
 export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(KIT_SRAM)/gds/$(sram).gds) $(BLOCK_GDS)

@@ -187,3 +187,8 @@ if {[info exists ::env(SCAN_PARTITIONS)]} {
   }
 }
 utl::info FLW 903 "Scan: $stitched flops stitched."
+
+# SUPPLIES
+# The drivers, gates and latches made here came after the grid's connections, so they are
+# joined to the supplies by the grid's own rules.
+global_connect

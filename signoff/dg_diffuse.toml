@@ -25,3 +25,27 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and chains stitched after placement"
+
+# PORT BUDGETS
+# One set for all four placements: setup from the far pair, hold from the near pair.
+[[timing.port]]
+name = ["tin_*", "tout_ready"]
+modes = ["func", "shift"]
+input_ns = [0.1, 5.5]
+
+[[timing.port]]
+name = ["tout_data*", "tout_valid", "tin_ready"]
+modes = ["func", "shift"]
+output_ns = [-0.1, 3.0]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func", "shift"]
+input_ns = [0.1, 3.0]
+output_ns = [-0.1, 3.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0

@@ -33,7 +33,14 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "dg_diffuse"
 lef = "build/dg_diffuse/views/dg_diffuse.lef"
 gds = "build/dg_diffuse/final.gds"
-lib = { slow = "build/dg_diffuse/views/dg_diffuse_slow.lib", fast = "build/dg_diffuse/views/dg_diffuse_fast.lib" }
+lib = { slow = "build/dg_diffuse/views/dg_diffuse_slow.lib", typical = "build/dg_diffuse/views/dg_diffuse_typ.lib", fast = "build/dg_diffuse/views/dg_diffuse_fast.lib" }
+
+# FABRIC RESET
+# hresetn is released in step with hclk, so it has the AHB inputs' budget.
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func", "shift"]
+input_ns = [0.1, 8.0]
 
 # SCAN
 [[inserted]]

@@ -26,6 +26,11 @@ foreach module $::env(SYNTH_BLACKBOXES) {
 read_slang -top $::env(DESIGN_NAME) {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff -read_dir [file dirname $::env(SDC_FILE)] $::env(SDC_FILE)
 
+# LAYOUT ESTIMATE
+if {$::env(SYNTH_LAYOUT_FIGURES) ne ""} {
+  set_layout_estimate -figures $::env(SYNTH_LAYOUT_FIGURES)
+}
+
 # SYNTHESIS
 synthesize -stages $::env(SYNTH_REPORTS)/stages
 report_results > $::env(SYNTH_REPORTS)/synth_results.txt

@@ -33,8 +33,8 @@ export MAX_ROUTING_LAYER = TopMetal1
 export PLACE_DENSITY = 0.62
 
 # SCAN
-# Chains 0 to 11 run through the partitions, 12 to 22 through the core clock's flops, and 23
+# Chains 0 to 11 run through the partitions, 12 to 30 through the core clock's flops, and 31
 # through the fabric clock's.
 export SCAN_PARTITIONS = u_part0 u_part1 u_part2 u_part3
-export SCAN_CHAINS = clk:12:11 hclk:23:1
+export SCAN_CHAINS = clk:12:19 hclk:31:1
 export SCAN_GATED_OUTPUTS = 1

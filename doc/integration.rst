@@ -1,0 +1,65 @@
+Integration notes
+=================
+
+These notes are for the team that places ``dg_top`` in the 3D TV and signage
+processor. The ports, registers and behaviour are in the interface
+specification; the floorplan, budgets and clocking are in the plan.
+
+Clocks and resets
+-----------------
+
+- ``clk`` is the 115 MHz core clock and ``hclk`` the 50 MHz AHB fabric clock.
+  They are asynchronous, and every crossing between them is inside the block.
+- ``rst_n`` may be asserted at any time. It is also ARESETn of the AXI4 port,
+  so the fabric must reset its side of that port with it. The display
+  pass-through has no reset and keeps moving through a core reset.
+- ``hresetn`` must be released in step with ``hclk``, as AHB requires.
+- Both resets must be held low for at least 4 ``hclk`` cycles and 8 ``clk``
+  cycles.
+- In scan shift both clocks run at 25 MHz from their own ports, with
+  ``test_mode`` and ``scan_en`` high.
+
+Frame-buffer port
+-----------------
+
+- The master uses read IDs 0 (tile loader) and 1 (tile writer) and write IDs 0
+  (luma) and 1 (tiles). Data of different read IDs may be returned in any
+  order.
+- Lock, cache, protection, QoS and region signals are not driven. Tie them at
+  the fabric to a normal, non-bufferable, unprivileged, secure data access.
+- Every burst is INCR, 16 bytes a beat, at most 16 beats, inside one 4 KB page.
+- The luma writer cannot stall the video input, so the fabric must take a luma
+  burst within 48 cycles. A longer stall drops the frame and sets
+  ``STATUS.DROP_LUMA``.
+- Plane bases must be 4 KB aligned. A luma plane takes 540 rows of 1,024 bytes
+  and a depth plane 540 rows of 2,048 bytes.
+
+Host software
+-------------
+
+After a core reset the block accepts no frame and issues no memory access
+until ``CTRL.RUN`` is set. Before setting it the host writes the six plane
+bases, the settings and all 256 template points. Settings written later apply
+from the next frame accepted. The display engine should read the depth plane
+that ``DEPTH_INDEX`` names.
+
+Pins
+----
+
+- West edge: ``vid_*``, next to the scaler.
+- North edge: the AXI4 port, ``pass_in``, ``clk`` and ``rst_n``.
+- South edge: ``pass_out``, the AHB port, ``hclk``, ``hresetn``, ``irq`` and
+  scan.
+
+The pin order within each edge is written by the floorplan script into the
+build folder (``build/dg_top/floorplan/pins.tcl``) and reaches the hand-off
+LEF.
+
+Hand-off views
+--------------
+
+``make`` builds, for each level, the synthesized and final netlists, the LEF
+abstract, the timing views at the slow and fast corners, the SDC by mode, the
+SPEF and the GDS. None of them is committed, because each is rebuilt from the
+sources. At this stage both levels reach placement; routing, GDS and the
+remaining views are not built yet, and the README lists what is open.

@@ -1,0 +1,189 @@
+Flow runs
+=========
+
+Each level of Dumbleyung-DG runs from synthesis through global and detailed placement with
+``make diffuse-place`` and ``make top-place``. The top reads the partition by its views, so a
+top run follows a partition run. The figures below come from ``reports/.../3_place_timing.txt``
+of each run, at the slow corner for setup and the fast one for hold, with scan flops, clock
+gates, 5% derates and 0.26 ns of setup uncertainty, and with ideal clocks. Hold is before any
+repair, which the flow does after the clock tree. No run has been routed yet, so there is no
+DRC count.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - Area (um2)
+   * - last placement
+     - dg_diffuse
+     - placed
+     - +1.093
+     - 0.000
+     - -0.590
+     - not kept
+     - not kept
+   * - last placement
+     - dg_top
+     - placed
+     - -1.178
+     - -19.201
+     - -0.717
+     - not kept
+     - not kept
+   * - 1, current RTL
+     - dg_diffuse
+     - placed
+     - +0.785
+     - 0.000
+     - -0.645
+     - 0.099
+     - 591,137
+   * - 1, current RTL
+     - dg_top
+     - placed
+     - -1.103
+     - -14.465
+     - -0.732
+     - not kept
+     - 5,930,562
+   * - 2, test mode and estimate
+     - dg_diffuse
+     - placed
+     - +0.875
+     - 0.000
+     - -0.627
+     - 0.099
+     - 591,605
+   * - 2, test mode and estimate
+     - dg_top
+     - placed
+     - -0.637
+     - -6.847
+     - -0.732
+     - not kept
+     - 5,948,861
+   * - 3, row gap
+     - dg_top
+     - placed
+     - -0.026
+     - -0.052
+     - -0.732
+     - 0.098
+     - 5,938,900
+   * - 4, SRAM columns
+     - dg_top
+     - placed
+     - +0.253
+     - 0.000
+     - -0.732
+     - 0.095
+     - 5,938,201
+   * - 5, scan cell supplies
+     - dg_diffuse
+     - placed, checked
+     - +0.875
+     - 0.000
+     - -0.627
+     - 0.099
+     - 591,605
+   * - 5, scan cell supplies
+     - dg_top
+     - placed, checked
+     - +0.253
+     - 0.000
+     - -0.732
+     - 0.095
+     - 5,938,201
+   * - 6, input budget 4.5 ns
+     - dg_diffuse
+     - placed, checked
+     - +0.971
+     - 0.000
+     - -0.644
+     - 0.100
+     - 591,380
+   * - 6, input budget 4.5 ns
+     - dg_top
+     - placed, checked
+     - +0.611
+     - 0.000
+     - -0.732
+     - 0.098
+     - 5,937,103
+   * - 7, input budget 5.5 ns
+     - dg_diffuse
+     - placed, checked
+     - +0.772
+     - 0.000
+     - -0.620
+     - 0.099
+     - 591,603
+   * - 7, input budget 5.5 ns
+     - dg_top
+     - placed, checked
+     - -2.555
+     - -12.427
+     - -0.725
+     - not kept
+     - 5,937,671
+   * - 8, shift paths
+     - dg_top
+     - placed, checked
+     - +0.295
+     - 0.000
+     - -0.732
+     - 0.093
+     - 5,936,958
+
+A checked run passed ``make LEVEL-check`` (floorplan and layout checks). From run 6 on, each
+partition placement was also proved equal to its RTL with ``make diffuse-equivalence``. Run 7's
+partition, which run 8's top reads, is the current one. Overflow is the final overflow of global
+placement. Area is the design area that the placed report gives, macros and partitions included
+(56% of the partition and 82% of the top). Runs that decided something have their own record:
+
+- *Both levels on the current RTL* (run 1)
+- *Test mode, scan outputs and the top's synthesis estimate* (run 2)
+- *The gap between the partition rows* (runs 3 to 5)
+- *Partition link budgets and shift paths* (runs 6 to 8)
+
+Cell counts
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - First flow synthesis
+     - Last placement
+     - Now, synthesized
+     - Now, placed
+   * - dg_diffuse
+     - 20,240 (2,786 registers)
+     - 15,542 (2,413 registers)
+     - 15,797 (2,415 registers)
+     - 17,473
+   * - dg_top
+     - 76,755 (14,443 registers)
+     - 42,240 (13,365 registers)
+     - 42,617 (13,365 registers)
+     - 51,034
+
+The placed counts include the SRAMs and, at the top, the four partitions, as well as the
+buffers and inverters of placement repair. The top's registers do not include the partitions'
+own.
+
+Pictures
+--------
+
+``dg_diffuse_place.png`` and ``dg_top_place.png`` show the placed layouts of runs 7 and 8, cells,
+macros and pins without the supply grid. They are the flow's ``3_place.png``, scaled to half
+size with 64 colours.
