@@ -86,7 +86,8 @@
       "+test=reset_min +verilator+rand+reset+2",
       "+test=luma_stall",
       "+test=run_enable"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/dg_model.py",

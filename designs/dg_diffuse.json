@@ -68,7 +68,8 @@
     "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/dg_model.py",

@@ -278,3 +278,46 @@ Budgets at the top
 
 Delays count from the mean clock arrival at the registers. Every port is
 driven by sg13g2_buf_4 and loaded with 20 fF.
+
+Partition port budgets
+----------------------
+
+The partition is hardened once and placed four times, so one set of budgets
+serves all four. Setup comes from the far pair (``u_part2`` and ``u_part3``),
+whose pins face the gap 850 um below the strip, and hold from the near pair
+(``u_part0`` and ``u_part1``). The figures were measured at the top's
+placement, at the slow corner for setup and the fast one for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay (min, max)
+     - Output delay (min, max)
+   * - ``tin_*``, ``tout_ready``
+     - 0.1, 5.5 ns
+     -
+   * - ``tout_data``, ``tout_valid``, ``tin_ready``
+     -
+     - -0.1, 3.0 ns
+   * - ``scan_*``, ``test_mode``
+     - 0.1, 3.0 ns
+     - -0.1, 3.0 ns
+
+- The loader drives ``tin_data`` to all four partitions from registers in the
+  strip. They reached the far pair at 4.24 and 5.10 ns in two placements, so
+  we allow 5.5 ns. The partition registers its inputs at the pins and keeps
+  about 2 ns.
+- The top captures the partition's outputs beside the pins. The far pair
+  needs 2.27 ns after the pin, setup and uncertainty included, so 3.0 ns
+  leaves 0.7 ns.
+- For hold at the near pair the earliest input arrives at 0.14 ns, above the
+  0.1 ns minimum. The top's capture allows an output change 0.15 ns before the
+  edge, so -0.1 ns leaves 0.25 ns for skew.
+- ``rst_n`` is the chip reset, which each partition releases through its own
+  synchronizer, so it has no budget and is bounded by one period.
+
+The top does not repair the input links to the far pair, because the
+partition's view shows slack there. The 5.5 ns budget therefore holds by
+measurement at each placement, and flat timing across both levels must confirm
+it after routing.

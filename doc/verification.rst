@@ -1,0 +1,297 @@
+Top-level testbench
+===================
+
+The testbench ``dg_top_tb`` checks ``dg_top`` at its ports against the
+interface specification and the vectors of the frame-level reference model. It
+was written from the specification alone: it uses the port list of ``dg_top``
+and the constants of ``dg_pkg``, and never looks inside the design. Each run
+programs the registers over AHB, sends frames on the video input, serves the
+AXI4 master from its own memory, and compares the frame buffer and the
+registers with the model bit for bit. A run ends with ``BENCH PASS``, or with
+one ``BENCH FAIL`` line that says what differed.
+
+Bench units
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Unit
+     - Function
+   * - ``tb/dg_top_tb.sv``
+     - ``dg_top_tb``
+     - clocks and resets, the design as ``dut``, case loading, frame flow, checks and the twelve tests
+   * - ``tb/dg_axi_memory.sv``
+     - ``dg_axi_memory``
+     - 1 MB AXI4 slave memory with random latency and stalls, and the AXI4 and plane checks
+   * - ``tb/dg_ahb_host.sv``
+     - ``dg_ahb_host``
+     - AHB-Lite master on ``hclk``, single transfers, response checks
+   * - ``tb/dg_video_source.sv``
+     - ``dg_video_source``
+     - sends frames from ``video.hex`` with blanking, random gaps and a shortened line on request
+   * - ``tb/dg_tb_pkg.sv``
+     - ``dg_tb_pkg``
+     - random numbers and the failure report
+
+``clk`` runs at ``+period_ns`` (8.7 ns unless given) and ``hclk`` at 20 ns,
+with a phase offset that depends on the seed. The AHB host, the video source
+and ``hresetn`` change 1 ns after their clock edge, because an assignment at
+the edge itself, made from a test's sequence, races with the design's
+flip-flops in Verilator, which runs it as a blocking assignment. The memory
+model drives its outputs from a clocked process and has no such race.
+Random numbers come from a xorshift generator in each unit, so a seed gives
+the same stimulus in every simulator.
+
+Frame flow
+----------
+
+A case is a folder of ``tests/cases`` written by the model's generator. The
+bench reads ``case.hex``, ``frames.hex``, ``templates.hex`` and ``video.hex``,
+writes the 256 template points, and then runs the frames in order:
+
+- The registers of frame f are written from its record before its
+  ``vid_sof``. For f > 0 this happens in the tile phase of frame f-1, which is
+  what makes the settings case test the copy of settings at each frame. An
+  optional ``templates_<f>.hex`` is written at the same point and read back.
+- When a kept frame's video has ended, the bench polls ``STATUS`` until
+  ``TILE_BUSY`` is set, then checks ``WEIGHTS``, ``STATUS.SCENE_CHANGE`` and
+  ``FRAMES``, and reads the 256 priors and wall fields over AHB.
+- The next frame is started, but its last line is held back until the current
+  frame has been checked, so that its own tile phase cannot overwrite W0 and
+  W1 before the compare.
+- ``FRAME_DONE`` is taken from ``irq`` (``IRQ_ENABLE`` is 0x1F in every run).
+  The bench then checks ``DEPTH_INDEX``, ``FRAMES`` and ``TILE_CYCLES`` and
+  compares the luma plane that the frame used, W0, W1 and the D plane that it
+  wrote with the ``expect_<f>_*.hex`` files.
+- Checked planes are overwritten with an address pattern, except the new
+  D[prev] and any plane that the next frame's luma may reach. A write missing
+  from a later frame then shows as a mismatch instead of passing on old data.
+- A dropped frame must raise its own ``STATUS`` drop bit, and no
+  ``FRAME_DONE``, and must leave ``WEIGHTS`` as it was. The frame after a drop
+  starts 1,024 cycles later, which covers the histogram clear.
+
+Every ``STATUS`` read checks that only the events expected at that point are
+set, and clears them. ``irq`` must rise within three ``hclk`` cycles of an
+enabled event and fall within three cycles of its clear.
+
+Checks
+------
+
+The memory model stops the run at the first breach of any of these rules:
+
+- every burst is INCR with ``AxSIZE`` 4, 1 to 16 beats, aligned to its beat,
+  inside the 1 MB memory and clear of a 4 KB boundary, and uses ID 0 or 1
+- write bursts and ID 1 reads have four beats, every ``WSTRB`` is all ones and
+  ``WLAST`` marks exactly the last beat
+- address and data hold still while valid is high and ready is low
+- ID 0 writes land only in rows 0 to H-1 and columns 0 to W-1 of the luma
+  plane of the frame being received, and ID 1 writes only in W0, W1 and the D
+  plane of the frame in its tile phase (design review finding R8)
+- ID 0 reads stay in rows 0 to H-1 of that frame's luma plane, W0 and W1, and
+  ID 1 reads in D[prev], which must be the plane that the last completed map
+  was written to, and only for a frame without a scene change
+- no valid is high while ``rst_n`` is low, and there is no access at all
+  between a core reset and the write that sets ``CTRL.RUN``
+
+Read data of ID 0 and ID 1 is returned out of order and interleaved beat by
+beat, in order within an ID, after 20 to 64 cycles per burst. Write responses
+come after a random delay.
+
+Beside the frame compares, every run checks that ``pass_out`` equals
+``pass_in`` two ``clk`` cycles earlier in every cycle, resets included, while
+``pass_in`` and ``scan_in`` carry random data. ``vid_data``, ``vid_sof`` and
+``vid_eol`` are random whenever ``vid_valid`` is low. The AHB host checks the
+two-cycle ERROR response, an answer within 2,000 wait states, and
+``HREADYOUT`` high during ``hresetn``. A watchdog ends a run after 400,000
+``clk`` cycles (``+watchdog=N``), and each wait for a frame event has its own
+limit with its own message.
+
+Runs
+----
+
+Every run resets both domains, checks the reset value of each register, and
+uses the case named in the table. Read latency is 20 to 64 cycles in all runs.
+Unless the table says otherwise, a run has short address and data stalls (3%
+of cycles, up to 8 cycles), 5% idle cycles on the read data channel and six
+blanking cycles after each line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 38 38
+
+   * - Run (plusargs)
+     - Case
+     - Drives
+     - Checks, and what it covers
+   * - ``+test=workload``
+     - workload
+     - two 128 x 96 frames, all four partitions busy, no stalls
+     - bit-exact planes, registers, ``FIGURE tile_cycles`` and ``FIGURE cycles`` (throughput target of at most 4,000 cycles per residency)
+   * - ``+test=backpressure +seed=2``
+     - workload
+     - address and data stalls of up to 64 cycles on AR, AW and W, 10% read data gaps, write responses up to 64 cycles late, random ``vid_valid`` gaps, one SLVERR write response
+     - bit-exact planes (R1, R10), ``BUS_ERROR`` set and processing going on
+   * - ``+test=blend``
+     - blend
+     - three frames of a static image at ALPHA 16, no line blanking
+     - u10.6 state of the D plane (R2)
+   * - ``+test=histogram +seed=3``
+     - histogram
+     - one constant colour, then alternating classes, with gaps before 35% of the pairs, so counted pairs arrive in both phases of the histogram port
+     - ``WEIGHTS`` and scene change, bit-exact planes (R3, R11)
+   * - ``+test=scene``
+     - scene
+     - a scene change at frame 1, a new template set written while running and ``TEMPLATE_LOCK`` at frame 2
+     - filter reset, prior kept under the lock, template writes never refused and read back (R7)
+   * - ``+test=settings``
+     - settings
+     - LAMBDA, ALPHA, the LUT and the plane bases changed in the tile phase of frame 0
+     - settings copied per frame, D[prev] read from the plane where it was written (R7)
+   * - ``+test=drops``
+     - drops
+     - frame 1 with one line a pair short, then two added frames: a ``vid_sof`` 14 cycles after the end of frame 2, and a 64 x 8 frame completed in its tile phase
+     - ``DROP_GEOMETRY`` and ``DROP_OVERRUN``, histogram clear after a drop (R6), plane indices skipping dropped frames, ``FRAMES.DROPPED``
+   * - ``+test=reset_core``
+     - reset
+     - ``rst_n`` in the middle of a frame and in the middle of a tile phase, AHB accesses while it is low, a ``vid_sof`` and an AHB access in the first cycle after the core leaves reset
+     - ERROR during reset, answer in the first cycle and OKAY three cycles later, no AXI access before ``RUN``, register reset values, then the case bit-exact (R4, R6)
+   * - ``+test=reset_fabric``
+     - reset
+     - ``hresetn`` for 4 cycles at each of ten delays from the start of an access, in the video and tile phases of frame 0, and once with ``FRAME_DONE`` pending
+     - access in the first cycle after release taken, registers and ``irq`` kept, frames in flight bit-exact (R4)
+   * - ``+test=reset_min +verilator+rand+reset+2``
+     - reset
+     - random start state, both resets at their minimum (80 ns and 4 ``hclk`` cycles) together from time 0, then ``rst_n`` alone, ``hresetn`` alone and both together at each of eight delays from the start of an access
+     - every access answered, register read and write rules, reset values, then the case bit-exact (R6)
+   * - ``+test=luma_stall``
+     - reset
+     - a 960 x 8 frame under write stalls of up to 40 cycles, then the same frame with a 200-cycle write stall in line 3, then the case under write stalls of up to 64 cycles
+     - full-width luma plane against the bench's own luma, ``DROP_LUMA`` with no tile phase, then the case bit-exact
+   * - ``+test=run_enable``
+     - reset
+     - frames with ``RUN`` at 0 before and after the registers are programmed, ``RUN`` set in the middle of a frame, ``RUN`` cleared during the last frame
+     - no AXI access and no event while ``RUN`` is 0, acceptance from the next ``vid_sof``, the frame in flight finishing, nothing accepted after
+
+The register access test of ``reset_min`` and ``run_enable`` writes two
+patterns to every RW register, writes ones to the read-only and unlisted
+addresses, refuses byte and halfword accesses with ERROR and no effect, and
+checks that a template low word takes effect only with its high word.
+
+Choices where the specification is open
+---------------------------------------
+
+- Bursts must start on a 16-byte boundary, since every beat is 16 bytes with
+  all strobes set.
+- A ``vid_sof`` while ``RUN`` is 0 raises no event. A ``vid_sof`` during the
+  frame-end work of a kept frame is dropped with ``DROP_OVERRUN`` and writes
+  nothing, and it counts in ``FRAMES.DROPPED``.
+- ``FRAME_ACTIVE`` is 0 once the tile phase has started and no further frame
+  has been sent.
+- ``irq`` may fall while ``hresetn`` is low, but it must be back within three
+  ``hclk`` cycles of the release.
+- A full-width luma burst must be taken, address and four beats, within 48
+  cycles, so the 960-pair frame has write stalls of at most 40 cycles. The
+  bench frames of 64 and 128 pairs leave the luma writer far more margin, and
+  there the stalls reach 64 cycles.
+- The histogram counts of ``expect_<f>_colour.hex`` and
+  ``expect_<f>_edge.hex`` are not visible at the ports. They are checked
+  through ``WEIGHTS``, the scene change and the planes.
+
+Running the bench
+-----------------
+
+The bench builds with the design, the kit's SRAM models and the cell models:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal -DFUNCTIONAL --top-module dg_top_tb \
+     rtl/dg_pkg.sv OTHER_RTL_FILES tb/dg_tb_pkg.sv tb/dg_axi_memory.sv \
+     tb/dg_ahb_host.sv tb/dg_video_source.sv tb/dg_top_tb.sv SRAM_AND_CELL_MODELS
+   obj_dir/Vdg_top_tb +test=workload +period_ns=8.7
+
+``OTHER_RTL_FILES`` stands for the rest of ``rtl/``, and the models are the
+kit's four single-port SRAM views used by the wrappers, their behavioural core,
+and the standard-cell and primitive models.
+
+It runs from the project root, where it reads ``tests/cases``. ``+cases=DIR``
+points it at another case folder. The files carry a 1 ns time unit, so the
+design should be given the same (``--timescale 1ns/1ps``) to avoid the
+simulator's warnings. The bench also runs unchanged in the four-state
+simulator.
+
+Results
+-------
+
+All twelve runs pass against the RTL, in Verilator and in the four-state
+simulator, and ``reset_min`` also passes from five further random start states.
+Times are Verilator's on one core, after a build of about 50 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``clk`` cycles
+     - ``FIGURE cycles``
+     - Time
+   * - workload
+     - 92,500
+     - 79,587
+     - 0.9 s
+   * - backpressure
+     - 105,500
+     - 92,613
+     - 1.9 s
+   * - blend
+     - 71,100
+     - 58,288
+     - 1.4 s
+   * - histogram
+     - 72,900
+     - 59,978
+     - 1.5 s
+   * - scene
+     - 82,300
+     - 69,426
+     - 1.2 s
+   * - settings
+     - 53,300
+     - 40,479
+     - 0.5 s
+   * - drops
+     - 77,500
+     - 64,557
+     - 0.8 s
+   * - reset_core
+     - 98,700
+     - 40,463
+     - 1.1 s
+   * - reset_fabric
+     - 53,500
+     - 40,525
+     - 0.5 s
+   * - reset_min
+     - 57,500
+     - 40,493
+     - 0.6 s
+   * - luma_stall
+     - 88,800
+     - 41,701
+     - 1.1 s
+   * - run_enable
+     - 73,900
+     - 40,457
+     - 0.8 s
+
+The workload run reports ``TILE_CYCLES`` of 3,948, under the 4,000-cycle
+target. Together the runs take about 12 s.
+
+Each kind of check was seen to fail once on a bad input: a depth sample
+changed by one in a copy of the workload case (plane compare), the
+``WEIGHTS`` word of frame 0 changed by one (register compare), the luma plane
+index of frame 0 flipped (write outside the planes), ``+watchdog=50000``
+(watchdog), a design with ports only (pass-through check), and a
+small driver of the memory model alone that issued a burst across 4 KB, an
+``AxSIZE`` of 3, a read outside the planes, an address changed before
+``AWREADY``, a wrong ``WLAST`` and an access before ``RUN``.
