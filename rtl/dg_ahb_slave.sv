@@ -68,9 +68,11 @@ module dg_ahb_slave (
     .q     (acknowledge_seen)
   );
 
+  // The interrupt path is reset with the core, not by hresetn, so that a pending
+  // interrupt stays asserted through a fabric reset.
   dg_sync u_irq_sync (
     .clk   (hclk),
-    .rst_n (hresetn),
+    .rst_n (core_rst_n),
     .d     (irq_level),
     .q     (irq_seen)
   );
@@ -157,8 +159,8 @@ module dg_ahb_slave (
   end
 
   // INTERRUPT
-  always_ff @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
+  always_ff @(posedge hclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       irq <= 1'b0;
     end else begin
       irq <= irq_seen;

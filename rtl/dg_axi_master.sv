@@ -393,6 +393,6 @@ module dg_axi_master
   end
 
   // CHECKS
-  skid_overflow : assert property (@(posedge clk) skid_count <= 2'(R_SKID));
+  skid_overflow : assert property (@(posedge clk) disable iff (!rst_n) skid_count <= 2'(R_SKID));
 
 endmodule

@@ -572,10 +572,10 @@ module dg_tile_writer
                        && responses == '0;
 
   // CHECKS
-  queue_overflow : assert property (@(posedge clk) queue_count <= 3'(QUEUE));
-  skid_overflow : assert property (@(posedge clk) skid_count <= 3'(SKID));
-  idle_links : assert property (@(posedge clk) (pin_valid & ~(PART_COUNT'(active) << link)) == '0);
-  buffer_overrun : assert property (@(posedge clk) !(stage_valid && !stage_half && buffer_valid[BUFFER-1] && !buffer_move[BUFFER-2]));
-  fill_room : assert property (@(posedge clk) !(r_valid && filled == reserved));
+  queue_overflow : assert property (@(posedge clk) disable iff (!rst_n) queue_count <= 3'(QUEUE));
+  skid_overflow : assert property (@(posedge clk) disable iff (!rst_n) skid_count <= 3'(SKID));
+  idle_links : assert property (@(posedge clk) disable iff (!rst_n) (pin_valid & ~(PART_COUNT'(active) << link)) == '0);
+  buffer_overrun : assert property (@(posedge clk) disable iff (!rst_n) !(stage_valid && !stage_half && buffer_valid[BUFFER-1] && !buffer_move[BUFFER-2]));
+  fill_room : assert property (@(posedge clk) disable iff (!rst_n) !(r_valid && filled == reserved));
 
 endmodule
