@@ -6,8 +6,9 @@ and who had only the requirements and the plan. They worked concrete cases
 through it and reported faults only where they could show a failing case. A
 second reading of the plan, also without runs, added cases S1 to S5. The table
 keeps each finding, the fix now in the specification, and the test or run that
-must show it. "Open" in the last column means the covering run is planned but
-has not passed yet; the testbench's pending list and the README say which.
+must show it. Every testbench run named below passes on the current RTL.
+"Open" in the last column means the covering run needs a layout stage that
+has not been reached yet.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +48,7 @@ has not passed yet; the testbench's pending list and the README say which.
      - Histograms are never cleared, so the SRAMs' power-up contents or a dropped frame's counts corrupt the weights and the scene-change flag.
      - medium
      - Both are cleared after every core reset and at every frame end, kept or dropped. No frame is accepted before the clear ends.
-     - four-state run (open); testbench runs ``reset_core`` and ``drops``
+     - four-state run ``scripts/xcheck.py`` (passes); testbench runs ``reset_core`` and ``drops``
    * - R7
      - A host write during the tile phase leaves a seam in the depth map, and template loads hit ERROR part way.
      - medium
@@ -77,7 +78,7 @@ has not passed yet; the testbench's pending list and the README say which.
      - A top strip 430 um high holds the top SRAMs and about 4,000 flip-flops at 72% utilization before halos.
      - medium
      - Strip about 520 um for 60%, die about 3,100 x 2,380 um.
-     - placed utilization of the top strip (open)
+     - floorplan script and ``scripts/check_floorplan.py`` at placement (strip at about 53%, channel 322 um)
    * - R13
      - The top grid never reaches the top SRAMs, whose supplies are Metal4 stripes.
      - medium
@@ -92,7 +93,7 @@ has not passed yet; the testbench's pending list and the README say which.
      - About 2,400 partition flip-flops in two chains of 1,200 exceed the 1,000-flop limit.
      - low
      - Three chains per partition.
-     - scan shift simulation through every chain (open)
+     - ``scripts/check_floorplan.py`` (three chains of 805); scan shift simulation of the stitched netlist (open)
    * - S1
      - Room for all beats of 16 outstanding reads costs about 10,000 flip-flops in the loader. With room for only 20 beats the loads take about 1,400 cycles and a residency about 4,700.
      - high

@@ -19,12 +19,41 @@ sdc = ["constraints/dg_diffuse.shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The partition is tested where it stands, in the top's testbench, which needs the top's memories too
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# The bench is the top's, so the top's own SRAMs are named too.
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and chains stitched after placement"
+
+# RESET
+# rst_n is the chip reset, released by the partition's own two-stage synchronizer. Scan
+# bypasses it in test mode, so the entry holds for the functional mode alone.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "chip reset, released through u_reset_sync"
 
 # PORT BUDGETS
 # One set for all four placements: setup from the far pair, hold from the near pair.
