@@ -5,7 +5,7 @@ BUILD := $(PROJECT_ROOT)/build
 
 include $(PROJECT_ROOT)/flow/flow.mk
 
-.PHONY: all ci ci-flow model cases check-cases function early signoff clean
+.PHONY: all ci ci-flow model cases check-cases units function early signoff clean
 
 all: diffuse-place top-place
 
@@ -23,9 +23,13 @@ check-cases:
 	for case in $$(ls $(BUILD)/cases); do diff -r -q $(BUILD)/cases/$$case tests/cases/$$case || exit 1; done
 
 # RTL AND TESTBENCH
+units:
+	$(PYTHON) scripts/unit_tests.py --build $(BUILD)/units --jobs 4
+
+# Mutants are drawn at each level: the partition's from its own modules, the top's from all.
 function:
-	$(SIGNOFF) run signoff/dg_diffuse.toml --only lock,design,bench --out $(BUILD)/signoff/dg_diffuse.function
-	$(SIGNOFF) run signoff/dg_top.toml --only lock,design,bench --out $(BUILD)/signoff/dg_top.function
+	$(SIGNOFF) run signoff/dg_diffuse.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/dg_diffuse.function
+	$(SIGNOFF) run signoff/dg_top.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/dg_top.function
 
 # CONSTRAINTS BEFORE ROUTING
 early: diffuse-place top-synth
@@ -37,7 +41,7 @@ early: diffuse-place top-synth
 # and the early checks of both levels.
 ci-flow: diffuse-check diffuse-equivalence early
 
-ci: model check-cases function ci-flow
+ci: model check-cases units function ci-flow
 
 clean:
 	rm -rf $(BUILD)/*

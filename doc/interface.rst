@@ -316,7 +316,9 @@ tile phase can be running then, because a frame that completes during a tile
 phase is dropped. With ``TX = W / 32`` and ``TY = ceil(H / 32)``, tile ``(tx, ty)`` has its
 32 x 32 core at downscaled column ``32 tx`` and row ``32 ty``, and spans 44 x 44
 samples from ``(32 tx - 6, 32 ty - 6)``. Each sweep visits every tile in raster
-order and gives each to the lowest-numbered idle partition. Sweep ``s + 1``
+order and gives each to the lowest-numbered idle partition. In sweep 2 the
+loader starts a tile no sooner than 950 cycles after it started the one before.
+Sweep ``s + 1``
 starts only after every write response of sweep ``s`` has arrived. When the
 write responses of sweep 2 are in, the frame is done: ``STATUS.FRAME_DONE`` is
 set and ``FRAMES.DONE`` counts up.

@@ -141,6 +141,17 @@ loads and may pause ``axi_rready``. A loading partition never stops accepting
 for long, so the pause is short and nothing waits on the writer. The writer
 keeps buffer room for every D[prev] beat that it requests.
 
+In sweep 2 a load (about 530 cycles at 0.9 read beats a cycle) and a drain with
+D[prev] reads (about 385 cycles at 0.5 beats a cycle) cannot share the read
+channel. Loads back to back at the start of the sweep put each drain of the
+first round under the next load, and two full 1080p frames then showed a
+longest residency of 4,294 cycles. Sweep 2 tile starts are therefore spaced by
+at least 950 cycles, which lies between a load plus a drain and the natural gap
+between tile starts in that sweep (about 1,005), so only the first round is
+slowed. The same run then gave 3,971 cycles. The margin is small, because six
+D[prev] row buffers cover about 48 cycles of drain against a read latency of up
+to 64.
+
 Memories
 --------
 

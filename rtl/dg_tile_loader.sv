@@ -75,7 +75,25 @@ module dg_tile_loader
   logic   accept;
   logic   advance;                            // the pipeline moves on at this edge
 
-  assign dispatch_ready = state == IDLE;
+  // TILE SPACING
+  // A sweep 2 tile starts at least 950 cycles after the one before. Back to back, the first
+  // loads of the sweep would overlap the drains that follow, and the read channel cannot carry
+  // a load and the writer's D[prev] rows at once.
+  localparam logic [9:0] SPACING = 10'd950;
+
+  logic [9:0] spacing_left;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spacing_left <= '0;
+    end else if (accept && dispatch_sweep == 2'd2) begin
+      spacing_left <= SPACING;
+    end else if (spacing_left != '0) begin
+      spacing_left <= spacing_left - 10'd1;
+    end
+  end
+
+  assign dispatch_ready = state == IDLE && spacing_left == '0;
   assign accept = dispatch_valid && dispatch_ready;
 
   // TILE GEOMETRY
