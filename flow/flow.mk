@@ -5,7 +5,9 @@ include $(PROJECT_ROOT)/tools/tools.mk
 export FLOW_HOME ?= /opt/orfs/flow
 export NUM_CORES ?= 4
 STAGE = python3 $(FLOW_DIR)/stage.py
+SIGNOFF ?= signoff
 FLOW_SCRIPTS = $(FLOW_DIR)/common.mk $(FLOW_DIR)/libraries.mk $(FLOW_DIR)/tracks.tcl $(FLOW_DIR)/route_layers.tcl
+TOOL_SETTINGS = $(PROJECT_ROOT)/tools/tools.mk
 
 # DEF, picture and, after placement, timing of one stage: $(1) design, $(2) stage
 EXPORT = $($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/export.tcl RUN_LOG_NAME_STEM=export_$(2) EXPORT_STEM=$(2) \
@@ -13,7 +15,8 @@ EXPORT = $($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/export.tcl RUN_LOG_NAME_STEM=ex
 	$(VIEWER_ENV) $($(1)_ORFS) run OPENROAD_EXE="$(VIEWER_EXE)" RUN_SCRIPT=$(FLOW_DIR)/image.tcl \
 	  RUN_LOG_NAME_STEM=image_$(2) EXPORT_STEM=$(2) > /dev/null
 
-# One set of targets for each level: LEVEL-synth, -floorplan, -place, -views, -check and -clean.
+# One set of targets for each level: LEVEL-synth, -floorplan, -place, -cts, -route, -final, -views,
+# -signoff, -check and -clean.
 # $(1) short name, $(2) design, $(3) further inputs of synthesis and floorplan, $(4) hardened blocks
 define LEVEL_RULES
 $(2)_BUILD = $(PROJECT_ROOT)/build/$(2)
@@ -23,7 +26,7 @@ $(2)_RESULTS = $$($(2)_BUILD)/results/ihp-sg13g2/$(2)/base
 $(2)_STAMPS = $$($(2)_BUILD)/stamps
 $(2)_PLACE_CORES ?= $(NUM_CORES)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-views $(1)-check $(1)-clean
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-views $(1)-signoff $(1)-check $(1)-clean
 $(1)-synth:
 	$(STAGE) $$($(2)_STAMPS)/synth --env NUM_CORES \
 	  --inputs $$(shell python3 $(FLOW_DIR)/rtl_files.py $(2) $(4)) $$(wildcard $(PROJECT_ROOT)/constraints/$(2).*.sdc) \
@@ -47,12 +50,42 @@ $(1)-place: $(1)-floorplan
 	  "$$($(2)_ORFS) do-place NUM_CORES=$$($(2)_PLACE_CORES) && $$(call EXPORT,$(2),3_place) && \
 	   cp $$($(2)_RESULTS)/3_place.def $$($(2)_BUILD)/placed.def"
 
-$(1)-views: $(1)-place
-	$(STAGE) $$($(2)_STAMPS)/views --after $$($(2)_STAMPS)/place \
+$(1)-cts: $(1)-place
+	$(STAGE) $$($(2)_STAMPS)/cts --env NUM_CORES --after $$($(2)_STAMPS)/place \
+	  --inputs $(FLOW_DIR)/sram_clock.tcl $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/export.tcl $(FLOW_DIR)/report_clock.tcl $$($(2)_CONFIG) $(FLOW_SCRIPTS) $(TOOL_SETTINGS) \
+	  --outputs $$($(2)_RESULTS)/4_cts.odb $$($(2)_RESULTS)/4_cts.def -- \
+	  "$$($(2)_ORFS) do-cts && $$(call EXPORT,$(2),4_cts)"
+
+$(1)-route: $(1)-cts
+	$(STAGE) $$($(2)_STAMPS)/route --env NUM_CORES --after $$($(2)_STAMPS)/cts \
+	  --inputs $(FLOW_DIR)/decap.tcl $$($(2)_CONFIG) $(FLOW_SCRIPTS) $(TOOL_SETTINGS) \
+	  --outputs $$($(2)_RESULTS)/5_route.odb $$($(2)_RESULTS)/5_route.sdc -- \
+	  "$$($(2)_ORFS) do-route"
+
+$(1)-final: $(1)-route
+	$(STAGE) $$($(2)_STAMPS)/final --env NUM_CORES --after $$($(2)_STAMPS)/route \
+	  --inputs $(FLOW_DIR)/report_final.tcl $(FLOW_DIR)/report_clock.tcl $(FLOW_DIR)/image.tcl $$($(2)_CONFIG) $(FLOW_SCRIPTS) $(TOOL_SETTINGS) \
+	  --outputs $$($(2)_BUILD)/final.def $$($(2)_BUILD)/final.gds -- \
+	  "$$($(2)_ORFS) do-finish && $$($(2)_ORFS) do-gds && \
+	   $$($(2)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/report_final.tcl RUN_LOG_NAME_STEM=report_final PROJECT_ROOT=$(PROJECT_ROOT) > /dev/null && \
+	   $(VIEWER_ENV) $$($(2)_ORFS) run OPENROAD_EXE=\"$(VIEWER_EXE)\" RUN_SCRIPT=$(FLOW_DIR)/image.tcl \
+	     RUN_LOG_NAME_STEM=image_6_final EXPORT_STEM=6_final > /dev/null && \
+	   cp $$($(2)_RESULTS)/6_final.def $$($(2)_BUILD)/final.def && \
+	   cp $$($(2)_RESULTS)/6_final.gds $$($(2)_BUILD)/final.gds"
+
+$(1)-views: $(1)-final
+	$(STAGE) $$($(2)_STAMPS)/views --after $$($(2)_STAMPS)/final \
 	  --inputs $(FLOW_DIR)/views.tcl $(PROJECT_ROOT)/constraints/$(2).views.sdc $(PROJECT_ROOT)/constraints/$(2).common.sdc \
 	  --outputs $$($(2)_BUILD)/views/$(2).lef $$(foreach corner,slow fast typ,$$($(2)_BUILD)/views/$(2)_$$(corner).lib) -- \
-	  "$$(foreach corner,slow fast typ,$$($(2)_ORFS) run CORNERS=$$(corner) VIEWS_SOURCE=3_place RUN_SCRIPT=$(FLOW_DIR)/views.tcl \
+	  "$$(foreach corner,slow fast typ,$$($(2)_ORFS) run CORNERS=$$(corner) VIEWS_SOURCE=6_final RUN_SCRIPT=$(FLOW_DIR)/views.tcl \
 	     RUN_LOG_NAME_STEM=views_$$(corner) PROJECT_ROOT=$(PROJECT_ROOT) > /dev/null &&) true"
+
+# A whole sign-off run of the level, on six threads.
+$(1)-signoff: $(1)-views
+	$(STAGE) $$($(2)_STAMPS)/signoff --after $$($(2)_STAMPS)/views \
+	  --inputs $$(wildcard $(PROJECT_ROOT)/signoff/* $(PROJECT_ROOT)/tb/* $(PROJECT_ROOT)/rtl/*.sv $(PROJECT_ROOT)/constraints/$(2).*.sdc) \
+	    $(PROJECT_ROOT)/design.json $(PROJECT_ROOT)/designs/$(2).json -- \
+	  "cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/$(2).toml -j 6 --out build/signoff/$(2)"
 
 $(1)-check: $(1)-place
 	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py $(2)

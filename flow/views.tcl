@@ -5,9 +5,20 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(VIEWS_SOURCE).odb
+
+# Behind the tree the port budgets count from the registers' mean clock arrival.
+set placed [string match 3_* $::env(VIEWS_SOURCE)]
+if {!$placed} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(PROJECT_ROOT)/constraints/$::env(DESIGN_NAME).views.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$placed} {
+  estimate_parasitics -placement
+} else {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(RESULTS_DIR)/$::env(VIEWS_SOURCE).spef
+}
 
 set corner [lindex $::env(CORNERS) 0]
 set views $::env(WORK_HOME)/views

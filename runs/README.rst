@@ -2,12 +2,15 @@ Flow runs
 =========
 
 Each level of Dumbleyung-DG runs from synthesis through global and detailed placement with
-``make diffuse-place`` and ``make top-place``. The top reads the partition by its views, so a
-top run follows a partition run. The figures below come from ``reports/.../3_place_timing.txt``
-of each run, at the slow corner for setup and the fast one for hold, with scan flops, clock
-gates, 5% derates and 0.26 ns of setup uncertainty, and with ideal clocks. Hold is before any
-repair, which the flow does after the clock tree. No run has been routed yet, so there is no
-DRC count.
+``make diffuse-place`` and ``make top-place``. The partition goes on through the clock tree,
+routing and its GDS with ``make diffuse-cts``, ``diffuse-route`` and ``diffuse-final``, and
+``make diffuse-views`` writes its timing views from the routed layout. The top reads the
+partition by these views, so a top run follows a partition run to GDS. The placed figures below
+come from ``reports/.../3_place_timing.txt`` of each run, at the slow corner for setup and the
+fast one for hold, with scan flops, clock gates, 5% derates and 0.26 ns of setup uncertainty, and
+with ideal clocks. Hold there is before any repair, which the flow does after the clock tree.
+The later stages have propagated clocks and repaired hold (``4_cts_timing.txt`` and
+``6_final_timing.txt``), the routed ones extracted parasitics.
 
 Runs
 ----
@@ -22,6 +25,7 @@ Runs
      - TNS (ns)
      - Hold (ns)
      - Overflow
+     - DRC
      - Area (um2)
    * - last placement
      - dg_diffuse
@@ -30,6 +34,7 @@ Runs
      - 0.000
      - -0.590
      - not kept
+     - not routed
      - not kept
    * - last placement
      - dg_top
@@ -38,6 +43,7 @@ Runs
      - -19.201
      - -0.717
      - not kept
+     - not routed
      - not kept
    * - 1, current RTL
      - dg_diffuse
@@ -46,6 +52,7 @@ Runs
      - 0.000
      - -0.645
      - 0.099
+     - not routed
      - 591,137
    * - 1, current RTL
      - dg_top
@@ -54,6 +61,7 @@ Runs
      - -14.465
      - -0.732
      - not kept
+     - not routed
      - 5,930,562
    * - 2, test mode and estimate
      - dg_diffuse
@@ -62,6 +70,7 @@ Runs
      - 0.000
      - -0.627
      - 0.099
+     - not routed
      - 591,605
    * - 2, test mode and estimate
      - dg_top
@@ -70,6 +79,7 @@ Runs
      - -6.847
      - -0.732
      - not kept
+     - not routed
      - 5,948,861
    * - 3, row gap
      - dg_top
@@ -78,6 +88,7 @@ Runs
      - -0.052
      - -0.732
      - 0.098
+     - not routed
      - 5,938,900
    * - 4, SRAM columns
      - dg_top
@@ -86,6 +97,7 @@ Runs
      - 0.000
      - -0.732
      - 0.095
+     - not routed
      - 5,938,201
    * - 5, scan cell supplies
      - dg_diffuse
@@ -94,6 +106,7 @@ Runs
      - 0.000
      - -0.627
      - 0.099
+     - not routed
      - 591,605
    * - 5, scan cell supplies
      - dg_top
@@ -102,6 +115,7 @@ Runs
      - 0.000
      - -0.732
      - 0.095
+     - not routed
      - 5,938,201
    * - 6, input budget 4.5 ns
      - dg_diffuse
@@ -110,6 +124,7 @@ Runs
      - 0.000
      - -0.644
      - 0.100
+     - not routed
      - 591,380
    * - 6, input budget 4.5 ns
      - dg_top
@@ -118,6 +133,7 @@ Runs
      - 0.000
      - -0.732
      - 0.098
+     - not routed
      - 5,937,103
    * - 7, input budget 5.5 ns
      - dg_diffuse
@@ -126,6 +142,7 @@ Runs
      - 0.000
      - -0.620
      - 0.099
+     - not routed
      - 591,603
    * - 7, input budget 5.5 ns
      - dg_top
@@ -134,6 +151,7 @@ Runs
      - -12.427
      - -0.725
      - not kept
+     - not routed
      - 5,937,671
    * - 8, shift paths
      - dg_top
@@ -142,18 +160,58 @@ Runs
      - 0.000
      - -0.732
      - 0.093
+     - not routed
      - 5,936,958
+   * - 9, clock tree to GDS
+     - dg_diffuse
+     - placed, checked
+     - +0.577
+     - 0.000
+     - -0.624
+     - 0.098
+     - not routed
+     - 590,516
+   * - 9, clock tree to GDS
+     - dg_diffuse
+     - clock tree
+     - +1.187
+     - 0.000
+     - +0.100
+     - not routed
+     - not routed
+     - 600,911
+   * - 9, clock tree to GDS
+     - dg_diffuse
+     - global route
+     - +1.10
+     - 0.00
+     - +0.10
+     - 16
+     - not routed
+     - 601,646
+   * - 9, clock tree to GDS
+     - dg_diffuse
+     - routed
+     - +1.237
+     - 0.000
+     - +0.044
+     - 16
+     - 0
+     - 601,711
 
 A checked run passed ``make LEVEL-check`` (floorplan and layout checks). From run 6 on, each
-partition placement was also proved equal to its RTL with ``make diffuse-equivalence``. Run 7's
-partition, which run 8's top reads, is the current one. Overflow is the final overflow of global
-placement. Area is the design area that the placed report gives, macros and partitions included
-(56% of the partition and 82% of the top). Runs that decided something have their own record:
+partition placement was also proved equal to its RTL with ``make diffuse-equivalence``. Run 9's
+partition is the current one, and no top has been placed on its routed views yet. Overflow is
+the final overflow of global placement, and for routed stages the tracks over the adjusted
+capacity at the end of global routing. DRC counts the detailed router's markers. Area is the
+design area that the stage's report gives, macros and partitions included (56% of the partition
+and 82% of the top at placement). Runs that decided something have their own record:
 
 - *Both levels on the current RTL* (run 1)
 - *Test mode, scan outputs and the top's synthesis estimate* (run 2)
 - *The gap between the partition rows* (runs 3 to 5)
 - *Partition link budgets and shift paths* (runs 6 to 8)
+- *The partition from clock tree to GDS* (run 9)
 
 Cell counts
 -----------
@@ -166,24 +224,28 @@ Cell counts
      - Last placement
      - Now, synthesized
      - Now, placed
+     - Now, routed
    * - dg_diffuse
      - 20,240 (2,786 registers)
      - 15,542 (2,413 registers)
-     - 15,797 (2,415 registers)
-     - 17,473
+     - 15,714 (2,415 registers)
+     - 17,373
+     - 18,093
    * - dg_top
      - 76,755 (14,443 registers)
      - 42,240 (13,365 registers)
      - 42,617 (13,365 registers)
      - 51,034
+     - not routed
 
-The placed counts include the SRAMs and, at the top, the four partitions, as well as the
-buffers and inverters of placement repair. The top's registers do not include the partitions'
+The placed and routed counts include the SRAMs and, at the top, the four partitions, as well as
+the buffers and inverters of repair and the clock tree, but not fill or decap cells. The top's registers do not include the partitions'
 own.
 
 Pictures
 --------
 
 ``dg_diffuse_place.png`` and ``dg_top_place.png`` show the placed layouts of runs 7 and 8, cells,
-macros and pins without the supply grid. They are the flow's ``3_place.png``, scaled to half
-size with 64 colours.
+macros and pins without the supply grid. ``dg_diffuse_route.png`` shows the routed partition of
+run 9, signal wires included. They are the flow's ``3_place.png`` and ``6_final.png``, scaled to
+half size with 64 colours.

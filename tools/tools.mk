@@ -11,6 +11,10 @@ EQUIVALENCE_EXE ?= /usr/local/bin/eqcheck
 # laypnr runs every step of the stock flow and the hooks, but cannot draw.
 export OPENROAD_EXE ?= /usr/local/bin/laypnr
 
+# The tree is bounded in skew and builds the pin latencies that PRE_CTS_TCL sets (README.rst).
+# CTS_ARGS replaces the flow's own tree options, so the leaf size is repeated.
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew 0.15 -latency_as_skew
+
 # CHECKS
 # With --no-guess laypnr stops at a constraint that names nothing, which it otherwise only warns of.
 CHECK_EXE = /usr/local/bin/laypnr --no-guess

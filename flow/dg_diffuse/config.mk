@@ -25,3 +25,13 @@ export PLACE_DENSITY = 0.60
 
 # SCAN
 export SCAN_CHAINS = clk:0:3
+
+# CLOCK TREE
+# The SRAM clock pins are on a branch 0.6 ns ahead of the flip-flops, for the SRAMs' input hold.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/sram_clock.tcl
+export SRAM_CLOCK_LEAD = 0.6
+
+# ROUTING
+# 40 pF of decap cells go in before detailed routing.
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/decap.tcl
+export DECAP_TARGET = 40
