@@ -24,7 +24,7 @@ Bench units
      - clocks and resets, the design as ``dut``, case loading, frame flow, checks and the twelve tests
    * - ``tb/dg_axi_memory.sv``
      - ``dg_axi_memory``
-     - 1 MB AXI4 slave memory with random latency and stalls, and the AXI4 and plane checks
+     - 8 MB AXI4 slave memory with random latency and stalls, and the AXI4 and plane checks
    * - ``tb/dg_ahb_host.sv``
      - ``dg_ahb_host``
      - AHB-Lite master on ``hclk``, single transfers, response checks
@@ -82,7 +82,7 @@ Checks
 The memory model stops the run at the first breach of any of these rules:
 
 - every burst is INCR with ``AxSIZE`` 4, 1 to 16 beats, aligned to its beat,
-  inside the 1 MB memory and clear of a 4 KB boundary, and uses ID 0 or 1
+  inside the 8 MB memory and clear of a 4 KB boundary, and uses ID 0 or 1
 - write bursts and ID 1 reads have four beats, every ``WSTRB`` is all ones and
   ``WLAST`` marks exactly the last beat
 - address and data hold still while valid is high and ready is low
@@ -105,8 +105,8 @@ Beside the frame compares, every run checks that ``pass_out`` equals
 ``vid_eol`` are random whenever ``vid_valid`` is low. The AHB host checks the
 two-cycle ERROR response, an answer within 2,000 wait states, and
 ``HREADYOUT`` high during ``hresetn``. A watchdog ends a run after 400,000
-``clk`` cycles (``+watchdog=N``), and each wait for a frame event has its own
-limit with its own message.
+``clk`` cycles, or 1,200,000 in the scene run (``+watchdog=N``), and each wait
+for a frame event has its own limit with its own message.
 
 Runs
 ----
@@ -128,11 +128,11 @@ blanking cycles after each line.
    * - ``+test=workload``
      - workload
      - two 128 x 96 frames, all four partitions busy, no stalls
-     - bit-exact planes, registers, ``FIGURE tile_cycles`` and ``FIGURE cycles`` (throughput target of at most 4,000 cycles per residency)
+     - bit-exact planes, registers, ``FIGURE tile_cycles`` and ``FIGURE cycles``, ``TILE_CYCLES`` at most 4,000 at four lanes (throughput target)
    * - ``+test=backpressure +seed=2``
      - workload
-     - address and data stalls of up to 64 cycles on AR, AW and W, 10% read data gaps, write responses up to 64 cycles late, random ``vid_valid`` gaps, one SLVERR write response
-     - bit-exact planes (R1, R10), ``BUS_ERROR`` set and processing going on
+     - address and data stalls of up to 64 cycles on AR, AW and W, 10% read data gaps, write responses up to 64 cycles late, random ``vid_valid`` gaps, one SLVERR write response, and AW and W held together for 100 to 300 cycles at a time while no luma burst can be waiting
+     - bit-exact planes (R1, R10), tile-out held at the partitions, ``BUS_ERROR`` set and processing going on
    * - ``+test=blend``
      - blend
      - three frames of a static image at ALPHA 16, no line blanking
@@ -142,9 +142,9 @@ blanking cycles after each line.
      - one constant colour, then alternating classes, with gaps before 35% of the pairs, so counted pairs arrive in both phases of the histogram port
      - ``WEIGHTS`` and scene change, bit-exact planes (R3, R11)
    * - ``+test=scene``
-     - scene
-     - a scene change at frame 1, a new template set written while running and ``TEMPLATE_LOCK`` at frame 2
-     - filter reset, prior kept under the lock, template writes never refused and read back (R7)
+     - scene, tall
+     - a scene change at frame 1, a new template set written while running and ``TEMPLATE_LOCK`` at frame 2, then a core reset and two 64 x 1,080 frames
+     - filter reset, prior kept under the lock, template writes never refused and read back (R7), then every template grid row, every histogram band and the cut at the bottom of the frame
    * - ``+test=settings``
      - settings
      - LAMBDA, ALPHA, the LUT and the plane bases changed in the tile phase of frame 0
@@ -178,6 +178,65 @@ The register access test of ``reset_min`` and ``run_enable`` writes two
 patterns to every RW register, writes ones to the read-only and unlisted
 addresses, refuses byte and halfword accesses with ERROR and no effect, and
 checks that a template low word takes effect only with its high word.
+
+Full-height case
+----------------
+
+The other cases are at most 48 rows high, so they use only template grid rows
+0 to 2 and histogram bands 0 and 1, and their ground weight is 0. The tall
+case has 64 pairs by 1,080 lines (W = 64, H = 540) in two outdoor frames, with
+weights of 114, 66 and 76 for sky, ground and wall in frame 0. Each sweep has 2 x 17 tiles, so all four partitions are
+busy, and the bottom tile row holds rows 512 to 543, of which the writer must
+drop rows 540 to 543. Frame 1 runs without a scene change, so it also shows
+that every histogram band is cleared between frames.
+
+The case starts from the state after reset, because the model does. The scene
+run therefore resets the core after its own frames and runs the tall case
+from there. Its planes are placed as follows, which is why the memory model
+holds 8 MB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plane
+     - Base
+     - Size
+   * - luma 0 and 1
+     - 0x000000, 0x100000
+     - 540 KB each
+   * - W0 and W1
+     - 0x200000, 0x320000
+     - 1,080 KB each
+   * - D 0 and 1
+     - 0x440000, 0x560000
+     - 1,080 KB each
+
+The two frames add about 317,000 ``clk`` cycles to the scene run.
+
+Long write stalls
+-----------------
+
+Short write stalls hold a partition's tile-out beats for about 20 cycles at
+most, which leaves its tile-out credit untested. The backpressure run also holds
+``AWREADY`` and ``WREADY`` low together for 100 to 300 cycles, with 50 to 400
+open cycles between these stalls. A luma burst must still be taken within 48
+cycles, so a long stall starts only after 512 cycles without a video pair,
+either between frames or while the bench holds back the last line of the next
+frame. Before the video source sends a frame or its held line, it waits for
+the current stall to end, and no new one starts until the source is idle
+again.
+
+The run applies 200 long stalls. In a probe outside the bench, the tile-out
+hold buffers of all four partitions were full for 11,600 to 18,400 cycles, and
+the longest stretch with beats held and ``tout_ready`` low was 1,100 to 3,100
+cycles per partition, against at most 22 cycles in the workload and scene
+runs.
+
+The generator works on falling ``clk`` edges, and the flags that it reads
+change on rising ones. An ``hclk`` edge can fall on the same instant as a
+``clk`` edge, and the order of processes within one instant differs between
+builds of the bench, so without this the stimulus would depend on the build.
+The stall lengths are drawn from the memory model's random numbers.
 
 Choices where the specification is open
 ---------------------------------------
@@ -224,8 +283,9 @@ simulator.
 Results
 -------
 
-All twelve runs pass against the RTL, in Verilator and in the four-state
-simulator, and ``reset_min`` also passes from five further random start states.
+All twelve runs pass against the RTL in Verilator. The four-state simulator
+and the five further random start states of ``reset_min`` were last run before
+the tall case and the long stalls were added, and have not been repeated since.
 Times are Verilator's on one core, after a build of about 50 s.
 
 .. list-table::
@@ -236,56 +296,57 @@ Times are Verilator's on one core, after a build of about 50 s.
      - ``FIGURE cycles``
      - Time
    * - workload
-     - 92,500
-     - 79,587
+     - 94,500
+     - 81,594
      - 0.9 s
    * - backpressure
-     - 105,500
-     - 92,613
-     - 1.9 s
+     - 120,700
+     - 107,832
+     - 1.1 s
    * - blend
-     - 71,100
-     - 58,288
-     - 1.4 s
+     - 72,300
+     - 59,357
+     - 0.8 s
    * - histogram
-     - 72,900
-     - 59,978
-     - 1.5 s
+     - 73,900
+     - 60,978
+     - 0.7 s
    * - scene
-     - 82,300
-     - 69,426
-     - 1.2 s
+     - 399,100
+     - 70,187
+     - 4.4 s
    * - settings
-     - 53,300
-     - 40,479
+     - 54,100
+     - 41,210
      - 0.5 s
    * - drops
-     - 77,500
-     - 64,557
+     - 78,500
+     - 65,633
      - 0.8 s
    * - reset_core
-     - 98,700
-     - 40,463
+     - 99,400
+     - 41,194
      - 1.1 s
    * - reset_fabric
-     - 53,500
-     - 40,525
+     - 54,100
+     - 41,233
      - 0.5 s
    * - reset_min
-     - 57,500
-     - 40,493
-     - 0.6 s
+     - 58,200
+     - 41,180
+     - 1.0 s
    * - luma_stall
-     - 88,800
-     - 41,701
-     - 1.1 s
+     - 89,400
+     - 42,269
+     - 1.0 s
    * - run_enable
-     - 73,900
-     - 40,457
+     - 74,600
+     - 41,154
      - 0.8 s
 
-The workload run reports ``TILE_CYCLES`` of 3,948, under the 4,000-cycle
-target. Together the runs take about 12 s.
+The workload run reports ``TILE_CYCLES`` of 3,950, under the 4,000-cycle
+target, and fails above it. ``FIGURE cycles`` of the scene run covers the scene
+case alone. Together the runs take about 14 s.
 
 Each kind of check was seen to fail once on a bad input: a depth sample
 changed by one in a copy of the workload case (plane compare), the
@@ -295,3 +356,53 @@ index of frame 0 flipped (write outside the planes), ``+watchdog=50000``
 small driver of the memory model alone that issued a burst across 4 KB, an
 ``AxSIZE`` of 3, a read outside the planes, an address changed before
 ``AWREADY``, a wrong ``WLAST`` and an access before ``RUN``.
+
+The full-height case was seen to fail with bit 1 of the template grid row held
+at 0 in the loader's prior row sum (16,128 of 34,560 W0 samples of frame 0
+differ), and the ``TILE_CYCLES`` limit with the tile-out read credit of one
+partition miscounted (5,273 cycles).
+
+Mutants
+-------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic from the RTL, and counts a mutant as caught when one of the
+twelve runs fails or hangs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - All (bar 26 of 30)
+     - Control (bar 14 of 20)
+   * - before the tall case and the long stalls
+     - 23
+     - 18
+   * - with them, and the ``TILE_CYCLES`` limit
+     - 25
+     - 17
+
+The tall case catches the grid row mutant in the prior loader, and the
+``TILE_CYCLES`` limit catches a credit count that holds back one partition's
+tile-out reads. These survivors remain in the draw over all
+modules, and none of them changes what the ports show in a functional run:
+
+- Bit 6 of the edge histogram's clear address inverted. The clear still
+  writes each of the 256 bins once, in another order, and ends at bin 255.
+- Bit 1 of the skid replay count held at 0 in ``dg_tin_rx``. It keeps
+  ``tin_ready`` low for one more cycle after the third replayed beat, which
+  only delays the next load.
+- The first flop of a partition's reset synchronizer held at 1. That
+  partition leaves reset one cycle early, while no tile can be sent to it yet.
+- The centre row flag held at 1 in the neighbour enables of lane 3. It updates
+  samples below the last row of the frame, which are never used by the
+  samples inside it and are dropped by the tile writer. Because W is a
+  multiple of 64, the east edge is never inside a core.
+- The enable of one partition's buffer A held on. The macro then reads while
+  idle, and no read data of an idle cycle reaches the lanes or tile-out.
+
+The control draw changed with the loader's spacing of sweep-2 tiles, which
+added one survivor: the spacing wait skipped, which only lengthens residencies
+in full-size frames. ``WEIGHTS`` loaded in every cycle and a read flag of the
+AXI master without reset also survive. We have not analysed these two, since
+the control bar is met.

@@ -7,7 +7,7 @@ import numpy as np
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import dg_model as model
 
-MEMORY_BYTES = 1 << 20
+MEMORY_BYTES = 8 << 20
 
 PLANES = {
     "LUMA_BASE0": 0x00000,
@@ -26,6 +26,16 @@ MOVED_PLANES = {
     "WORK_BASE1": 0xA8000,
     "DEPTH_BASE0": 0xC0000,
     "DEPTH_BASE1": 0xD8000,
+}
+
+# A 540-row work or depth plane takes 1,080 KB, so the full-height case has its own layout
+TALL_PLANES = {
+    "LUMA_BASE0": 0x000000,
+    "LUMA_BASE1": 0x100000,
+    "WORK_BASE0": 0x200000,
+    "WORK_BASE1": 0x320000,
+    "DEPTH_BASE0": 0x440000,
+    "DEPTH_BASE1": 0x560000,
 }
 
 FRAME_WORDS = model.FRAME_SETTINGS + ("CTRL",)
@@ -160,6 +170,20 @@ def reset():
     }
 
 
+def tall():
+    regs = registers(64, 1080, CUES=model.cues_word(12, 20), **TALL_PLANES)
+    return {
+        "summary": "Two outdoor frames at the full height of 1,080 lines and 64 pairs. Every template "
+                   "grid row and every histogram band is used, and the bottom tile row holds rows "
+                   "512 to 539, so the writer drops rows 540 to 543.",
+        "templates": make_templates(19),
+        "frames": [
+            frame(("outdoor", 61), regs, scene=True),
+            frame(("outdoor", 62), regs, scene=False),
+        ],
+    }
+
+
 CASES = {
     "workload": workload,
     "blend": blend,
@@ -168,6 +192,7 @@ CASES = {
     "settings": settings,
     "drops": drops,
     "reset": reset,
+    "tall": tall,
 }
 
 

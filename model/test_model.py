@@ -412,3 +412,21 @@ def test_cases_are_deterministic(tmp_path):
     luma = [int(v, 16) for v in (scene / "expect_0_luma.hex").read_text().split()]
     assert model.downscale(image).ravel().tolist() == luma
     assert not (tmp_path / "one" / "drops" / "expect_1_depth.hex").exists()
+
+
+def test_tall_case_fills_every_band():
+    import make_cases
+
+    case = make_cases.tall()
+    result = model.run_case(case["templates"], case["frames"])[0]
+    ws, wg, ww = result.weights
+    assert min(ws, wg, ww) > 0
+    assert (result.colour.sum(axis=1) > 0).all() and (result.edge.sum(axis=1) > 0).all()
+    assert result.depth.shape == (540, 64)
+    assert model.tile_counts(64, 540) == (2, 17)
+
+    for row in range(model.GRID):
+        prior = np.zeros(model.GRID * model.GRID, np.int64)
+        prior[model.GRID * row:model.GRID * (row + 1)] = 1 << 12
+        assert model.interpolate_prior(prior, 64, 540).any()
+        assert model.interpolate_prior(prior, 64, 48).any() == (row < 3)

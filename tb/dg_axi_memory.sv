@@ -46,7 +46,7 @@ module dg_axi_memory
   input  logic                  rready
 );
 
-  localparam int WORDS = 1 << 16;             // 1 MB in 16-byte words
+  localparam int WORDS = 1 << 19;             // 8 MB in 16-byte words
   localparam int BYTES = WORDS * 16;
   localparam int KINDS = 4;
   localparam int SLOTS = 4;
@@ -183,6 +183,14 @@ module dg_axi_memory
     error_responses = count;
   endtask
 
+  function automatic int draw(input int low, input int high);
+    return random_range(random_state, low, high);
+  endfunction
+
+  function automatic bit write_stalled();
+    return forced_write_stall > 0;
+  endfunction
+
   function automatic int writes_pending();
     return address_queue.size() + data_queue.size() + response_queue[0].size() + response_queue[1].size()
            + int'(bvalid);
@@ -240,7 +248,7 @@ module dg_axi_memory
   // CONTENTS
   function automatic logic [7:0] read_byte(input logic [31:0] address);
     logic [AXI_DATA_W-1:0] word;
-    word = memory[address[19:4]];
+    word = memory[address[22:4]];
     return word[8 * address[3:0] +: 8];
   endfunction
 
@@ -285,7 +293,7 @@ module dg_axi_memory
     if (int'(address[11:0]) + bytes > 4096)
       fail($sformatf("axi: %s burst at 0x%08h of %0d beats crosses 4 KB", channel, address, length + 1));
     if (longint'(address) + longint'(bytes) > longint'(BYTES))
-      fail($sformatf("axi: %s burst at 0x%08h lies outside the 1 MB memory", channel, address));
+      fail($sformatf("axi: %s burst at 0x%08h lies outside the 8 MB memory", channel, address));
     if (id > 2'd1)
       fail($sformatf("axi: %s burst at 0x%08h uses ID %0d", channel, address, id));
   endtask
@@ -351,7 +359,7 @@ module dg_axi_memory
       if (!in_region(burst.id == ID_LUMA ? LUMA_WRITE : TILE_WRITE, address, 16))
         fail($sformatf("axi: write of ID %0d at 0x%08h lies outside rows and columns of its planes",
                        burst.id, address));
-      memory[address[19:4]] = beat.data;
+      memory[address[22:4]] = beat.data;
       if (burst.beat == burst.length) begin
         void'(address_queue.pop_front());
         burst.ready = cycle + longint'(random_range(random_state, 0, response_delay_max));
@@ -403,7 +411,7 @@ module dg_axi_memory
     address = burst.address + 32'(burst.beat) * 16;
     rvalid <= 1'b1;
     rid <= burst.id;
-    rdata <= memory[address[19:4]];
+    rdata <= memory[address[22:4]];
     rresp <= OKAY;
     rlast <= (burst.beat == burst.length);
   endtask

@@ -32,6 +32,7 @@ module dg_top_tb;
   localparam longint FRAME_DONE_LIMIT = 300_000;
   localparam longint DROP_LIMIT = 100_000;
   localparam int RESIDENCY_MIN = 742;          // 486 tile-in beats and 256 tile-out beats
+  localparam int RESIDENCY_MAX = 4000;         // at four lanes, with the workload's read latency of 20 to 64
   localparam int DROP_GAP = 1024;              // idle cycles before the frame after a drop
   localparam real DRIVE_DELAY = 1.0;           // after the clock edge, as in the AHB host
 
@@ -41,6 +42,13 @@ module dg_top_tb;
   localparam int WIDE_LINES = 8;
   localparam logic [31:0] WIDE_BASE = 32'h000C_0000;
   localparam int WIDE_STALL_MAX = 40;          // a burst of four beats must be taken within 48 cycles
+
+  // LONG WRITE STALLS
+  localparam int LONG_STALL_MIN = 100;
+  localparam int LONG_STALL_MAX = 300;
+  localparam int LONG_STALL_OPEN_MIN = 50;     // open cycles between long stalls
+  localparam int LONG_STALL_OPEN_MAX = 400;
+  localparam int LUMA_QUIET = 512;             // cycles without a pair before no luma burst can wait
 
   // FRAME REGISTERS IN RECORD ORDER
   localparam logic [11:0] FRAME_REGISTER [13] = '{
@@ -618,6 +626,61 @@ module dg_top_tb;
     wait (video_finished > index);
   endtask
 
+  // LONG WRITE STALLS
+  // The backpressure run holds AWREADY and WREADY low long enough to fill the tile writer, so
+  // that the partitions stop sending tile-out beats. A luma burst must still be taken within
+  // 48 cycles, so a long stall starts only while the video source is idle or holds back the
+  // last line of a frame, and the source waits for the stall to end before it sends again.
+  bit          long_stalls = 1'b0;
+  bit          long_stall_block = 1'b0;
+  bit          video_active = 1'b0;
+  int          video_quiet = 0;                // clk cycles since the last pair
+  int          long_stall_open = 0;
+  int          long_stall_count = 0;
+
+  always @(negedge clk) begin
+    int length;
+    video_quiet = vid_valid ? 0 : video_quiet + 1;
+    if (long_stalls && !long_stall_block && !u_memory.write_stalled()) begin
+      if (long_stall_open > 0)
+        long_stall_open--;
+      else if (video_quiet >= LUMA_QUIET && (!video_active || (video_hold && video_line >= 0
+               && video_line == request_lines[video_started - 1] - 1))) begin
+        // The lengths come from the memory model's random numbers. A random state of this module,
+        // updated only here, stayed at 0 in the sign-off build of the bench.
+        length = u_memory.draw(LONG_STALL_MIN, LONG_STALL_MAX);
+        long_stall_open = u_memory.draw(LONG_STALL_OPEN_MIN, LONG_STALL_OPEN_MAX);
+        u_memory.stall_writes(length);
+        long_stall_count++;
+      end
+    end
+  end
+
+  // Flags that the generator reads are changed on rising edges, and the stall count is read on
+  // falling ones. An hclk edge can fall on the same instant as a clk edge, and the order of the
+  // processes at one instant differs between builds.
+  task automatic wait_long_stall(input bit resume);
+    if (long_stalls) begin
+      @(posedge clk);
+      long_stall_block = 1'b1;
+      do
+        @(negedge clk);
+      while (u_memory.write_stalled());
+    end
+    if (resume)
+      video_hold = 1'b0;
+    if (long_stalls) begin
+      @(posedge clk);
+      long_stall_block = 1'b0;
+    end
+  endtask
+
+  task automatic hold_video();
+    if (long_stalls)
+      @(posedge clk);
+    video_hold = 1'b1;
+  endtask
+
   // The video process sends requested frames in order, and forces a write stall where a request asks.
   initial begin
     video_requested = 0;
@@ -629,6 +692,8 @@ module dg_top_tb;
         automatic int index;
         index = video_started;
         video_started++;
+        video_active = 1'b1;
+        wait_long_stall(1'b0);
         u_video.idle(request_gap[index]);
         request_sof_cycle[index] = cycle;
         if (request_stall_line[index] >= 0)
@@ -640,6 +705,7 @@ module dg_top_tb;
           join_none
         u_video.send_frame(request_offset[index], request_pairs[index], request_lines[index],
                            request_short[index]);
+        video_active = 1'b0;
         video_finished = index + 1;
       end
     end
@@ -845,12 +911,12 @@ module dg_top_tb;
         while (next < frame_count && frame_request[next] >= 0)
           next++;
         if (next < frame_count) begin
-          video_hold = 1'b1;
+          hold_video();
           program_frame(next);
           request_with_overrun(next, 32);
         end
         finish_frame(frame);
-        video_hold = 1'b0;
+        wait_long_stall(1'b1);
       end else begin
         take_drop(reason_of(frame), $sformatf("frame %0d", frame));
         next = frame + 1;
@@ -1362,6 +1428,15 @@ module dg_top_tb;
     end
   endtask
 
+  // FULL-HEIGHT CASE
+  // Runs after the scene case from a core reset, because the case starts from the state after reset.
+  task automatic run_tall_case();
+    core_reset_with_accesses(200.0, 1'b1);
+    start_run("tall", 1'b0);
+    run_frames();
+    end_run();
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1373,7 +1448,7 @@ module dg_top_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 8.7;
     if (!$value$plusargs("watchdog=%d", watchdog_limit))
-      watchdog_limit = 400_000;
+      watchdog_limit = (test_name == "scene") ? 1_200_000 : 400_000;
     core_min_ns = (8.0 * period_ns > 80.0) ? 8.0 * period_ns : 80.0;
 
     clk = 1'b0;
@@ -1412,6 +1487,7 @@ module dg_top_tb;
         u_memory.configure_reads(seed, 20, 64, 8, 64, 10);
         u_memory.configure_writes(8, 64, 0, 1'b0, 64);
         u_video.configure(seed, 4, 20, 4);
+        long_stalls = 1'b1;
       end
       "blend":
         u_video.configure(seed, 0, 0, 1);
@@ -1445,8 +1521,12 @@ module dg_top_tb;
 
     run_frames();
 
-    if (test_name == "backpressure")
+    if (test_name == "backpressure") begin
       wait_event(BUS_ERROR, DROP_LIMIT, "SLVERR write response");
+      if (long_stall_count == 0)
+        fail("no long write stall was applied");
+      $display("%0d long write stalls applied", long_stall_count);
+    end
     if (test_name == "run_enable")
       conclude_run_enable();
     end_run();
@@ -1455,7 +1535,12 @@ module dg_top_tb;
       logic [31:0] tile_cycles;
       reg_read(REG_TILE_CYCLES, tile_cycles);
       $display("FIGURE tile_cycles %0d", tile_cycles[15:0]);
+      if (LANES == 4 && int'(tile_cycles[15:0]) > RESIDENCY_MAX)
+        fail($sformatf("TILE_CYCLES reads %0d, longer than the %0d cycles allowed per tile", tile_cycles[15:0],
+                       RESIDENCY_MAX));
     end
+    if (test_name == "scene")
+      run_tall_case();
     $display("BENCH PASS");
     $finish;
   end
