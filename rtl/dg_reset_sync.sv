@@ -8,7 +8,6 @@ module dg_reset_sync (
 
   logic meta;
   logic held;
-  logic released;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -20,14 +19,10 @@ module dg_reset_sync (
     end
   end
 
-  // The port also gates the output. In silicon held is cleared as soon as rst_n is low, but a
-  // simulator clears it only on an edge, and a reset low from time zero would leave it random.
-  assign released = held & rst_n;
-
   // Scan needs the port's reset on every flop, so the synchronizer is bypassed.
   // A kit mux keeps the reset free of glitches that a gate-level mux could add.
   sg13g2_mux2_1 u_bypass (
-    .A0 (released),
+    .A0 (held),
     .A1 (rst_n),
     .S  (test_mode),
     .X  (rst_n_sync)

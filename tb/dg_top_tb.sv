@@ -1453,8 +1453,8 @@ module dg_top_tb;
 
     clk = 1'b0;
     hclk = 1'b0;
-    rst_n = 1'b0;
-    hresetn = 1'b0;
+    rst_n = 1'b1;
+    hresetn = 1'b1;
     video_hold = 1'b0;
     scan_en = 1'b0;
     test_mode = 1'b0;
@@ -1471,7 +1471,11 @@ module dg_top_tb;
         forever #10.0 hclk = ~hclk;
       end
     join_none
-    #1;
+    // Both resets fall after time zero, so that the asynchronous resets act before the first clock edge.
+    #0.5;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    #0.5;
 
     // stimulus settings
     u_memory.configure_reads(seed, 20, 64, 3, 8, 5);
