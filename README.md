@@ -26,12 +26,12 @@ report that gave it (the run table is `runs/README.rst`).
 | Top cells | about 15,000 (at most 45,000) | 42,617 synthesized | flow synthesis, run 8 |
 | Partition utilization | 52% | 51.4% of the core at synthesis | `scripts/check_floorplan.py` |
 | Outline | 1.3 : 1 | 3,148.8 x 2,426.8 um (1.298 : 1) | `flow/floorplan.py`, run 8 |
-| Tile residency, bench workload (128 x 96 pairs, latency 20 to 64) | at most 4,000 cycles | 3,948 | testbench run `workload` (`FIGURE tile_cycles`) |
-| Tile residency, two 1080p frames | at most 4,000 cycles | 3,915 and **4,294 (missed)** | `scripts/frame_cycles.py --frames 2` |
-| Tile phase per frame | 1.54 M of 1.917 M cycles | 1.518 M and 1.525 M | `scripts/frame_cycles.py --frames 2` |
+| Tile residency, bench workload (128 x 96 pairs, latency 20 to 64) | at most 4,000 cycles | 3,950 | testbench run `workload` (`FIGURE tile_cycles`) |
+| Tile residency, two 1080p frames | at most 4,000 cycles | 3,914 and 3,971 | `scripts/frame_cycles.py --frames 2` |
+| Tile phase per frame | 1.54 M of 1.917 M cycles | 1.519 M and 1.525 M | `scripts/frame_cycles.py --frames 2` |
 | Depth maps against the model | bit-exact | bit-exact in every testbench run and both 1080p frames | testbench, `scripts/frame_cycles.py` |
 | Testbench on RTL | every run passes | 12 of 12 | `make function` |
-| Mutants caught | 85% of 30, 70% of 20 in control | MUTANT_FIGURE | `make function` |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 25 of 30 **(missed)** and 17 of 20; partition 27 of 30 and 17 of 20 | `make function` |
 | Four-state reset run | no unknown control output | passes on RTL | `scripts/xcheck.py` |
 | Pass-through register stages | exactly two on all 272 bits | two on every bit of a synthesized netlist; routed top not yet | `scripts/passthrough_check.py` |
 | Equivalence, placed partition netlist against RTL | proved | proved | `make diffuse-equivalence` |
