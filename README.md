@@ -9,9 +9,11 @@ level is `dg_top`; the partition is `dg_diffuse`, placed four times.
 
 ![Placed top level](runs/dg_top_place.png)
 
-**Status: not signed off.** Both levels reach global placement; clock tree,
-routing, GDS and the full sign-off run are not done yet. Open items stand in
-`signoff/pending` and `tb/pending`.
+**Status: not signed off.** The partition `dg_diffuse` reaches GDS and its
+whole sign-off run gives SIGNOFF PASS on commit 47e3b9f
+(`runs/2026-12-23-partition-signoff.rst`). The top reaches global placement;
+its clock tree, routing, GDS and sign-off are not done yet, and neither is flat
+timing of both levels. Open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -21,7 +23,7 @@ report that gave it (the run table is `runs/README.rst`).
 | Target | Required | Measured | From |
 |---|---|---|---|
 | Core clock, slow corner (1.08 V, 125 C) | 8.7 ns | placed setup slack +0.772 ns (partition), +0.295 ns (top), ideal clocks | `runs/README.rst`, placement run 8 |
-| Routed setup and hold, both modes, slow and fast, 5% OCV | met | not run yet | |
+| Routed setup and hold, both modes, slow and fast, 5% OCV | met | partition: setup +1.114 ns, hold +0.059 ns (sign-off PASS); top: not routed yet | `runs/2026-12-23-partition-signoff.rst` |
 | Partition cells | about 16,000 (at most 48,000) | 15,797 synthesized, four lanes | flow synthesis, run 8 |
 | Top cells | about 15,000 (at most 45,000) | 42,617 synthesized | flow synthesis, run 8 |
 | Partition utilization | 52% | 51.4% of the core at synthesis | `scripts/check_floorplan.py` |
@@ -35,8 +37,8 @@ report that gave it (the run table is `runs/README.rst`).
 | Four-state reset run | no unknown control output | passes on RTL | `scripts/xcheck.py` |
 | Pass-through register stages | exactly two on all 272 bits | two on every bit of a synthesized netlist; routed top not yet | `scripts/passthrough_check.py` |
 | Equivalence, placed partition netlist against RTL | proved | proved | `make diffuse-equivalence` |
-| Static IR drop | 1.5% per level | not run yet | |
-| DRC and LVS | clean | not run yet | |
+| Static IR drop | 1.5% per level | partition: passes (sign-off ir); top: not run yet | `runs/2026-12-23-partition-signoff.rst` |
+| DRC and LVS | clean | partition: clean (sign-off drc, lvs); top: not run yet | `runs/2026-12-23-partition-signoff.rst` |
 
 ## Layout of the repository
 
