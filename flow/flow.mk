@@ -15,8 +15,8 @@ EXPORT = $($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/export.tcl RUN_LOG_NAME_STEM=ex
 	$(VIEWER_ENV) $($(1)_ORFS) run OPENROAD_EXE="$(VIEWER_EXE)" RUN_SCRIPT=$(FLOW_DIR)/image.tcl \
 	  RUN_LOG_NAME_STEM=image_$(2) EXPORT_STEM=$(2) > /dev/null
 
-# One set of targets for each level: LEVEL-synth, -floorplan, -place, -cts, -route, -final, -views,
-# -signoff, -check and -clean.
+# One set of targets for each level: LEVEL-synth, -floorplan, -place, -cts, -grt, -route, -final,
+# -views, -signoff, -check and -clean.
 # $(1) short name, $(2) design, $(3) further inputs of synthesis and floorplan, $(4) hardened blocks
 define LEVEL_RULES
 $(2)_BUILD = $(PROJECT_ROOT)/build/$(2)
@@ -25,8 +25,9 @@ $(2)_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 $(2)_RESULTS = $$($(2)_BUILD)/results/ihp-sg13g2/$(2)/base
 $(2)_STAMPS = $$($(2)_BUILD)/stamps
 $(2)_PLACE_CORES ?= $(NUM_CORES)
+$(2)_ROUTE_CORES ?= $(NUM_CORES)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-views $(1)-signoff $(1)-check $(1)-clean
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-views $(1)-signoff $(1)-check $(1)-clean
 $(1)-synth:
 	$(STAGE) $$($(2)_STAMPS)/synth --env NUM_CORES \
 	  --inputs $$(shell python3 $(FLOW_DIR)/rtl_files.py $(2) $(4)) $$(wildcard $(PROJECT_ROOT)/constraints/$(2).*.sdc) \
@@ -39,7 +40,7 @@ $(1)-floorplan: $(1)-synth
 	python3 $(FLOW_DIR)/floorplan.py $(2) > $$($(2)_BUILD)/floorplan.txt
 	$(STAGE) $$($(2)_STAMPS)/floorplan --env NUM_CORES \
 	  --inputs $$($(2)_BUILD)/synth/$(2).v $$(wildcard $$($(2)_BUILD)/floorplan/*.tcl $$($(2)_BUILD)/floorplan/*.mk) \
-	    $$(wildcard $(PROJECT_ROOT)/constraints/$(2).*.sdc) $(FLOW_DIR)/$(2)/pdn.tcl $(FLOW_DIR)/scan_swap.tcl $$($(2)_CONFIG) $(FLOW_SCRIPTS) $(3) \
+	    $$(wildcard $(PROJECT_ROOT)/constraints/$(2).*.sdc) $$(wildcard $(FLOW_DIR)/$(2)/*.tcl) $(FLOW_DIR)/scan_swap.tcl $$($(2)_CONFIG) $(FLOW_SCRIPTS) $(3) \
 	  --outputs $$($(2)_RESULTS)/2_floorplan.odb $$($(2)_RESULTS)/2_floorplan.def -- \
 	  "$$($(2)_ORFS) do-floorplan && $$(call EXPORT,$(2),2_floorplan)"
 
@@ -54,19 +55,26 @@ $(1)-cts: $(1)-place
 	$(STAGE) $$($(2)_STAMPS)/cts --env NUM_CORES --after $$($(2)_STAMPS)/place \
 	  --inputs $(FLOW_DIR)/sram_clock.tcl $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/export.tcl $(FLOW_DIR)/report_clock.tcl $$($(2)_CONFIG) $(FLOW_SCRIPTS) $(TOOL_SETTINGS) \
 	  --outputs $$($(2)_RESULTS)/4_cts.odb $$($(2)_RESULTS)/4_cts.def -- \
-	  "$$($(2)_ORFS) do-cts && $$(call EXPORT,$(2),4_cts)"
+	  "$$($(2)_ORFS) do-cts NUM_CORES=$$($(2)_ROUTE_CORES) && $$(call EXPORT,$(2),4_cts)"
 
-$(1)-route: $(1)-cts
-	$(STAGE) $$($(2)_STAMPS)/route --env NUM_CORES --after $$($(2)_STAMPS)/cts \
+# Global routing stands alone, so that overflow and congestion are judged before detailed routing.
+$(1)-grt: $(1)-cts
+	$(STAGE) $$($(2)_STAMPS)/grt --env NUM_CORES --after $$($(2)_STAMPS)/cts \
+	  --inputs $(FLOW_DIR)/partition_antennas.tcl $$($(2)_CONFIG) $(FLOW_SCRIPTS) $(TOOL_SETTINGS) \
+	  --outputs $$($(2)_RESULTS)/5_1_grt.odb -- \
+	  "$$($(2)_ORFS) do-grt NUM_CORES=$$($(2)_ROUTE_CORES)"
+
+$(1)-route: $(1)-grt
+	$(STAGE) $$($(2)_STAMPS)/route --env NUM_CORES --after $$($(2)_STAMPS)/grt \
 	  --inputs $(FLOW_DIR)/decap.tcl $$($(2)_CONFIG) $(FLOW_SCRIPTS) $(TOOL_SETTINGS) \
 	  --outputs $$($(2)_RESULTS)/5_route.odb $$($(2)_RESULTS)/5_route.sdc -- \
-	  "$$($(2)_ORFS) do-route"
+	  "$$($(2)_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$$($(2)_ROUTE_CORES)"
 
 $(1)-final: $(1)-route
 	$(STAGE) $$($(2)_STAMPS)/final --env NUM_CORES --after $$($(2)_STAMPS)/route \
 	  --inputs $(FLOW_DIR)/report_final.tcl $(FLOW_DIR)/report_clock.tcl $(FLOW_DIR)/image.tcl $$($(2)_CONFIG) $(FLOW_SCRIPTS) $(TOOL_SETTINGS) \
 	  --outputs $$($(2)_BUILD)/final.def $$($(2)_BUILD)/final.gds -- \
-	  "$$($(2)_ORFS) do-finish && $$($(2)_ORFS) do-gds && \
+	  "$$($(2)_ORFS) do-finish NUM_CORES=$$($(2)_ROUTE_CORES) && $$($(2)_ORFS) do-gds && \
 	   $$($(2)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/report_final.tcl RUN_LOG_NAME_STEM=report_final PROJECT_ROOT=$(PROJECT_ROOT) > /dev/null && \
 	   $(VIEWER_ENV) $$($(2)_ORFS) run OPENROAD_EXE=\"$(VIEWER_EXE)\" RUN_SCRIPT=$(FLOW_DIR)/image.tcl \
 	     RUN_LOG_NAME_STEM=image_6_final EXPORT_STEM=6_final > /dev/null && \
@@ -96,15 +104,22 @@ $(1)-clean:
 	rm -rf $$($(2)_BUILD)
 endef
 
-# The top's placement alone runs on 8 threads.
+# The top's layout steps run on 8 threads.
 dg_top_PLACE_CORES = 8
+dg_top_ROUTE_CORES = 8
 PARTITION_VIEWS = $(addprefix $(PROJECT_ROOT)/build/dg_diffuse/views/dg_diffuse,.lef _slow.lib _fast.lib)
 
 $(eval $(call LEVEL_RULES,diffuse,dg_diffuse,,))
 $(eval $(call LEVEL_RULES,top,dg_top,$(PARTITION_VIEWS),--boxes dg_diffuse))
 
-# The top reads the partition by its views.
+# The top reads the partition by its views, and merges its GDS.
 top-synth: diffuse-views
+
+# Guide usage across the bus channel, from the top's global route
+.PHONY: top-channel
+top-channel: top-grt
+	$(dg_top_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/channel_usage.tcl RUN_LOG_NAME_STEM=channel_usage > /dev/null
+	cat $(dg_top_BUILD)/reports/ihp-sg13g2/dg_top/base/5_1_channel_usage.txt
 
 # EQUIVALENCE
 # The partition's placed netlist, with scan held off, against its RTL.

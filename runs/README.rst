@@ -198,10 +198,57 @@ Runs
      - 16
      - 0
      - 601,711
+   * - 10, top to GDS
+     - dg_diffuse
+     - routed
+     - +1.252
+     - 0.000
+     - +0.061
+     - 7
+     - 0
+     - 601,488
+   * - 10, top to GDS
+     - dg_top
+     - placed
+     - +0.675
+     - 0.000
+     - -0.728
+     - 0.096
+     - not routed
+     - 5,938,573
+   * - 10, top to GDS
+     - dg_top
+     - clock tree
+     - +1.266
+     - 0.000
+     - +0.100
+     - not routed
+     - not routed
+     - 5,979,432
+   * - 10, top to GDS
+     - dg_top
+     - global route
+     - +1.16
+     - 0.00
+     - +0.10
+     - 6,484
+     - not routed
+     - 5,950,488
+   * - 10, top to GDS
+     - dg_top
+     - routed, sign-off
+     - -3.044
+     - -53.18
+     - +0.283
+     - 6,484
+     - 2,285
+     - not reported
 
 A checked run passed ``make LEVEL-check`` (floorplan and layout checks). From run 6 on, each
-partition placement was also proved equal to its RTL with ``make diffuse-equivalence``. Run 9's
-partition is the current one, and no top has been placed on its routed views yet. Overflow is
+partition placement was also proved equal to its RTL with ``make diffuse-equivalence``. Run 10's
+partition, whose reset synchronizer no longer gates its release with the port, is the current
+one, and run 10's top is routed on its views. The top's routed timing is sign-off's, since the
+flow's own final report stops at the shorts of that layout. Overflow is
 the final overflow of global placement, and for routed stages the tracks over the adjusted
 capacity at the end of global routing. DRC counts the detailed router's markers. Area is the
 design area that the stage's report gives, macros and partitions included (56% of the partition
@@ -212,6 +259,7 @@ and 82% of the top at placement). Runs that decided something have their own rec
 - *The gap between the partition rows* (runs 3 to 5)
 - *Partition link budgets and shift paths* (runs 6 to 8)
 - *The partition from clock tree to GDS* (run 9)
+- *The top from clock tree to GDS* (run 10)
 
 Cell counts
 -----------
@@ -228,24 +276,24 @@ Cell counts
    * - dg_diffuse
      - 20,240 (2,786 registers)
      - 15,542 (2,413 registers)
-     - 15,714 (2,415 registers)
-     - 17,373
-     - 18,093
+     - 15,797 (2,415 registers)
+     - 17,480
+     - 18,116
    * - dg_top
      - 76,755 (14,443 registers)
      - 42,240 (13,365 registers)
-     - 42,617 (13,365 registers)
-     - 51,034
-     - not routed
+     - 42,688 (13,375 registers)
+     - 51,148
+     - 54,956
 
 The placed and routed counts include the SRAMs and, at the top, the four partitions, as well as
 the buffers and inverters of repair and the clock tree, but not fill or decap cells. The top's registers do not include the partitions'
-own.
+own, and its routed count includes 511 antenna diodes.
 
 Pictures
 --------
 
 ``dg_diffuse_place.png`` and ``dg_top_place.png`` show the placed layouts of runs 7 and 8, cells,
 macros and pins without the supply grid. ``dg_diffuse_route.png`` shows the routed partition of
-run 9, signal wires included. They are the flow's ``3_place.png`` and ``6_final.png``, scaled to
-half size with 64 colours.
+run 9, signal wires included, and ``dg_top_route.png`` the routed top of run 10. They are the
+flow's ``3_place.png`` and ``6_final.png`` with 64 colours, the first three scaled to half size.

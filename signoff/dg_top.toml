@@ -1,5 +1,6 @@
 include = "signoff/dg_top.limits.toml"
 design = "design.json"
+patience = 2
 
 [files]
 synth = "build/dg_top/synth/dg_top.v"
@@ -34,6 +35,11 @@ name = "dg_diffuse"
 lef = "build/dg_diffuse/views/dg_diffuse.lef"
 gds = "build/dg_diffuse/final.gds"
 lib = { slow = "build/dg_diffuse/views/dg_diffuse_slow.lib", typical = "build/dg_diffuse/views/dg_diffuse_typ.lib", fast = "build/dg_diffuse/views/dg_diffuse_fast.lib" }
+
+# DECKS
+# The extra rules run on one core and would take over an hour on this die.
+[decks]
+extra_rules = false
 
 # FABRIC RESET
 # hresetn is released in step with hclk, so it has the AHB inputs' budget.

@@ -19,6 +19,7 @@ PARTITION_VIEWS = $(PROJECT_ROOT)/build/dg_diffuse/views
 BLOCK_LEFS = $(PARTITION_VIEWS)/dg_diffuse.lef
 BLOCK_SLOW_VIEWS = $(PARTITION_VIEWS)/dg_diffuse_slow.lib
 BLOCK_FAST_VIEWS = $(PARTITION_VIEWS)/dg_diffuse_fast.lib
+BLOCK_GDS = $(PROJECT_ROOT)/build/dg_diffuse/final.gds
 include $(PROJECT_ROOT)/flow/libraries.mk
 
 # FLOORPLAN
@@ -27,6 +28,7 @@ include $(PROJECT_ROOT)/flow/libraries.mk
 export MACRO_PLACEMENT_TCL = $(LEVEL_BUILD)/floorplan/macros.tcl
 export IO_CONSTRAINTS = $(LEVEL_BUILD)/floorplan/pins.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/dg_top/pdn.tcl
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/dg_top/route_layers.tcl
 export MAX_ROUTING_LAYER = TopMetal1
 
 # PLACEMENT
@@ -38,3 +40,15 @@ export PLACE_DENSITY = 0.62
 export SCAN_PARTITIONS = u_part0 u_part1 u_part2 u_part3
 export SCAN_CHAINS = clk:12:19 hclk:31:1
 export SCAN_GATED_OUTPUTS = 1
+
+# CLOCK TREE
+# The top SRAMs get the partition's early branch, for the same input hold. The partitions' own
+# latency comes from max_clock_tree_path in their views, which the tree builder balances.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/sram_clock.tcl
+export SRAM_CLOCK_LEAD = 0.6
+
+# ROUTING
+# Global routing still ends about 6,000 tracks over capacity, in the row gap beside the channel
+# and along the north edge. It is let through, so that detailed routing can be judged on it.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/partition_antennas.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
