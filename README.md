@@ -11,9 +11,11 @@ level is `dg_top`; the partition is `dg_diffuse`, placed four times.
 
 **Status: not signed off.** The partition `dg_diffuse` reaches GDS and its
 whole sign-off run gives SIGNOFF PASS on commit 47e3b9f
-(`runs/2026-12-23-partition-signoff.rst`). The top reaches global placement;
-its clock tree, routing, GDS and sign-off are not done yet, and neither is flat
-timing of both levels. Open items stand in `signoff/pending`.
+(`runs/2026-12-23-partition-signoff.rst`). The top went through clock tree,
+routing and GDS once, but its layout is not clean (global-route overflow and
+2,285 router markers beside the bus channel, `runs/2026-12-23-top-to-gds.rst`),
+and flat timing of both levels is not done. Open items stand in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -23,9 +25,9 @@ report that gave it (the run table is `runs/README.rst`).
 | Target | Required | Measured | From |
 |---|---|---|---|
 | Core clock, slow corner (1.08 V, 125 C) | 8.7 ns | placed setup slack +0.772 ns (partition), +0.295 ns (top), ideal clocks | `runs/README.rst`, placement run 8 |
-| Routed setup and hold, both modes, slow and fast, 5% OCV | met | partition: setup +1.114 ns, hold +0.059 ns (sign-off PASS); top: not routed yet | `runs/2026-12-23-partition-signoff.rst` |
+| Routed setup and hold, both modes, slow and fast, 5% OCV | met | partition: setup +1.114 ns, hold +0.059 ns (sign-off PASS); top, first route: setup -3.044 ns at 31 endpoints, hold +0.283 ns | `runs/2026-12-23-partition-signoff.rst`, `runs/2026-12-23-top-to-gds.rst` |
 | Partition cells | about 16,000 (at most 48,000) | 15,797 synthesized, four lanes | flow synthesis, run 8 |
-| Top cells | about 15,000 (at most 45,000) | 42,617 synthesized | flow synthesis, run 8 |
+| Top cells | about 15,000 (at most 45,000) | 42,688 synthesized | flow synthesis, run 10 |
 | Partition utilization | 52% | 51.4% of the core at synthesis | `scripts/check_floorplan.py` |
 | Outline | 1.3 : 1 | 3,148.8 x 2,426.8 um (1.298 : 1) | `flow/floorplan.py`, run 8 |
 | Tile residency, bench workload (128 x 96 pairs, latency 20 to 64) | at most 4,000 cycles | 3,950 | testbench run `workload` (`FIGURE tile_cycles`) |
