@@ -119,3 +119,61 @@ has not been reached yet.
      - medium
      - The tile phase copies the set captured at its frame's ``vid_sof``. The base at which D[prev] was written is stored and used.
      - testbench run ``settings``
+
+Floorplan change after the first top route
+------------------------------------------
+
+The first top route overflowed global routing in the gap between the partition
+rows, where the lower pair's links turned towards pins on the partition's north
+edge, and the 41.6 um gap was over the 40 um that the requirements allow for a
+plain channel. We moved the partition's link, clock, reset and scan pins to
+its east edge, which faces the bus channel in every copy, cut the gap to
+37.8 um and spread the AXI pins. The change was reviewed in the same way, by a
+reviewer who had the requirements, the plan, the floorplan script and the run
+record only. R16 is the fault that started the change; R17 to R22 are the
+review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 7 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16
+     - The lower pair's 118 link pins face the 41.6 um row gap. Global routing ends 6,484 tracks over capacity there, and the gap breaks the 40 um limit for a plain channel.
+     - high
+     - Partition pins on the east edge, on Metal3, 1.68 um apart. Row gap 37.8 um with soft blockages over all of it.
+     - ``scripts/check_floorplan.py`` (gap and pin edge); global route of the top (``runs/2026-12-23-top-floorplan.rst``)
+   * - R17
+     - 346 of the 388 AXI, clock and reset pins west of ``pass_in`` stand over the north SRAMs, which block Metal1 to Metal4. Their wires need about 512 tracks where 284 reach the margin and the lanes beside the SRAMs.
+     - medium
+     - AXI, clock and reset pins east of ``pass_in``, where no SRAM stands on the north edge.
+     - global route of the top (``runs/2026-12-23-top-floorplan.rst``)
+   * - R18
+     - The channel width is derived at one height, while the first route's cut at y = 300 um carried 1,038 wires against 428 in the model.
+     - medium
+     - The excess came from the south port buffers, which the regions kept out and which sat above them. The regions now leave a band of four rows along each edge. The channel takes the width that the die's aspect leaves.
+     - ``make top-channel`` (worst cut 59% at global route)
+   * - R19
+     - With the gap window gone, the lower pair's link capture registers and lockup latches sit 315 um or more from their pins, and the far pair's output and hold budgets were measured with them beside the pins.
+     - medium
+     - Budgets to be confirmed at all four placements and both corners.
+     - flat timing of both levels (``scripts/flat_timing.py``)
+   * - R20
+     - ``tin_data`` takes the pin indices farthest from the strip, so its worst arrival (5.10 ns against 5.5 ns) is on the longest wires.
+     - low
+     - None now. Reversing the pin order shortens every bit by about 90 um, but needs the partition routed and signed off again, and the budget holds.
+     - flat timing of both levels
+   * - R21
+     - The partition's last TopMetal1 straps stop 29 um short of the east core edge, where the link registers now sit, so the rails there run twice as far to a strap as elsewhere.
+     - low
+     - None now. The partition's static IR-drop check covers the rails.
+     - sign-off ir of the partition
+   * - R22
+     - The die is 1.2959 : 1 because the strip sets the height, and a 2.9 um sliver of rows is left at the east edge.
+     - low
+     - The die widens to 1.3 : 1 and the channel takes the width that the partitions leave.
+     - ``flow/floorplan.py`` summary (3,115.2 x 2,396.5 um)

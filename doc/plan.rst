@@ -237,16 +237,24 @@ by the floorplan script from the synthesized area.
 - A partition is about 1,350 x 880 um at 52% utilization. Its two 512 x 64
   SRAMs (784 x 191 um) sit at the north and south edges with their pins facing
   the lanes between them, and lane k lies under bits 16k to 16k+15 of both.
-  The link and clock pins are on the north edge at the east corner.
+  The link, clock, reset and scan pins are on the east edge, from 40 um
+  below the north-east corner, on Metal3 tracks 1.68 um apart.
 - The partitions form a 2 x 2 block below a top strip about 520 um high.
   ``u_part0`` and ``u_part2`` are placed R0 on the west and ``u_part1`` and
-  ``u_part3`` mirrored on the east, so every link pin sits next to the centre.
-- A bus channel about 300 um wide runs the full height between the partition
-  columns, with the pass-through, the links to ``u_part2`` and ``u_part3``,
-  the register crossing, scan, resets and the clock trunk, about 600 wires. At
-  about 2.9 usable vertical tracks per um on Metal2, Metal4 and TopMetal1 it
-  runs at about 70%. The channel between the partition rows is 40 um, the most
-  the requirements allow for a plain channel.
+  ``u_part3`` mirrored on the east, so the pins of every copy face the bus
+  channel.
+- A bus channel about 345 um wide runs the full height between the partition
+  columns, with the pass-through, the links of all four partitions, the
+  register crossing, scan, resets and the clock trunk. Its north end carries
+  the most, about 900 wires. With the top's global-route adjustments (0.3 on
+  Metal2, 0.1 on Metal4 and TopMetal1) there are about 3.7 usable vertical
+  tracks per um, so 345 um runs at about 70%. The links leave the channel on
+  Metal3 straight into the partition pins beside it.
+- The plain channel between the partition rows is 37.8 um (ten rows), under
+  the 40 um that the requirements allow. It holds no logic and no link. In
+  the first top route the lower pair's pins sat on their north edges, facing
+  this gap, and the links that turned into it overflowed global routing there
+  (``runs/2026-12-23-top-to-gds.rst``).
 - Video enters at the west end of the strip beside the luma line, downscaled
   line and histogram SRAMs. The scheduler, loader, writer, AXI master and
   registers sit at the centre by the AXI and pass-through pins, and the
@@ -295,9 +303,11 @@ Partition port budgets
 
 The partition is hardened once and placed four times, so one set of budgets
 serves all four. Setup comes from the far pair (``u_part2`` and ``u_part3``),
-whose pins face the gap 850 um below the strip, and hold from the near pair
-(``u_part0`` and ``u_part1``). The figures were measured at the top's
-placement, at the slow corner for setup and the fast one for hold.
+whose pins lie on the channel about 850 um below the strip, and hold from the
+near pair (``u_part0`` and ``u_part1``), whose pins lie just below it. The
+figures were measured at the top's placement, at the slow corner for setup and
+the fast one for hold, and flat timing of the routed levels checks them at all
+four placements.
 
 .. list-table::
    :header-rows: 1

@@ -16,7 +16,7 @@ CELL_LIBERTY = PLATFORM / "lib/sg13g2_stdcell_slow_1p08V_125C.lib"
 PARTITION_UTILIZATION = 0.52      # cells and macros over the partition core
 STRIP_UTILIZATION = 0.60          # top cells and SRAMs over the top strip
 DIE_ASPECT = 1.30
-ROW_GAP = 41.58                   # between the partition rows, 11 rows
+ROW_GAP = 37.80                   # between the partition rows, 10 rows, at most 40 um
 CHANNEL_USE = 0.70                # share of the channel's vertical tracks that its wires take
 TOP_LOGIC_ESTIMATE = 600000.0     # um2 of top cells, until the top has a netlist
 
@@ -28,10 +28,12 @@ PART_MARGIN_Y = 2 * ROW
 TOP_MARGIN_X = 42 * SITE
 TOP_MARGIN_Y = 6 * ROW
 MACRO_HALO = 30.0
-PIN_PITCH = 4 * SITE              # on one layer; neighbouring pins alternate layers at the top
+PIN_PITCH = 4 * 0.42              # partition pins, on Metal3 tracks
+NORTH_PITCH = 4 * SITE            # top AXI pins; neighbouring pins alternate layers
+PASS_PITCH = 2 * SITE             # top pass_in pins, over the channel
 
-# Vertical tracks per um in the channel, after the global-route adjustments.
-CHANNEL_TRACKS = (1 - 0.65) / 0.48 + (1 - 0.15) / 0.48 + (1 - 0.15) / 2.28   # Metal2, Metal4, TopMetal1
+# Vertical tracks per um in the channel, after the top's global-route adjustments.
+CHANNEL_TRACKS = (1 - 0.3) / 0.48 + (1 - 0.1) / 0.48 + (1 - 0.1) / 2.28   # Metal2, Metal4, TopMetal1
 
 
 def snap(value, grid):
@@ -98,8 +100,9 @@ def synthesized_area(path, blocks):
 def channel_width():
     sizes = package_sizes()
     link = sizes["TIN_W"] + sizes["TOUT_W"] + 4                 # data, valid and ready both ways
+    # At its north end the channel carries the links of all four partitions, whose pins face it.
     wires = (sizes["PASS_W"]                                    # pass-through, stage 1 to stage 2
-             + 2 * (link + 2 * sizes["PART_CHAINS"] + 3)        # links, scan and reset of the far pair
+             + 4 * (link + 2 * sizes["PART_CHAINS"] + 3)        # links, scan and reset of each partition
              + 12 + 32 + 32 + 8                                 # register crossing: address, data both ways, control
              + 2 * sizes["TOP_CHAINS"]                          # scan ports on the south edge
              + 8)                                               # clock trunk, resets, test pins
@@ -185,23 +188,25 @@ def partition_files(chip, out, ports):
     ]
     write_macros(out, macros)
 
-    # Link, clock and scan pins on the north edge, from the east corner westwards.
+    # Link, clock and scan pins on the east edge, from the north corner southwards, on Metal3.
+    # At the top every copy then faces the bus channel with them, and no link turns into the gap
+    # between the partition rows.
     order = ["scan_out", "scan_in", "test_mode", "scan_en", "rst_n", "clk", "tout_ready", "tout_valid",
              "tout_data", "tin_ready", "tin_valid", "tin_data"]
     names = [bit for port in order for bit in bits(port, ports)]
     missing = set(ports) - set(order)
     if missing:
         raise SystemExit(f"floorplan: no side for ports {sorted(missing)}")
-    start = width - 40.0
+    start = height - 40.0
     lines = []
     for index, name in enumerate(names):
-        x = round((start - index * PIN_PITCH) / SITE) * SITE
-        lines.append(pin_line(name, "Metal4", x, height))
+        y = round((start - index * PIN_PITCH) / 0.42) * 0.42
+        lines.append(pin_line(name, "Metal3", width, y))
     (out / "pins.tcl").write_text("\n".join(lines) + "\n")
 
     summary = {"level": "dg_diffuse", "die": [0, 0, width, height], "core": core,
                "utilization": used / core_area, "srams": "north R0, south MX, flush west",
-               "pins": {"north": [start - (len(names) - 1) * PIN_PITCH, start]}, "chip": chip}
+               "pins": {"east": [start - (len(names) - 1) * PIN_PITCH, start]}, "chip": chip}
     (out / "floorplan.json").write_text(json.dumps(summary, indent=2) + "\n")
 
 
@@ -215,7 +220,12 @@ def top_files(chip, out, ports):
     stack = 2 * part_h + ROW_GAP + 2 * TOP_MARGIN_Y
     strip_needed = chip["strip"]
     die_h = snap(max(strip_needed + stack, die_w / DIE_ASPECT), 2 * ROW)
-    chip = dict(chip, partition=[part_w, part_h], die=[die_w, die_h], strip=die_h - stack, aspect=die_w / die_h)
+    # Where the strip sets the height, the die widens to its aspect, and the channel takes the
+    # width that the partitions leave, so no sliver of rows is left at the east edge.
+    die_w = max(die_w, round(DIE_ASPECT * die_h / (10 * SITE)) * 10 * SITE)
+    channel = die_w - 2 * TOP_MARGIN_X - 2 * part_w
+    chip = dict(chip, partition=[part_w, part_h], die=[die_w, die_h], strip=die_h - stack, aspect=die_w / die_h,
+                channel=channel)
     core = [TOP_MARGIN_X, TOP_MARGIN_Y, die_w - TOP_MARGIN_X, die_h - TOP_MARGIN_Y]
     write_mk(out, [0, 0, die_w, die_h], core)
 
@@ -248,41 +258,42 @@ def top_files(chip, out, ports):
         f"place_macro -macro_name [lindex $lines 3] -location {{{column[2]:.2f} {north - line[1]:.2f}}} -orientation R0",
     ]
 
-    # The template store sits by the centre on the strip's south edge, east of the channel and
-    # clear of the column into which u_part1's link pins rise.
+    # The template store sits by the centre on the strip's south edge, east of the channel, with
+    # a lane beside the channel for the wires that turn into it.
     centre = west + part_w + channel / 2
-    link_span = partition_pin_span()
-    store_x = centre + channel / 2 + link_span + MACRO_HALO
+    store_x = centre + channel / 2 + 100.0
     lines.append(f"place_macro -macro_name [macros_of RM_IHPSG13_1P_256x64_c2_bm_bist] "
                  f"-location {{{store_x:.2f} {south:.2f}}} -orientation MX")
 
     # Pass-through stage 1 under the pass_in pins, stage 2 and the AHB slave at the south end of
     # the channel by their pins. The rest of the channel is kept for wires and their repeaters.
+    # The regions keep out other cells, so a band along each edge is left for the port buffers.
+    # Without it the pass_out buffers sat above the regions and every pass_out net crossed the
+    # AHB slave twice.
     stage_depth = 150.0
     slave_depth = 100.0
+    port_band = 4 * ROW
     left, right = centre - channel / 2, centre + channel / 2
     regions = {
-        "u_pass_north": [left, core[3] - stage_depth, right, core[3]],
-        "u_pass_south": [left, core[1], right, core[1] + stage_depth],
-        "u_ahb_slave": [left, core[1] + stage_depth, right, core[1] + stage_depth + slave_depth],
+        "u_pass_north": [left, core[3] - port_band - stage_depth, right, core[3] - port_band],
+        "u_pass_south": [left, core[1] + port_band, right, core[1] + port_band + stage_depth],
+        "u_ahb_slave": [left, core[1] + port_band + stage_depth, right, core[1] + port_band + stage_depth + slave_depth],
     }
     for name, box in regions.items():
         lines.append(f"region_for {name} {{{' '.join(f'{v:.2f}' for v in box)}}}")
-    channel_box = [left, core[1] + stage_depth + slave_depth, right, strip_bottom]
+    channel_box = [left, core[1] + port_band + stage_depth + slave_depth, right, strip_bottom]
     lines.append(f"soft_blockage {{{' '.join(f'{v:.2f}' for v in channel_box)}}}")
 
-    # The gap between the partition rows is kept for the lower partitions' link logic, by their
-    # pins. Left open along its whole length, it took strip logic that overflowed there, and paths
-    # ran 800 um down to it and back.
-    gap_window = [west + part_w - link_span - MACRO_HALO, east + link_span + MACRO_HALO]
-    gap_boxes = [[core[0], lower + part_h, gap_window[0], upper],
-                 [gap_window[1], lower + part_h, core[2], upper]]
+    # The gap between the partition rows holds no logic. Left open, it took strip logic, whose
+    # paths ran 800 um down to it and back.
+    gap_boxes = [[core[0], lower + part_h, left, upper],
+                 [right, lower + part_h, core[2], upper]]
     for box in gap_boxes:
         lines.append(f"soft_blockage {{{' '.join(f'{v:.2f}' for v in box)}}}")
     write_macros(out, lines, TOP_PROCS)
 
-    # Pins: west video in the lane between the SRAM rows, north AXI, clock and pass_in over the
-    # channel, south scan, pass_out over the channel and the AHB port, each edge in this order.
+    # Pins: west video in the lane between the SRAM rows, north pass_in over the channel with the
+    # clock and AXI east of it, south scan, pass_out and the AHB port over the channel.
     edges = {
         "left": ["vid_data", "vid_valid", "vid_sof", "vid_eol"],
         "top": ["axi_awid", "axi_awaddr", "axi_awlen", "axi_awsize", "axi_awburst", "axi_awvalid", "axi_awready",
@@ -303,12 +314,15 @@ def top_files(chip, out, ports):
     pins = []
     lane_centre = (strip_bottom + MACRO_HALO + line[1] + north - luma[1]) / 2
     pins += edge_pins(edges["left"], ports, "left", lane_centre, 0.0, ("Metal3", "Metal5"), 2 * 0.42)
+    # pass_in is centred over the channel. The clock, reset and AXI pins lie to its east, where no
+    # SRAM stands on the north edge, twice as far apart, since at the pass-through's pitch the
+    # router left markers along them.
     pass_in = bits("pass_in", ports)
-    north_names = [bit for port in edges["top"] for bit in bits(port, ports)]
-    north_pitch = 2 * SITE
-    # pass_in is centred over the channel, the rest of the north pins to its west
-    first = centre - (len(north_names) - len(pass_in) / 2) * north_pitch
-    pins += edge_pins(edges["top"], ports, "top", first, die_h, ("Metal2", "Metal4"), north_pitch)
+    pass_first = centre - len(pass_in) * PASS_PITCH / 2
+    pins += edge_pins(["pass_in"], ports, "top", pass_first, die_h, ("Metal2", "Metal4"), PASS_PITCH)
+    east_of_channel = ["clk", "rst_n"] + [port for port in edges["top"] if port.startswith("axi_")]
+    first = pass_first + len(pass_in) * PASS_PITCH + NORTH_PITCH
+    pins += edge_pins(east_of_channel, ports, "top", first, die_h, ("Metal2", "Metal4"), NORTH_PITCH)
     south_names = [bit for port in edges["bottom"] for bit in bits(port, ports)]
     south_pitch = max(SITE, min(2 * SITE, math.floor(channel / len(south_names) / SITE) * SITE))
     first = centre - len(south_names) * south_pitch / 2
@@ -374,15 +388,6 @@ def partition_size():
         raise SystemExit(f"floorplan: {view} is missing; write the partition's views first")
     width, height = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", view.read_text()).groups()
     return float(width), float(height)
-
-
-def partition_pin_span():
-    placed = BUILD / "dg_diffuse/floorplan/floorplan.json"
-    if placed.exists():
-        low, high = json.loads(placed.read_text())["pins"]["north"]
-        width = json.loads(placed.read_text())["die"][2]
-        return width - low
-    return 300.0
 
 
 def bits(port, ports):

@@ -16,6 +16,7 @@ PARTITION_UTILIZATION = (0.50, 0.54)   # synthesized cells and macros over the c
 STRIP_UTILIZATION = (0.55, 0.65)       # top cells and SRAMs over the strip, at synthesis
 PLACED_LIMIT = 0.70                    # leaves room for the clock tree and repair
 MAX_CHAIN = 1000
+MAX_PLAIN_CHANNEL = 40.0              # um between partitions, for die cost
 ORIENTATION = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
 
 
@@ -132,6 +133,9 @@ def check_keepouts(report, level, plan, components, sizes, macros, macro_boxes):
         over = [name for name, (x0, y0, x1, y1) in macro_boxes.items() if x0 < east - 0.01 and x1 > west + 0.01]
         report.check("no macro over the bus channel", not over and east - west >= plan["chip"]["channel"] - 0.01,
                      f"{over}" if over else f"channel {west:.1f} to {east:.1f} clear, {east - west:.1f} um wide")
+        gap = plan["partitions"]["u_part0"][1] - plan["partitions"]["u_part2"][3]
+        report.check("channel between partition rows", 0 < gap <= MAX_PLAIN_CHANNEL,
+                     f"{gap:.2f} um, at most {MAX_PLAIN_CHANNEL:.0f}")
         for unit, box in plan["regions"].items():
             cells = [(x, y) for name, (master, x, y, _) in components.items() if name.startswith(unit + ".")]
             near = sum(1 for x, y in cells if box[0] - 100 <= x <= box[2] + 100 and box[1] - 100 <= y <= box[3] + 100)
@@ -164,7 +168,7 @@ def check_macros(report, level, plan, components):
 
 
 SIDES = {
-    "dg_diffuse": [("*", "top")],
+    "dg_diffuse": [("*", "right")],
     "dg_top": [("vid_*", "left"), ("axi_*", "top"), ("pass_in*", "top"), ("clk", "top"), ("rst_n", "top"),
                ("pass_out*", "bottom"), ("ahb_*", "bottom"), ("hclk", "bottom"), ("hresetn", "bottom"),
                ("irq", "bottom"), ("scan_*", "bottom"), ("test_mode", "bottom")],
@@ -185,10 +189,10 @@ def check_pins(report, level, plan, die, pins):
             wrong.append(f"{name} at {pin['at']}, wanted {side}")
     report.check("pin sides", not wrong, f"{len(wrong)} off their edge {wrong[:3]}")
     if level == "dg_diffuse":
-        low, high = plan["pins"]["north"]
-        east = [name for name, pin in pins.items() if pin["at"] and pin["use"] == "SIGNAL"
-                and not low - 1 <= pin["at"][0] <= high + 1]
-        report.check("link pins at the east corner", not east, f"{len(east)} outside {low:.1f} to {high:.1f}")
+        low, high = plan["pins"]["east"]
+        outside = [name for name, pin in pins.items() if pin["at"] and pin["use"] == "SIGNAL"
+                   and not low - 1 <= pin["at"][1] <= high + 1]
+        report.check("link pins at the north corner", not outside, f"{len(outside)} outside {low:.1f} to {high:.1f}")
 
 
 def check_layers(report, level, pins, config):

@@ -48,7 +48,5 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/sram_clock.tcl
 export SRAM_CLOCK_LEAD = 0.6
 
 # ROUTING
-# Global routing still ends about 6,000 tracks over capacity, in the row gap beside the channel
-# and along the north edge. It is let through, so that detailed routing can be judged on it.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/partition_antennas.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
