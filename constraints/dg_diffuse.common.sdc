@@ -47,8 +47,14 @@ set_max_delay 8.7 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # SCAN PORTS
+# In shift the chains reach the top's scan ports, which have 8 ns outside the die, so the shift
+# mode gives them more of its 40 ns period.
+if {![info exists scan_budgets]} {
+  set scan_budgets {3.0 3.0}
+}
+lassign $scan_budgets scan_input_max scan_output_max
 set scan_inputs [get_ports {scan_in[*] scan_en test_mode}]
-set_input_delay {*}$outside -max 3.0 $scan_inputs
+set_input_delay {*}$outside -max $scan_input_max $scan_inputs
 set_input_delay {*}$outside -min 0.1 $scan_inputs
-set_output_delay {*}$outside -max 3.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $scan_output_max [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min -0.1 [get_ports {scan_out[*]}]

@@ -13,7 +13,10 @@ if {[info exists scan_state]} {
 }
 
 # PORT DRIVERS AND LOADS
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Timing views are written without drivers, which would count the clock port's buffer into every arc.
+if {![info exists port_drivers] || $port_drivers} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]
 
@@ -42,7 +45,7 @@ set fabric [at_mean_arrival hclk]
 # mode it bypasses them. Its paths are bounded by one core period from the port, not timed
 # against a clock edge, and have no hold check. The zero delay only gives its paths a start.
 set_input_delay {*}$core 0.0 [get_ports rst_n]
-set_max_delay 8.7 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # WEST: VIDEO

@@ -59,9 +59,16 @@ output_ns = [-0.1, 3.0]
 
 [[timing.port]]
 name = ["scan_*", "test_mode"]
-modes = ["func", "shift"]
+modes = ["func"]
 input_ns = [0.1, 3.0]
 output_ns = [-0.1, 3.0]
+
+# In shift the chains reach the top's scan ports, which have 8 ns outside the die.
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["shift"]
+input_ns = [0.1, 12.0]
+output_ns = [-0.1, 14.0]
 
 [[timing.port]]
 name = ["*"]

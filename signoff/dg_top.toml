@@ -54,3 +54,64 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and chains stitched after placement"
+
+# SCAN STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between each partition chain and its scan output, open while clk is low"
+
+# CONSTANT AND UNREAD PORTS
+[[allow]]
+what = "constant_output"
+names = ["axi_awlen", "axi_awsize", "axi_awburst", "axi_wstrb", "axi_arsize", "axi_arburst"]
+reason = "every burst is INCR of 16-byte beats with all strobes set, and every write burst has the same length"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot"]
+reason = "the register slave answers single word accesses and ignores burst type and protection"
+
+# CLOCK CROSSINGS
+# The register port crosses by a four-phase handshake: request and acknowledge through two-flop
+# synchronizers, address and data held stable until the far side has taken them.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.cross_request", "u_reg_bridge.cross_acknowledge", "u_regs.irq_level"]
+reason = "request, acknowledge and interrupt levels, each through a dg_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.cross_address", "u_ahb_slave.cross_write", "u_ahb_slave.cross_write_data"]
+reason = "held from the request until the acknowledge; the core side takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.cross_read_data"]
+reason = "held from the acknowledge until the next request; the AHB side takes it on the synchronized acknowledge"
+
+# RESETS
+# Each partition releases rst_n through its own synchronizer, which its own sign-off checks.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_part*.rst_n"]
+reason = "partition reset pins, released inside each partition by its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "chip reset, released through u_core_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+modes = ["func"]
+reason = "fabric reset, seen by the core through u_reg_bridge.u_host_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.held"]
+modes = ["func"]
+reason = "core reset, seen by the AHB side through u_ahb_slave.u_core_sync; it also clears the interrupt synchronizer and irq, whose inputs are low while it is asserted"
