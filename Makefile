@@ -4,10 +4,11 @@ SIGNOFF ?= signoff
 BUILD := $(PROJECT_ROOT)/build
 
 include $(PROJECT_ROOT)/flow/flow.mk
+include $(PROJECT_ROOT)/flow/checks.mk
 
-.PHONY: all ci ci-flow model cases check-cases units function early signoff clean
+.PHONY: all ci ci-flow model cases check-cases units function early signoff own-checks xcheck frame-cycles handoff clean
 
-all: diffuse-place top-place
+all: handoff
 
 # REFERENCE MODEL
 model:
@@ -28,8 +29,8 @@ units:
 
 # Mutants are drawn at each level: the partition's from its own modules, the top's from all.
 function:
-	$(SIGNOFF) run signoff/dg_diffuse.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/dg_diffuse.function
-	$(SIGNOFF) run signoff/dg_top.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/dg_top.function
+	$(SIGNOFF) run signoff/dg_diffuse.toml --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff/dg_diffuse.function
+	$(SIGNOFF) run signoff/dg_top.toml --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff/dg_top.function
 
 # CONSTRAINTS BEFORE ROUTING
 early: diffuse-place top-synth
@@ -42,6 +43,34 @@ early: diffuse-place top-synth
 ci-flow: diffuse-check diffuse-equivalence early
 
 ci: model check-cases units function ci-flow
+
+# SIGN-OFF
+# Both levels to GDS and views, the sign-off command at each level, one at a time, and the
+# project's own checks.
+signoff: diffuse-signoff top-signoff own-checks
+
+own-checks: flat-timing scan-shift passthrough clock-report xcheck frame-cycles
+
+xcheck:
+	$(PYTHON) scripts/xcheck.py
+
+frame-cycles:
+	$(PYTHON) scripts/frame_cycles.py --frames 2
+
+# HAND-OFF
+# GDS, LEF, Liberty per corner, netlist, SPEF and constraints of both levels, and the top's pin
+# and floorplan summary for its neighbours.
+HANDOFF = $(BUILD)/handoff
+handoff: diffuse-views top-views
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	for level in dg_diffuse dg_top; do \
+	  mkdir -p $(HANDOFF)/$$level && \
+	  cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/views/* $(HANDOFF)/$$level/ && \
+	  cp $(BUILD)/$$level/results/ihp-sg13g2/$$level/base/6_final.v $(HANDOFF)/$$level/$$level.v && \
+	  cp $(BUILD)/$$level/results/ihp-sg13g2/$$level/base/6_final.spef $(HANDOFF)/$$level/$$level.spef && \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc constraints/$$level.common.sdc $(HANDOFF)/$$level/ && \
+	  cp $(BUILD)/$$level/floorplan/floorplan.json $(BUILD)/$$level/floorplan/pins.tcl $(HANDOFF)/$$level/ || exit 1; \
+	done
 
 clean:
 	rm -rf $(BUILD)/*

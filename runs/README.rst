@@ -243,12 +243,66 @@ Runs
      - 6,484
      - 2,285
      - not reported
+   * - 11, pins on the channel edge
+     - dg_diffuse
+     - routed
+     - +1.120
+     - 0.000
+     - +0.057
+     - 6
+     - 0
+     - 600,746
+   * - 11, pins on the channel edge
+     - dg_top
+     - global route
+     - not kept
+     - not kept
+     - not kept
+     - 1,462
+     - not routed
+     - not kept
+   * - 12, port band and AXI east
+     - dg_top
+     - placed
+     - +0.364
+     - 0.000
+     - -0.730
+     - not kept
+     - not routed
+     - 5,912,273
+   * - 12, port band and AXI east
+     - dg_top
+     - clock tree
+     - +1.203
+     - 0.000
+     - +0.100
+     - not routed
+     - not routed
+     - not kept
+   * - 12, port band and AXI east
+     - dg_top
+     - global route
+     - not kept
+     - not kept
+     - not kept
+     - 9
+     - not routed
+     - 5,957,820
+   * - 12, port band and AXI east
+     - dg_top
+     - routed
+     - +1.359
+     - 0.000
+     - +0.072
+     - 9
+     - 0
+     - 5,957,902
 
 A checked run passed ``make LEVEL-check`` (floorplan and layout checks). From run 6 on, each
-partition placement was also proved equal to its RTL with ``make diffuse-equivalence``. Run 10's
-partition, whose reset synchronizer no longer gates its release with the port, is the current
-one, and run 10's top is routed on its views. The top's routed timing is sign-off's, since the
-flow's own final report stops at the shorts of that layout. Overflow is
+partition placement was also proved equal to its RTL with ``make diffuse-equivalence``. Run 11's
+partition, with its pins on the channel edge, is the current one, and run 12's top is routed on
+its views. Run 10's routed timing is sign-off's, since the flow's own final report stopped at the
+shorts of that layout. Run 12's is the flow's final report on extracted wires. Overflow is
 the final overflow of global placement, and for routed stages the tracks over the adjusted
 capacity at the end of global routing. DRC counts the detailed router's markers. Area is the
 design area that the stage's report gives, macros and partitions included (56% of the partition
@@ -260,6 +314,7 @@ and 82% of the top at placement). Runs that decided something have their own rec
 - *Partition link budgets and shift paths* (runs 6 to 8)
 - *The partition from clock tree to GDS* (run 9)
 - *The top from clock tree to GDS* (run 10)
+- *The top's floorplan after its first route* (runs 11 and 12)
 
 Cell counts
 -----------
@@ -277,23 +332,24 @@ Cell counts
      - 20,240 (2,786 registers)
      - 15,542 (2,413 registers)
      - 15,797 (2,415 registers)
-     - 17,480
-     - 18,116
+     - 17,499
+     - 18,137
    * - dg_top
      - 76,755 (14,443 registers)
      - 42,240 (13,365 registers)
      - 42,688 (13,375 registers)
-     - 51,148
-     - 54,956
+     - 51,605
+     - 55,151
 
 The placed and routed counts include the SRAMs and, at the top, the four partitions, as well as
 the buffers and inverters of repair and the clock tree, but not fill or decap cells. The top's registers do not include the partitions'
-own, and its routed count includes 511 antenna diodes.
+own, and its routed count includes 487 antenna diodes (28 in the partition).
 
 Pictures
 --------
 
-``dg_diffuse_place.png`` and ``dg_top_place.png`` show the placed layouts of runs 7 and 8, cells,
-macros and pins without the supply grid. ``dg_diffuse_route.png`` shows the routed partition of
-run 9, signal wires included, and ``dg_top_route.png`` the routed top of run 10. They are the
-flow's ``3_place.png`` and ``6_final.png`` with 64 colours, the first three scaled to half size.
+``dg_diffuse_place.png`` and ``dg_top_place.png`` show the placed layouts of runs 11 and 12,
+cells, macros and pins without the supply grid. ``dg_diffuse_route.png`` shows the routed
+partition of run 11, signal wires included, and ``dg_top_route.png`` the routed top of run 12.
+They are the flow's ``3_place.png`` and ``6_final.png``, scaled to 700 and 1,000 pixels wide with
+32 and 64 colours.

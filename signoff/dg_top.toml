@@ -69,8 +69,8 @@ reason = "every burst is INCR of 16-byte beats with all strobes set, and every w
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_hburst", "ahb_hprot"]
-reason = "the register slave answers single word accesses and ignores burst type and protection"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the register slave answers single word accesses, ignores burst type and protection, and takes NONSEQ and SEQ alike"
 
 # CLOCK CROSSINGS
 # The register port crosses by a four-phase handshake: request and acknowledge through two-flop
@@ -107,8 +107,26 @@ reason = "chip reset, released through u_core_reset"
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
+to = ["u_reg_bridge.u_host_reset_sync.meta"]
 modes = ["func"]
 reason = "fabric reset, seen by the core through u_reg_bridge.u_host_reset_sync"
+
+# hresetn is released in step with hclk, as AHB requires, and its paths into the AHB slave are
+# timed as hclk paths with the 8 ns budget of the bus.
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ahb_slave.*"]
+modes = ["func"]
+reason = "synchronous to hclk at its source; timed against hclk with the AHB input budget"
+
+# In the functional mode scan_en is low and the partitions ignore their scan inputs.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+modes = ["func"]
+reason = "scan data, held by the tester and unused while scan_en is low"
 
 [[crossing]]
 scheme = "reset"
