@@ -5,6 +5,7 @@ BUILD := $(PROJECT_ROOT)/build
 
 include $(PROJECT_ROOT)/flow/flow.mk
 include $(PROJECT_ROOT)/flow/checks.mk
+include $(PROJECT_ROOT)/flow/netchecks.mk
 
 .PHONY: all ci ci-flow model cases check-cases units function early signoff own-checks xcheck frame-cycles handoff clean
 

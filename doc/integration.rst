@@ -47,19 +47,23 @@ Pins
 ----
 
 - West edge: ``vid_*``, next to the scaler.
-- North edge: the AXI4 port, ``pass_in``, ``clk`` and ``rst_n``.
+- North edge: ``pass_in`` over the bus channel, then ``clk``, ``rst_n`` and
+  the AXI4 port to its east.
 - South edge: ``pass_out``, the AHB port, ``hclk``, ``hresetn``, ``irq`` and
   scan.
 
 The pin order within each edge is written by the floorplan script into the
 build folder (``build/dg_top/floorplan/pins.tcl``) and reaches the hand-off
-LEF.
+LEF. The partition has all its signal pins on its east edge, from 40 um
+below the north-east corner, on Metal3 tracks 1.68 um apart, and its supply
+pins on TopMetal1.
 
 Hand-off views
 --------------
 
-``make`` builds, for each level, the synthesized and final netlists, the LEF
-abstract, the timing views at the slow and fast corners, the SDC by mode, the
-SPEF and the GDS. None of them is committed, because each is rebuilt from the
-sources. At this stage both levels reach placement; routing, GDS and the
-remaining views are not built yet, and the README lists what is open.
+``make`` builds both levels to GDS and collects, for each, the GDS, the LEF
+abstract, the timing views at the slow, typical and fast corners, the final
+netlist, the SPEF, the SDC of each mode and the floorplan summary with the pin
+places in ``build/handoff/LEVEL``. None of them is committed, because each is
+rebuilt from the sources. The partition's views are written one corner a
+session, from constraints without port drivers.

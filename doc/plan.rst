@@ -234,7 +234,7 @@ Floorplan
 The outline is rectangular at 1.3 : 1. The first estimate below is recomputed
 by the floorplan script from the synthesized area.
 
-- A partition is about 1,350 x 880 um at 52% utilization. Its two 512 x 64
+- A partition is 1,358.4 x 801.4 um at 52% utilization. Its two 512 x 64
   SRAMs (784 x 191 um) sit at the north and south edges with their pins facing
   the lanes between them, and lane k lies under bits 16k to 16k+15 of both.
   The link, clock, reset and scan pins are on the east edge, from 40 um
@@ -263,7 +263,8 @@ by the floorplan script from the synthesized area.
   south end of the channel. The input has 8.7 - 4.8 = 3.9 ns after its budget,
   the output 8.7 - 3.9 = 4.8 ns before its budget, and the full-height wire a
   whole cycle.
-- The die comes to about 3,100 x 2,380 um.
+- The die comes to 3,115.2 x 2,396.5 um (7.47 mm2, 1.30 : 1), with a strip
+  of 710.6 um, a channel of 358.1 um and the partitions 37.8 um apart.
 
 The partitions route on Metal1 to Metal5 and carry their grid on Metal5 and
 TopMetal1. The top routes up to TopMetal1, since TopMetal2 is chip power. The

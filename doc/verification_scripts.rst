@@ -1,12 +1,14 @@
 Verification scripts
 ====================
 
-The sign-off command covers the testbench, equivalence, timing and layout. Four
-checks that it does not make are kept as short scripts in ``scripts/``. Each
-one builds in its own folder under ``/var/cache/dg_build/scripts``, prints a
-last line that starts with its name and PASS or FAIL, and exits non-zero on a
-failure. A check that cannot run (a missing file, a netlist line that cannot
-be read, a failed build, a time-out) fails.
+The sign-off command covers the testbench, equivalence, timing and layout.
+Six checks that it does not make are kept as short scripts in ``scripts/``.
+Each one builds in its own folder under ``/var/cache/dg_build`` (``scripts``
+by default, ``flat`` for flat timing, ``netchecks`` for the scan, pass-through
+and clock checks under make), prints a last line that starts
+with its name and PASS or FAIL, and exits non-zero on a failure. A check that
+cannot run (a missing file, a netlist line that cannot be read, a failed
+build, a time-out) fails.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +32,15 @@ be read, a failed build, a time-out) fails.
    * - ``scan_shift.py``
      - shift through every scan chain, chain lengths
      - Verilator
-     - 6 s for a small netlist, 2 minutes for the flat top
+     - 6 s for a small netlist, 1.2 minutes for the routed partition, 4 minutes for the routed top
+   * - ``clock_report.py``
+     - utilization, clock insertion delay and skew, SRAM branch lead, partition clock arrival
+     - none, static timing
+     - 6 s for both routed levels
+   * - ``flat_timing.py``
+     - slack of the routed top with its partitions flat, partition port budgets at all four copies
+     - none, static timing
+     - 10 s for both routed levels, four sessions at once
 
 Four-state reset run
 --------------------
@@ -86,8 +96,14 @@ and counts flip-flops. The bit passes when:
 
 The longest path, counted in cells, is printed when every bit passes.
 
+On a routed netlist the paths also hold input, output, hold and repair
+buffers, which count as combinational cells. Fill, decap and antenna cells
+have no output and end no path. The top is read with the partition netlist,
+so that a bit that entered a partition would be followed inside it.
+
 .. code-block:: sh
 
+   make passthrough                                          # routed top and partition
    python3 scripts/passthrough_check.py NETLIST.v [PARTITION.v ...]
 
 It does not check timing or placement of the stages. Flat timing and the
@@ -136,16 +152,222 @@ Each chain gets its own random pattern for 4,200 cycles. A chain of N
 flip-flops returns the bit sent in cycle t in cycle t + N, so the script finds
 the delay at which the output repeats the input and reports it as the chain's
 length. A lockup latch adds no cycle. A chain passes when a delay is found and
-it is at most 1,000. An inverted copy is accepted and marked.
+it is at most 1,000. An inverted copy is accepted and marked. When every
+``scan_in`` bit is checked, the chain lengths must also add up to the number
+of scan flip-flops in the netlist (cells with a ``test_cell`` group, counted
+through the hierarchy), so a flip-flop left off every chain fails the run.
+
+Routed netlists run as they are. Fill, decap, antenna and tie cells get their
+models from the same Liberty, the SRAMs run on the kit's functional models,
+and the lockup latches (``sg13g2_dllrq_1``) that end the partition chains at
+the top are plain latches there. The top is simulated with the partition
+netlist linked in for its four copies, so that chains 0 to 11 pass through
+them. The top's scan outputs are ANDed with ``scan_en``, which stays high.
 
 .. code-block:: sh
 
+   make scan-shift                                                     # routed partition, then routed top
    python3 scripts/scan_shift.py NETLIST.v --top dg_top                # chains scan_in[k] to scan_out[k]
+   python3 scripts/scan_shift.py TOP.v PARTITION.v --top dg_top        # top with its partitions
    python3 scripts/scan_shift.py NETLIST.v --chain scan_in[3]:scan_out[3]
 
-It does not check capture, the order of flip-flops within a chain, or that
-every flip-flop is on a chain. The stitching script's own report covers the
-count of flops per chain.
+It does not check capture or the order of flip-flops within a chain, nor
+timing in shift, which flat timing and sign-off cover.
+
+Flat timing across both levels
+------------------------------
+
+``flat_timing.py`` times the routed ``dg_top`` with the routed ``dg_diffuse``
+linked in at ``u_part0`` to ``u_part3``, so that every partition cell sits flat
+under its copy. The partition's SPEF is read once for each copy
+(``read_spef -path u_partN``) and the top's without a path. Each mode
+(``func``, ``shift``) and corner (slow, fast) runs in a timer session of its
+own, because with several corners loaded the generated latencies mix. The
+sessions run ``scripts/flat_timing.tcl`` in the timer that ``OPENROAD_EXE``
+names in the tool settings, four at a time on one thread each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Source
+   * - netlists
+     - written again from each level's ``6_final.odb``, without fill and decap
+       cells. The flow's ``6_final.v`` leaves out the antenna diodes, whose
+       pins the SPEF names.
+   * - parasitics
+     - each level's ``6_final.spef``, read at both corners
+   * - Liberty
+     - ``SLOW_LIB_FILES`` or ``FAST_LIB_FILES`` of both levels' flow
+       configurations, without the partition's own timing views
+   * - constraints
+     - ``constraints/dg_top.func.sdc`` and ``dg_top.shift.sdc``, read from the
+       project's root with the clock tree built and clocks propagated
+   * - budgets
+     - port groups, delays and clock uncertainty of the partition's SDC of
+       each mode (``constraints/dg_diffuse.func.sdc`` and
+       ``dg_diffuse.shift.sdc``), run in a plain Tcl interpreter whose delay
+       commands only print their figures, so that budgets set through
+       variables are read as the timer reads them
+
+The flow extracts each level once, with the platform's only OpenRCX rule set
+(``rcx_patterns.rules``), which holds a single corner with no name. We take it
+as nominal and read the same SPEF at both corners. Sign-off extracts again,
+at maximum RC for the slow corner and minimum RC for the fast one (about 11%
+from nominal), so flat wire delays are somewhat short at slow and long at fast
+against sign-off's.
+
+Whole design
+~~~~~~~~~~~~
+
+The worst slack and the number of failing endpoints are taken over the whole
+flat design, with the uncertainties and 5% derates of the top's SDC. Setup is
+judged at the slow corner and hold at both, and every figure must be at least
+zero with no failing endpoint. The top's port budgets are input and output
+delays in its SDC, so this slack covers them too. Note that the SDC's mean
+clock arrival counts the partitions' registers here, as they are flat, while
+sign-off of the top counts the top's registers alone. The script prints both
+means.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each budget is judged at each copy against the mean clock arrival of that
+copy's registers, taken midway between early and late arrival as the SDC's
+own mean is. Macros, latches and cells that drive a clock are left out of the
+mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Figure
+     - Corner
+     - Passes when
+   * - input
+     - latest arrival at the pin, less the copy's mean
+     - slow
+     - at most the budget's maximum
+   * - input
+     - earliest arrival at the pin, less the copy's mean
+     - fast
+     - at least the budget's minimum
+   * - output
+     - period plus mean, less setup uncertainty, less the setup requirement at the pin
+     - slow
+     - at most the budget's maximum
+   * - output
+     - mean plus hold uncertainty, less the hold requirement at the pin
+     - fast
+     - at least the budget's minimum
+
+The output figures are the external delays that the top leaves, counted as
+the partition's own output delays are, with the partition's uncertainties.
+The timer gives a hierarchical pin the timing of the cell pin on its inner
+side, so the script reads the outer side from the top's cells on the same net.
+Each figure then errs to the safe side by at most the wire delay between the
+pin and the nearest cell. A scan output that ends in a lockup latch is needed
+there only by the latch's closing edge, or earlier where the path on from the
+latch asks, and buffers between the pin and the latch are followed.
+
+``scan_en`` and ``test_mode`` are held by case analysis in both modes and are
+never timed. ``scan_in`` is timed in shift mode only. Each budget must be
+timed at some copy in some mode, or the check fails. The table gives the
+worst figure of each port group at each copy and the copy that binds.
+
+The check also fails when the top's parasitics are estimated rather than
+extracted, when a driver inside either level has no parasitics (unused top
+inputs have no wire and are let pass), or when the SPEF names a pin that the
+netlist lacks.
+
+.. code-block:: sh
+
+   make flat-timing
+   python3 scripts/flat_timing.py --tool "$OPENROAD_EXE"                        # routed top
+   python3 scripts/flat_timing.py --tool "$OPENROAD_EXE" --top-stage 5_1_grt    # parasitics estimated, always FAIL
+   python3 scripts/flat_timing.py --tool "$OPENROAD_EXE" --budgets FILE.sdc     # other budgets
+
+It does not check skew at the port registers, which sign-off does, nor slew,
+capacitance or crosstalk (coupling capacitance is counted to ground).
+
+Clock trees and utilization
+---------------------------
+
+``clock_report.py`` measures both levels on their routed databases
+(``6_final.odb``). For each level and corner it writes a short timer session,
+runs it in the tool that ``OPENROAD_EXE`` names and reads back what the
+session prints. A session loads one corner only, so that every arrival belongs
+to that corner. It reads the corner's cell and SRAM libraries (at the top also
+the partition's timing view of that corner), the level's ``6_final.sdc`` with
+clocks propagated, and its ``6_final.spef``. Without a SPEF the wires are
+estimated from placement and the report says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured as
+   * - utilization
+     - standard cells (fill and decap cells left out) over the core less its
+       macros, and at the top also over the strip above the partitions less
+       the strip's SRAMs
+   * - insertion delay
+     - minimum, mean and maximum clock arrival at the clock pins of
+       edge-triggered registers of each clock, macros left out, with derates.
+       Late arrivals at slow and early ones at fast, as in the flow's own clock
+       report.
+   * - skew
+     - maximum less minimum of those arrivals
+   * - SRAM lead
+     - mean register arrival of ``clk`` less the arrival at each SRAM's
+       ``A_CLK``
+   * - partition arrival
+     - arrival at a partition's ``clk`` pin plus ``max_clock_tree_path`` of its
+       slow view at that pin's slew, less the top's mean register arrival
+
+The view's clock tree delay is nominal, so the late derate of the top's SDC
+(1.05) is applied to it, as the top's own tree gets it. Lockup latches and
+clock gates are not counted as registers. The mean register arrival and the
+SRAM arrivals agree with the flow's own clock report, whose mean also counts
+the macros and latches (2.173 against 2.185 ns at the top).
+
+Every target is judged at the slow corner and can be tightened by an option.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Passes when
+     - Option
+   * - register arrivals, each level and clock
+     - within 0.35 ns of each other
+     - ``--max-spread``
+   * - SRAM lead, each SRAM
+     - 0.4 to 0.8 ns
+     - ``--sram-lead``
+   * - partition arrival, each copy
+     - within 0.35 ns of the top's mean
+     - ``--max-partition-offset``
+
+.. code-block:: sh
+
+   make clock-report
+   python3 scripts/clock_report.py --tool "$OPENROAD_EXE" --partition P.odb --top T.odb [--views DIR]
+   python3 scripts/clock_report.py --tool "$OPENROAD_EXE" --partition P.odb --max-spread 0.05    # FAIL
+
+A database from before the clock tree has no tree to measure and fails. The
+script does not check the shift mode, slack, or the slew and load of the
+tree's nets, which sign-off covers.
+
+Running from make
+-----------------
+
+``flow/netchecks.mk`` gives ``make scan-shift``, ``make passthrough`` and
+``make clock-report``. They read the layouts already in ``build/`` and build
+nothing upstream, so a missing netlist or database fails them.
+``TOP_STAGE=3_place`` runs them on the placed top, whose netlist is then
+written from ``3_place.odb`` into ``build/netchecks`` by the place and route
+tool.
 
 Results
 -------
@@ -153,7 +375,10 @@ Results
 We ran each script on the RTL or on a netlist that we synthesized from it,
 and on a bad input. The bad inputs are in ``tests/cases/scripts``. The
 modified synthesized netlists stay in the build folder, because netlists are
-not kept in the repository.
+not kept in the repository. The scan, pass-through and clock checks were then
+run on the routed layouts of both levels and on the placed top. Their bad
+netlists are written from the routed ones by
+``tests/cases/scripts/netlist_faults.py``.
 
 .. list-table::
    :header-rows: 1
@@ -194,6 +419,50 @@ not kept in the repository.
    * - ``scan_shift.py``
      - synthesized netlist, not yet stitched
      - FAIL: none of the 24 chains shifts, as expected before stitching
+   * - ``scan_shift.py``
+     - routed partition, as the flow writes it and as written again with fill,
+       decap and antenna cells
+     - PASS: 3 chains of 805, all 2,415 scan flip-flops
+   * - ``scan_shift.py``
+     - routed top with the routed partition, and placed top
+     - PASS: 32 chains, all 23,035 scan flip-flops, lengths below
+   * - ``scan_shift.py``
+     - routed partition, scan input of one flip-flop tied low (``--break-chain``)
+     - FAIL: chain 1 broken
+   * - ``scan_shift.py``
+     - routed partition, one flip-flop taken out of its chain (``--skip-flop``)
+     - FAIL: the chains hold 2,414 of 2,415 flip-flops (chain 1 of 804)
+   * - ``passthrough_check.py``
+     - routed top (127,096 cells) with the routed partition, placed top, and
+       routed top written again with fill and antenna cells
+     - PASS: 272 bits, two stages each, longest path 9 cells
+   * - ``passthrough_check.py``
+     - routed top, stage 2 of bit 17 made a buffer (``--bypass-stage 17``)
+     - FAIL: bit 17 reaches ``pass_out[17]`` through one stage
+   * - ``clock_report.py``
+     - routed partition and top
+     - PASS, figures below
+   * - ``clock_report.py``
+     - routed partition, ``--max-spread 0.05``
+     - FAIL: 0.063 ns
+   * - ``clock_report.py``
+     - routed top, ``--sram-lead 0.55 0.8 --max-partition-offset 0.05``
+     - FAIL: four SRAMs lead by 0.51 ns, ``u_part0`` and ``u_part1`` 0.087 ns late
+   * - ``clock_report.py``
+     - placed top, before the clock tree
+     - FAIL: no tree, ``clk`` arrivals spread over 40 ns
+   * - ``flat_timing.py``
+     - routed top and partition (``6_final``), before the shift-mode constraints were mended
+     - FAIL: shift setup at slow and the scan budgets in shift, see below
+   * - ``flat_timing.py``
+     - routed top and partition (``6_final``), current constraints
+     - PASS, figures below
+   * - ``flat_timing.py``
+     - top at ``5_1_grt``, parasitics estimated
+     - FAIL: parasitics estimated, and the same failures
+   * - ``flat_timing.py``
+     - ``flat_timing_link_3p5.sdc`` (link inputs cut to 3.5 ns)
+     - FAIL: 3.893 ns at ``u_part2`` in both modes, near pair 2.73 ns
 
 The sustained run on the RTL gave these figures. Frame 0 is dropped with
 ``DROP_GEOMETRY``, because the working copy of ``GEOMETRY`` is loaded two
@@ -230,3 +499,187 @@ Both tile phases are within the plan. The longest residency rises to 4,339
 cycles in frame 2, the first with D[prev] reads, which is over the 4,000-cycle
 limit per tile. The SRAM models are functional with no timing, so these
 figures are cycle counts only.
+
+Flat timing of the routed levels gave these figures (``make flat-timing`` on
+the layouts of commit fbca669). Every budget and slack was met in both modes
+at both corners, with no driver left without parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Worst
+     - Copy
+   * - setup slack, func, slow
+     - 0 ns
+     - 1.120 ns
+     -
+   * - setup slack, shift, slow
+     - 0 ns
+     - 4.612 ns
+     -
+   * - hold slack, func, fast
+     - 0 ns
+     - 0.057 ns
+     -
+   * - ``tin_*``, ``tout_ready`` latest arrival
+     - 5.5 ns
+     - 3.893 ns
+     - ``u_part2``
+   * - ``tin_*``, ``tout_ready`` earliest arrival
+     - 0.1 ns
+     - 0.134 ns
+     - ``u_part0``
+   * - ``tout_*``, ``tin_ready`` external delay, max
+     - 3.0 ns
+     - 1.585 ns
+     - ``u_part3``
+   * - ``tout_*``, ``tin_ready`` external delay, min
+     - -0.1 ns
+     - 0.084 ns
+     - ``u_part2``
+   * - ``scan_in`` latest arrival, shift
+     - 12.0 ns
+     - 9.340 ns
+     - ``u_part3``
+   * - ``scan_out`` external delay, max, shift
+     - 14.0 ns
+     - 10.761 ns
+     - ``u_part1``
+   * - ``scan_out`` external delay, min
+     - -0.1 ns
+     - -0.012 ns
+     - ``u_part2``
+
+The first run on these layouts failed in shift mode on two counts. 25
+recovery checks missed by up to 0.444 ns: ``rst_n`` reaches the top's
+registers through the test-mode bypass of the core reset synchronizer
+(``u_core_reset.u_bypass``) and about 20 buffers, 8.83 ns against a bound of
+8.7 ns, which the constraints had set for every mode. The bound is now the
+mode's own core period, since the tester drives the reset at the shift
+period. The partitions' scan ports are driven from the top's ``scan_in`` pins,
+which have 8.0 ns outside the chip, and drive lockup latches whose outputs go
+to the ``scan_out`` pins, so both exceeded the partition's 3.0 ns budget by 6
+to 8 ns. The partition's shift mode now gives its scan ports 12 ns in and
+14 ns out of the 40 ns period.
+
+
+The routed top linked with the routed partition gave these chain lengths in
+the scan shift run. Every chain is within the 1,000 limit. The placed top gave
+the same lengths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Path
+     - Flip-flops each
+   * - 0 to 11
+     - ``clk``
+     - through ``u_part0`` to ``u_part3``, three chains each, out through a lockup latch
+     - 805
+   * - 12 to 29
+     - ``clk``
+     - top
+     - 700 or 701
+   * - 30
+     - ``clk``
+     - top
+     - 682
+   * - 31
+     - ``hclk``
+     - top
+     - 90
+
+The clock report on the routed databases gave these figures. Arrivals are in
+ns, late at slow and early at fast.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Corner
+     - Registers
+     - Minimum
+     - Mean
+     - Maximum
+     - Skew
+   * - ``dg_diffuse``
+     - ``clk``
+     - slow
+     - 2,415
+     - 1.198
+     - 1.236
+     - 1.261
+     - 0.063
+   * - ``dg_diffuse``
+     - ``clk``
+     - fast
+     - 2,415
+     - 0.482
+     - 0.495
+     - 0.501
+     - 0.019
+   * - ``dg_top``
+     - ``clk``
+     - slow
+     - 13,285
+     - 2.016
+     - 2.185
+     - 2.340
+     - 0.324
+   * - ``dg_top``
+     - ``clk``
+     - fast
+     - 13,285
+     - 0.784
+     - 0.852
+     - 0.898
+     - 0.114
+   * - ``dg_top``
+     - ``hclk``
+     - slow
+     - 90
+     - 0.511
+     - 0.514
+     - 0.517
+     - 0.006
+   * - ``dg_top``
+     - ``hclk``
+     - fast
+     - 90
+     - 0.196
+     - 0.198
+     - 0.200
+     - 0.004
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dg_diffuse``
+     - ``dg_top``
+     - Target
+   * - utilization of the free core
+     - 0.399
+     - 0.492
+     -
+   * - utilization of the strip
+     -
+     - 0.658
+     -
+   * - SRAM lead at slow
+     - 0.611
+     - 0.512 to 0.670
+     - 0.4 to 0.8 ns
+   * - partition arrival against the top's mean, at slow
+     -
+     - -0.032 (``u_part2``, ``u_part3``) to +0.087 (``u_part0``, ``u_part1``)
+     - within 0.35 ns
+
+Every target is met. The top's register spread at slow, 0.324 ns, is close
+to its 0.35 ns bound. The partition arrival at the top rests on the
+partition's abstract timing view, so it is an estimate.

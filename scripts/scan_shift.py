@@ -58,6 +58,18 @@ def clock_gate_models(liberty):
     return "".join(models)
 
 
+def scan_flop_count(paths, top, liberty):
+    scan_cells = {name for name, body in re.findall(r"cell\s*\((\w+)\)\s*\{(.*?)\n  \}", liberty.read_text(), flags=re.S)
+                  if "test_cell" in body}
+    text = re.sub(r"//[^\n]*|/\*.*?\*/|\(\*.*?\*\)", "", "\n".join(Path(path).read_text() for path in paths), flags=re.S)
+    modules = dict(re.findall(r"\bmodule\s+(\w+)(.*?)\bendmodule", text, flags=re.S))
+
+    def count(module):
+        cells = re.findall(r"^\s*(\w+)\s+(?:\\\S+|\w+)\s*\(", modules[module], flags=re.M)
+        return sum(1 if cell in scan_cells else count(cell) for cell in cells if cell in scan_cells or cell in modules)
+    return count(top)
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("netlist", nargs="+", help="scan-stitched netlist files, the top and any submodules")
 parser.add_argument("--top", default="dg_top")
@@ -70,6 +82,7 @@ parser.add_argument("--max-length", type=int, default=1000)
 parser.add_argument("--cycles", type=int, default=4200, help="shift cycles simulated")
 parser.add_argument("--build", default="/var/cache/dg_build/scripts/scan_shift")
 parser.add_argument("--seed", type=int, default=1)
+parser.add_argument("--jobs", type=int, default=4, help="build threads")
 args = parser.parse_args()
 
 build = Path(args.build)
@@ -146,7 +159,7 @@ if result.returncode != 0:
 sources = [str(Path(path).resolve()) for path in args.netlist] + [str(models), str(build / "clock_gates.v")]
 sources += [str(path) for path in SRAM_MODELS] + [str(build / "scan_shift_tb.sv")]
 command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL",
-           "--timescale", "1ns/1ps", "--x-initial", "unique", "--x-assign", "unique", "-j", "2",
+           "--timescale", "1ns/1ps", "--x-initial", "unique", "--x-assign", "unique", "-j", str(args.jobs),
            "--top-module", "scan_shift_tb", "-Mdir", str(build / "obj"), "-o", "scan_shift_tb"] + sources
 with open(build / "build.log", "w") as log:
     if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
@@ -161,6 +174,7 @@ sent = [line.strip()[::-1] for line in (build / "pattern.mem").read_text().split
 received = [line.strip()[::-1] for line in (build / "captured.txt").read_text().split()]
 window = 64
 failures = []
+lengths = []
 print(f"{'chain':>6} {'in':>14} {'out':>14} {'flops':>6}")
 for index, ((in_port, in_bit), (out_port, out_bit)) in enumerate(chains):
     sent_bits = [line[index] for line in sent]
@@ -178,12 +192,20 @@ for index, ((in_port, in_bit), (out_port, out_bit)) in enumerate(chains):
             break
     text = "broken" if length is None else f"{length}{' inverted' if inverted else ''}"
     print(f"{index:>6} {f'{in_port}[{in_bit}]':>14} {f'{out_port}[{out_bit}]':>14} {text:>6}")
+    lengths.append(length or 0)
     if length is None:
         failures.append(f"chain {index} returns no shifted pattern within {args.cycles - window} cycles")
     elif length > args.max_length:
         failures.append(f"chain {index} has {length} flip-flops, over {args.max_length}")
 
+# Every scan flop must be on a chain, which the lengths alone do not show.
+flops = scan_flop_count(args.netlist, args.top, LIBERTY)
+print(f"{sum(lengths)} flops on {len(chains)} chains, {flops} scan flops in {args.top}")
+if not args.chain and not failures and sum(lengths) != flops:
+    failures.append(f"the chains hold {sum(lengths)} flops of {flops}")
+
 for text in failures:
     print(f"failure: {text}")
-finish(not failures, f"{len(chains) - len(failures)} of {len(chains)} chains shift, "
-       f"clocks {', '.join(clocks)} at {1000 // SHIFT_PERIOD_NS} MHz")
+if failures:
+    finish(False, failures[0] + (f", and {len(failures) - 1} more" if len(failures) > 1 else ""))
+finish(True, f"{len(chains)} chains of at most {max(lengths)} flops, clocks {', '.join(clocks)} at {1000 // SHIFT_PERIOD_NS} MHz")
