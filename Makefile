@@ -66,7 +66,8 @@ handoff: diffuse-views top-views
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	for level in dg_diffuse dg_top; do \
 	  mkdir -p $(HANDOFF)/$$level && \
-	  cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/views/* $(HANDOFF)/$$level/ && \
+	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds && \
+	  cp $(BUILD)/$$level/views/* $(HANDOFF)/$$level/ && \
 	  cp $(BUILD)/$$level/results/ihp-sg13g2/$$level/base/6_final.v $(HANDOFF)/$$level/$$level.v && \
 	  cp $(BUILD)/$$level/results/ihp-sg13g2/$$level/base/6_final.spef $(HANDOFF)/$$level/$$level.spef && \
 	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc constraints/$$level.common.sdc $(HANDOFF)/$$level/ && \

@@ -7,40 +7,55 @@ templates by frame statistics, local cues, 18 passes of edge-aware diffusion in
 four copies of a hardened partition, and a first-order temporal filter. The top
 level is `dg_top`; the partition is `dg_diffuse`, placed four times.
 
-![Placed top level](runs/dg_top_place.png)
+![Routed top level](runs/dg_top_route.png)
 
-**Status: not signed off.** The partition `dg_diffuse` reaches GDS and its
-whole sign-off run gives SIGNOFF PASS on commit 47e3b9f
-(`runs/2026-12-23-partition-signoff.rst`). The top went through clock tree,
-routing and GDS once, but its layout is not clean (global-route overflow and
-2,285 router markers beside the bus channel, `runs/2026-12-23-top-to-gds.rst`),
-and flat timing of both levels is not done. Open items stand in
-`signoff/pending`.
+**Status: not signed off.** Both levels are routed to GDS from commit
+d579b20 onwards. The partition `dg_diffuse` passes its whole sign-off
+(SIGNOFF PASS, 28 checks). The top `dg_top` passes every sign-off check but
+the mutant bar (25 of 30 caught against 26, listed in `signoff/pending`), so
+its verdict is SIGNOFF OPEN, and a top that is OPEN leaves the design not
+signed off. Flat timing of both levels, the scan flush through every chain,
+the pass-through check, the clock report, the four-state reset run and the
+two-frame run pass (`runs/2026-12-23-signoff-both-levels.rst`).
+
+**RTL freeze.** The RTL is frozen at commit 47e3b9f, the last commit that
+changed `rtl/`. Later RTL changes need a reason from a report, a review
+finding or a failing test, named in the commit message. The outline that 52%
+partition utilization and the floorplan give, to be held as the target:
+
+| Level | Width | Height | Area |
+|---|---|---|---|
+| `dg_top` (die) | 3,115.2 um | 2,396.52 um | 7.466 mm2 (1.300 : 1) |
+| `dg_diffuse` (each of four) | 1,358.4 um | 801.36 um | 1.089 mm2 |
 
 ## Targets and results
 
-Figures come from the commit that holds this README; each names the run or
-report that gave it (the run table is `runs/README.rst`).
+Each figure names the run or report that gave it (the run table is
+`runs/README.rst`).
 
 | Target | Required | Measured | From |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 8.7 ns | placed setup slack +0.772 ns (partition), +0.295 ns (top), ideal clocks | `runs/README.rst`, placement run 8 |
-| Routed setup and hold, both modes, slow and fast, 5% OCV | met | partition: setup +1.114 ns, hold +0.059 ns (sign-off PASS); top, first route: setup -3.044 ns at 31 endpoints, hold +0.283 ns | `runs/2026-12-23-partition-signoff.rst`, `runs/2026-12-23-top-to-gds.rst` |
-| Partition cells | about 16,000 (at most 48,000) | 15,797 synthesized, four lanes | flow synthesis, run 8 |
-| Top cells | about 15,000 (at most 45,000) | 42,688 synthesized | flow synthesis, run 10 |
-| Partition utilization | 52% | 51.4% of the core at synthesis | `scripts/check_floorplan.py` |
-| Outline | 1.3 : 1 | 3,148.8 x 2,426.8 um (1.298 : 1) | `flow/floorplan.py`, run 8 |
-| Tile residency, bench workload (128 x 96 pairs, latency 20 to 64) | at most 4,000 cycles | 3,950 | testbench run `workload` (`FIGURE tile_cycles`) |
-| Tile residency, two 1080p frames | at most 4,000 cycles | 3,914 and 3,971 | `scripts/frame_cycles.py --frames 2` |
-| Tile phase per frame | 1.54 M of 1.917 M cycles | 1.519 M and 1.525 M | `scripts/frame_cycles.py --frames 2` |
-| Depth maps against the model | bit-exact | bit-exact in every testbench run and both 1080p frames | testbench, `scripts/frame_cycles.py` |
-| Testbench on RTL | every run passes | 12 of 12 | `make function` |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 25 of 30 **(missed)** and 17 of 20; partition 27 of 30 and 17 of 20 | `make function` |
-| Four-state reset run | no unknown control output | passes on RTL | `scripts/xcheck.py` |
-| Pass-through register stages | exactly two on all 272 bits | two on every bit of a synthesized netlist; routed top not yet | `scripts/passthrough_check.py` |
-| Equivalence, placed partition netlist against RTL | proved | proved | `make diffuse-equivalence` |
-| Static IR drop | 1.5% per level | partition: passes (sign-off ir); top: not run yet | `runs/2026-12-23-partition-signoff.rst` |
-| DRC and LVS | clean | partition: clean (sign-off drc, lvs); top: not run yet | `runs/2026-12-23-partition-signoff.rst` |
+| Core clock 8.7 ns, setup at slow (1.08 V, 125 C), both modes, 5% OCV | met | partition +1.085 ns; top +1.179 ns | sign-off slack, `runs/2026-12-23-signoff-both-levels.rst` |
+| Hold at slow and fast, both modes | met | partition +0.077 ns; top +0.073 ns | sign-off slack |
+| Flat timing of both levels, both modes and corners, partition budgets at all four placements | met | setup +1.120 ns (func), +4.612 ns (shift); hold +0.057 ns; link inputs 3.893 of 5.5 ns (`u_part2`) | `make flat-timing` |
+| Partition cells | about 16,000 | 15,795 synthesized, four lanes | sign-off size |
+| Top cells | about 15,000 | 42,688 synthesized | flow synthesis, run 12 |
+| Partition utilization | 52% | 51.6% of the core at synthesis | `scripts/check_floorplan.py` |
+| Outline | 1.3 : 1 | 3,115.2 x 2,396.5 um (1.300 : 1) | `flow/floorplan.py`, run 12 |
+| Plain channel between partitions | at most 40 um | 37.8 um | `scripts/check_floorplan.py`, run 12 |
+| Top global-route overflow, bus channel | none | 9 tracks on edges with free tracks; worst channel cut 60.9% | `make top-channel`, run 12 |
+| Tile residency, bench workload | at most 4,000 cycles | 3,950 | testbench run `workload` |
+| Tile residency, two 1080p frames | at most 4,000 cycles | 3,914 and 3,971 | `make frame-cycles` |
+| Tile phase per frame | 1.54 M of 1.917 M cycles | 1.519 M and 1.525 M | `make frame-cycles` |
+| Depth maps against the model | bit-exact | bit-exact in every testbench run and both 1080p frames | testbench, `make frame-cycles` |
+| Coverage, lines and branches | 90% | partition 97.5% and 94.0%; top 99.4% and 98.5% | sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 27 and 17; top 25 **(missed)** and 17 | sign-off mutants |
+| Four-state reset run | no unknown control output | passes | `make xcheck` |
+| Pass-through register stages | exactly two on all 272 bits | two on every bit of the routed top | `make passthrough` |
+| Scan chains | at most 1,000 flops, every chain shifts | 32 top chains (805, 700, 682, 90 flops), 3 partition chains of 805 | `make scan-shift` |
+| Clock skew at the registers, SRAM branch lead | within 0.35 ns; 0.4 to 0.8 ns | partition 0.063 ns, 0.61 ns; top 0.324 ns, 0.51 to 0.67 ns | `make clock-report` |
+| Static IR drop | 1.5% per level | partition 0.03%; top 0.10% | sign-off ir |
+| DRC and LVS | clean | partition and top clean (no violation, LVS matched) | sign-off drc, lvs |
 
 ## Layout of the repository
 
@@ -53,7 +68,7 @@ report that gave it (the run table is `runs/README.rst`).
 | `constraints/` | SDC by level and mode (`func`, `shift`, the flow's and the partition's views) |
 | `flow/` | OpenROAD-flow-scripts configurations, hooks and the floorplan script |
 | `tools/` | synthesis, place and route, simulation and equivalence tool settings (see `tools/README.rst`) |
-| `scripts/` | the project's own checks: four-state reset run, pass-through stages, sustained frames, scan shift, floorplan, unit tests |
+| `scripts/` | the project's own checks: flat timing, four-state reset run, pass-through stages, sustained frames, scan shift, clock trees, floorplan, unit tests |
 | `signoff/` | sign-off configurations; the limits files are the specification's and are not edited |
 | `doc/` | plan, interface specification, design review, integration notes, verification notes |
 | `runs/` | run table, run records and layout pictures |
@@ -67,13 +82,14 @@ tools named in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, vectors up to date, sign-off of design and testbench at both levels, partition through placement with its floorplan check and equivalence proof, early constraint checks at both levels |
-| `make model` | reference-model tests |
-| `make cases` | regenerate the testbench vectors from the model |
-| `make function` | `signoff run --only lock,design,bench` at both levels |
-| `make diffuse-place`, `make top-place` | a level through global and detailed placement |
-| `python3 scripts/unit_tests.py` | every unit testbench |
-| `python3 scripts/xcheck.py` | four-state reset run of the top |
-| `python3 scripts/frame_cycles.py --frames 2` | two full 1080p frames, frame cycles against the model |
+| `make ci` | the test command: model tests, vectors up to date, unit testbenches, sign-off of design, testbench, mutants and coverage at both levels, partition through placement with its floorplan check and equivalence proof, early constraint checks at both levels |
+| `make` | both levels to GDS, and their hand-off views in `build/handoff` |
+| `make signoff` | both levels to GDS, the whole sign-off of each, and the project's own checks |
+| `make function` | `signoff run --only lock,design,bench,mutants,coverage` at both levels |
+| `make diffuse-final`, `make top-final` | a level to GDS (also `-place`, `-cts`, `-grt`, `-route`, `-views`, `-check`) |
+| `make flat-timing` | flat timing of both routed levels |
+| `make scan-shift`, `make passthrough`, `make clock-report` | scan flush, pass-through stages and clock trees on the routed levels |
+| `make xcheck`, `make frame-cycles` | four-state reset run; two full 1080p frames against the model |
+| `make model`, `make cases` | reference-model tests; regenerate the testbench vectors |
 
 `build/` holds every result and is not committed.
