@@ -6,9 +6,8 @@ and who had only the requirements and the plan. They worked concrete cases
 through it and reported faults only where they could show a failing case. A
 second reading of the plan, also without runs, added cases S1 to S5. The table
 keeps each finding, the fix now in the specification, and the test or run that
-must show it. Every testbench run named below passes on the current RTL.
-"Open" in the last column means the covering run needs a layout stage that
-has not been reached yet.
+must show it. Every testbench run named below passes on the current RTL, and
+every layout run named passes on the current layouts.
 
 .. list-table::
    :header-rows: 1
@@ -42,8 +41,8 @@ has not been reached yet.
    * - R5
      - The bus channel's north end carries about 820 wires in 240 um, 119% of the usable tracks, with the template store above it.
      - high
-     - Channel about 300 um wide, ``u_part0`` and ``u_part1`` links enter from the strip, no macro above the channel, stage 1 beside the ``pass_in`` pins.
-     - global-route overflow and congestion map of the top (open)
+     - Channel about 300 um wide, ``u_part0`` and ``u_part1`` links enter from the strip, no macro above the channel, stage 1 beside the ``pass_in`` pins. Later changed by R16: every partition's links enter from the channel, which is 358 um wide.
+     - global-route overflow and channel usage of the top, ``make top-channel`` (9 tracks over on edges with free tracks, worst cut 60.9%, ``runs/2026-12-23-top-floorplan.rst``)
    * - R6
      - Histograms are never cleared, so the SRAMs' power-up contents or a dropped frame's counts corrupt the weights and the scene-change flag.
      - medium
@@ -78,22 +77,22 @@ has not been reached yet.
      - A top strip 430 um high holds the top SRAMs and about 4,000 flip-flops at 72% utilization before halos.
      - medium
      - Strip about 520 um for 60%, die about 3,100 x 2,380 um.
-     - floorplan script and ``scripts/check_floorplan.py`` at placement (strip at about 53%, channel 322 um)
+     - floorplan script and ``scripts/check_floorplan.py`` at placement (strip at 59.6% at synthesis, 65.8% placed, ``make clock-report``)
    * - R13
      - The top grid never reaches the top SRAMs, whose supplies are Metal4 stripes.
      - medium
      - Metal5 straps across each top SRAM, tied to TopMetal1.
-     - grid and macro checks of the top (open)
+     - sign-off grid and macros of the top (pass, ``runs/2026-12-23-signoff-both-levels.rst``)
    * - R14
      - SRAM input hold is up to 1.05 ns at the slow corner, so with the SRAM clock only 0.2 ns early about 860 pins need delay cells the plan had no room for.
      - medium
      - SRAM clock branch about 0.6 ns early, about 1,500 delay cells reserved beside the SRAM pins.
-     - hold at both corners in sign-off and flat timing (open)
+     - hold at both corners in sign-off (partition +0.077 ns, top +0.073 ns) and flat timing (+0.057 ns); SRAM branch 0.51 to 0.67 ns early (``make clock-report``)
    * - R15
      - About 2,400 partition flip-flops in two chains of 1,200 exceed the 1,000-flop limit.
      - low
      - Three chains per partition.
-     - ``scripts/check_floorplan.py`` (three chains of 805); scan shift simulation of the stitched netlist (open)
+     - ``scripts/check_floorplan.py`` (three chains of 805); scan shift through every chain of the routed levels (``make scan-shift``)
    * - S1
      - Room for all beats of 16 outstanding reads costs about 10,000 flip-flops in the loader. With room for only 20 beats the loads take about 1,400 cycles and a residency about 4,700.
      - high
@@ -160,18 +159,18 @@ review's findings.
    * - R19
      - With the gap window gone, the lower pair's link capture registers and lockup latches sit 315 um or more from their pins, and the far pair's output and hold budgets were measured with them beside the pins.
      - medium
-     - Budgets to be confirmed at all four placements and both corners.
-     - flat timing of both levels (``scripts/flat_timing.py``)
+     - Budgets confirmed at all four placements and both corners: outputs at most 1.585 ns of 3.0 (``u_part3``), at least 0.084 ns against -0.1 (``u_part2``).
+     - flat timing of both levels (``make flat-timing``)
    * - R20
      - ``tin_data`` takes the pin indices farthest from the strip, so its worst arrival (5.10 ns against 5.5 ns) is on the longest wires.
      - low
      - None now. Reversing the pin order shortens every bit by about 90 um, but needs the partition routed and signed off again, and the budget holds.
-     - flat timing of both levels
+     - flat timing of both levels (3.893 ns of 5.5 at ``u_part2``)
    * - R21
      - The partition's last TopMetal1 straps stop 29 um short of the east core edge, where the link registers now sit, so the rails there run twice as far to a strap as elsewhere.
      - low
      - None now. The partition's static IR-drop check covers the rails.
-     - sign-off ir of the partition
+     - sign-off ir of the partition (0.03% against 1.5%)
    * - R22
      - The die is 1.2959 : 1 because the strip sets the height, and a 2.9 um sliver of rows is left at the east edge.
      - low
