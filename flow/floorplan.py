@@ -18,7 +18,10 @@ STRIP_UTILIZATION = 0.60          # top cells and SRAMs over the top strip
 DIE_ASPECT = 1.30
 ROW_GAP = 37.80                   # between the partition rows, 10 rows, at most 40 um
 CHANNEL_USE = 0.70                # share of the channel's vertical tracks that its wires take
-TOP_LOGIC_ESTIMATE = 600000.0     # um2 of top cells, until the top has a netlist
+# The partition is shaped for a die of the right aspect, which needs the top's area before the
+# top is synthesized. This is the synthesized top's cell area, so that the partition's outline
+# does not follow whatever top netlist a build folder holds.
+TOP_LOGIC_ESTIMATE = 932227.34     # um2 of top cells, from the top's synthesis of run 12
 
 # GRID
 SITE = 0.48
@@ -150,7 +153,7 @@ def plan(args):
                     (("RM_IHPSG13_1P_512x32_c2_bm_bist", 1), ("RM_IHPSG13_1P_256x32_c2_bm_bist", 4),
                      ("RM_IHPSG13_1P_256x64_c2_bm_bist", 1)))
     estimate = True
-    if args.top_netlist and Path(args.top_netlist).exists():
+    if args.level == "dg_top":
         top_cells, top_srams_found = synthesized_area(args.top_netlist, {"dg_diffuse": (0.0, 0.0)})
         top_area, top_srams, estimate = top_cells, top_srams_found, False
     result = chip_plan(part_cells + part_macros, top_area + top_srams, top_strip_floor())
