@@ -130,5 +130,8 @@ What was left out or not checked
 - Sign-off's equivalence of the top rests on random simulation for 235 of 41,956 compare points
   (``u_tile_loader.link_word`` and others), and the partition's for 83 of 7,855, as its notes
   say.
-- The strict antenna deck that ``signoff help closing`` gives for a top over a hardened block
-  was run by hand on the top's GDS; its result is in the section below.
+- Sign-off's antenna check does not see nets that cross a hardened block's edge, and the kit's
+  deck credits a driver that only a higher metal joins. We ran the kit's antenna deck by hand on
+  the top's GDS (partitions merged) with diode credit taken only from a diode on the net itself,
+  and no other relief. It took 24 minutes on one core and found no marker in any of its 31
+  rules. The run is not scripted in the project.

@@ -39,7 +39,7 @@ Each figure names the run or report that gave it (the run table is
 | Hold at slow and fast, both modes | met | partition +0.077 ns; top +0.073 ns | sign-off slack |
 | Flat timing of both levels, both modes and corners, partition budgets at all four placements | met | setup +1.120 ns (func), +4.612 ns (shift); hold +0.057 ns; link inputs 3.893 of 5.5 ns (`u_part2`) | `make flat-timing` |
 | Partition cells | about 16,000 | 15,795 synthesized, four lanes | sign-off size |
-| Top cells | about 15,000 | 42,688 synthesized | flow synthesis, run 12 |
+| Top cells | about 15,000 | 42,778 synthesized (41,316 without buffers and ties) | sign-off size |
 | Partition utilization | 52% | 51.6% of the core at synthesis | `scripts/check_floorplan.py` |
 | Outline | 1.3 : 1 | 3,115.2 x 2,396.5 um (1.300 : 1) | `flow/floorplan.py`, run 12 |
 | Plain channel between partitions | at most 40 um | 37.8 um | `scripts/check_floorplan.py`, run 12 |
