@@ -135,3 +135,28 @@ What was left out or not checked
   the top's GDS (partitions merged) with diode credit taken only from a diode on the net itself,
   and no other relief. It took 24 minutes on one core and found no marker in any of its 31
   rules. The run is not scripted in the project.
+
+Rebuilt from a clean clone
+--------------------------
+
+``make signoff`` in a fresh clone with an empty build folder first gave a different outline
+(partition 1,300.8 x 839.2 um, die 3,216 x 2,472 um), with record failing on the areas and one
+SRAM output pin over its capacitance limit (67.2 fF against 64). The partition's floorplan had
+taken the top's area from whatever top netlist the build folder held. With the top's area
+committed in ``flow/floorplan.py`` (commit c45b842), a second clean run of that commit
+reproduced the working build exactly and ended with exit 0 after 53 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS dg_diffuse: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF OPEN dg_top (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, faults
+   FLAT_TIMING PASS
+   SCAN_SHIFT PASS: 3 chains of at most 805 flops, clocks clk at 25 MHz
+   SCAN_SHIFT PASS: 32 chains of at most 805 flops, clocks clk, hclk at 25 MHz
+   PASSTHROUGH PASS: all 272 bits reach pass_out through exactly 2 register stages
+   CLOCK_REPORT PASS
+   XCHECK PASS: RTL, seed 1, exit code 0
+   FRAME_CYCLES PASS: 2 of 2 frames kept, 5,298,289 cycles in 35 s
+
+Both record checks pass there, so the figures in ``runs/signoff.csv`` are those of a build
+from committed files.

@@ -16,7 +16,8 @@ the mutant bar (25 of 30 caught against 26, listed in `signoff/pending`), so
 its verdict is SIGNOFF OPEN, and a top that is OPEN leaves the design not
 signed off. Flat timing of both levels, the scan flush through every chain,
 the pass-through check, the clock report, the four-state reset run and the
-two-frame run pass (`runs/2026-12-23-signoff-both-levels.rst`).
+two-frame run pass. `make signoff` in a clean clone of commit c45b842
+reproduces all of this (`runs/2026-12-23-signoff-both-levels.rst`).
 
 **RTL freeze.** The RTL is frozen at commit 47e3b9f, the last commit that
 changed `rtl/`. Later RTL changes need a reason from a report, a review
