@@ -67,3 +67,9 @@ netlist, the SPEF, the SDC of each mode and the floorplan summary with the pin
 places in ``build/handoff/LEVEL``. None of them is committed, because each is
 rebuilt from the sources. The partition's views are written one corner a
 session, from constraints without port drivers.
+
+The SDC files count port delays from the mean clock arrival at the registers,
+which they take from the sign-off command's own helper (``at_mean_arrival`` in
+``/opt/signoff/sdc.tcl``). A tool without it needs that figure as a number: the
+sign-off runs of commit c45b842 give 2.176 ns for ``clk`` and 0.512 ns for
+``hclk`` at the top and 1.247 ns in the partition, at the slow corner.
