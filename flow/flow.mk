@@ -15,6 +15,11 @@ EXPORT = $($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/export.tcl RUN_LOG_NAME_STEM=ex
 	$(VIEWER_ENV) $($(1)_ORFS) run OPENROAD_EXE="$(VIEWER_EXE)" RUN_SCRIPT=$(FLOW_DIR)/image.tcl \
 	  RUN_LOG_NAME_STEM=image_$(2) EXPORT_STEM=$(2) > /dev/null
 
+# Sign-off's extraction of each corner
+EXTRACTION_slow = slow_1p08V_125C
+EXTRACTION_fast = fast_1p32V_m40C
+EXTRACTION_typ = typ_1p20V_25C
+
 # One set of targets for each level: LEVEL-synth, -floorplan, -place, -cts, -grt, -route, -final,
 # -views, -signoff, -check and -clean.
 # $(1) short name, $(2) design, $(3) further inputs of synthesis and floorplan, $(4) hardened blocks
@@ -81,11 +86,18 @@ $(1)-final: $(1)-route
 	   cp $$($(2)_RESULTS)/6_final.def $$($(2)_BUILD)/final.def && \
 	   cp $$($(2)_RESULTS)/6_final.gds $$($(2)_BUILD)/final.gds"
 
+# Each corner's view is characterized on that corner's sign-off extraction (maximum RC at slow,
+# minimum at fast), which the sign-off command writes from the final DEF in half a minute. The
+# flow's own extraction has about a tenth less capacitance, and a slow view written from it was
+# 0.23 ns fast on a long scan output.
 $(1)-views: $(1)-final
 	$(STAGE) $$($(2)_STAMPS)/views --after $$($(2)_STAMPS)/final \
 	  --inputs $(FLOW_DIR)/views.tcl $(PROJECT_ROOT)/constraints/$(2).views.sdc $(PROJECT_ROOT)/constraints/$(2).common.sdc \
-	  --outputs $$($(2)_BUILD)/views/$(2).lef $$(foreach corner,slow fast typ,$$($(2)_BUILD)/views/$(2)_$$(corner).lib) -- \
-	  "$$(foreach corner,slow fast typ,$$($(2)_ORFS) run CORNERS=$$(corner) VIEWS_SOURCE=6_final RUN_SCRIPT=$(FLOW_DIR)/views.tcl \
+	    $(PROJECT_ROOT)/signoff/$(2).toml $(PROJECT_ROOT)/signoff/$(2).limits.toml \
+	  --outputs $$($(2)_BUILD)/views/$(2).lef $$($(2)_BUILD)/views/$(2).v $$(foreach corner,slow fast typ,$$($(2)_BUILD)/views/$(2)_$$(corner).lib) -- \
+	  "cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/$(2).toml --only parasitics -j 4 --out $$($(2)_BUILD)/extraction > /dev/null && \
+	   $$(foreach corner,slow fast typ,$$($(2)_ORFS) run CORNERS=$$(corner) VIEWS_SOURCE=6_final RUN_SCRIPT=$(FLOW_DIR)/views.tcl \
+	     VIEWS_SPEF=$$($(2)_BUILD)/extraction/parasitics/$$(EXTRACTION_$$(corner)).spef \
 	     RUN_LOG_NAME_STEM=views_$$(corner) PROJECT_ROOT=$(PROJECT_ROOT) > /dev/null &&) true"
 
 # A whole sign-off run of the level, on six threads.

@@ -17,7 +17,7 @@ if {$placed} {
   estimate_parasitics -placement
 } else {
   set_propagated_clock [all_clocks]
-  read_spef $::env(RESULTS_DIR)/$::env(VIEWS_SOURCE).spef
+  read_spef $::env(VIEWS_SPEF)
 }
 
 set corner [lindex $::env(CORNERS) 0]
@@ -27,4 +27,10 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+
+  # HAND-OFF NETLIST
+  # The extraction names the antenna diodes, which the flow's final netlist leaves out with the
+  # other physical cells. This copy keeps them, so that it matches the hand-off SPEF.
+  set removed [lsearch -all -inline -not -glob [find_physical_only_masters] sg13g2_antenna*]
+  write_verilog -remove_cells $removed $views/$::env(DESIGN_NAME).v
 }
