@@ -231,8 +231,8 @@ Supply pins
    * - top
      - TopMetal2
      - horizontal, 6 um wide, 60 um pitch, across the full die width
-     - y = 42.68 + 60 k, k = 0 to 38
-     - y = 72.68 + 60 k, k = 0 to 38
+     - y = 47.68 + 60 k, k = 0 to 38
+     - y = 77.68 + 60 k, k = 0 to 38
    * - partition
      - TopMetal1
      - vertical, 4 um wide, 60 um pitch, over the full partition height
@@ -240,12 +240,15 @@ Supply pins
      - x = 59.60 + 60 k, k = 0 to 21
 
 The chip grid joins the top at its TopMetal2 straps, which are also the straps
-that cross every partition copy and join its TopMetal1 straps. The top's VSS
-pin also has two shorter TopMetal2 straps at y = 834.00 um, 6 um wide, from
-x = 20.16 to 1422.16 um and from 1718.16 to 3095.04 um, in the gap between the
-partition rows. They are off the 60 um pattern, so a chip strap must not be
-laid over them with another net. The partition's x positions above are in its
-own coordinates and are mirrored in ``u_part1`` and ``u_part3``.
+that cross every partition copy and join its TopMetal1 straps. These 78 straps
+are the only TopMetal2 shapes of the block. The offset puts one strap of each
+net inside the 37.8 um gap between the partition rows (VSS at y = 827.68 um,
+VDD at 857.68 um), where the top's TopMetal1 straps are short. With the VSS
+strap over the lower partitions instead, the grid builder had added a VSS strap
+off the pattern in the gap. The top's TopMetal1 straps also end in pin shapes
+of 4 x 1.64 um at the north and south die edges (57 for each net), which the
+chip need not join. The partition's x positions above are in its own
+coordinates and are mirrored in ``u_part1`` and ``u_part3``.
 
 Pins
 ----

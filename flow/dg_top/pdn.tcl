@@ -9,11 +9,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # TopMetal2 straps cross the whole die and are the top's supply pins, since TopMetal2 is the
-# chip's power layer. TopMetal1 straps feed the rails in the top's own areas.
+# chip's power layer. TopMetal1 straps feed the rails in the top's own areas. The offset of 25 um
+# puts one strap of each net inside the 37.8 um gap between the partition rows. At 20 um the VSS
+# strap lay over the lower partitions, and the grid builder added a VSS strap off the pattern in
+# the gap to reach the short TopMetal1 straps there.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 60.0 -offset 20.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 60.0 -offset 20.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 60.0 -offset 25.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
