@@ -46,6 +46,7 @@ export SCAN_GATED_OUTPUTS = 1
 # latency comes from max_clock_tree_path in their views, which the tree builder balances.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/sram_clock.tcl
 export SRAM_CLOCK_LEAD = 0.6
+export KEEP_PORT_NETS = 1
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/partition_antennas.tcl
