@@ -378,8 +378,9 @@ area, as derived at the end of this part, and was fixed at RTL freeze.
 - A partition is 1,358.4 x 801.4 um at 52% utilization. Its two 512 x 64
   SRAMs (784 x 191 um) sit at the north and south edges with their pins facing
   the lanes between them, and lane k lies under bits 16k to 16k+15 of both.
-  The link, clock, reset and scan pins are on the east edge, from 40 um
-  below the north-east corner, on Metal3 tracks 1.68 um apart.
+  The link, clock, reset and scan pins are on the east edge, on Metal3
+  tracks 1.68 um apart. The first is 39.90 um below the north-east corner, on
+  the track nearest to 40 um.
 - The partitions form a 2 x 2 block below a top strip about 520 um high.
   ``u_part0`` and ``u_part2`` are placed R0 on the west and ``u_part1`` and
   ``u_part3`` mirrored on the east, so the pins of every copy face the bus

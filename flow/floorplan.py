@@ -212,7 +212,7 @@ def partition_files(chip, out, ports):
 
     summary = {"level": "dg_diffuse", "die": [0, 0, width, height], "core": core,
                "utilization": used / core_area, "srams": "north R0, south MX, flush west",
-               "pins": {"east": [start - (len(names) - 1) * PIN_PITCH, start]}, "chip": chip}
+               "pins": {"east": [round(min(pin.y for pin in pins), 3), round(max(pin.y for pin in pins), 3)]}, "chip": chip}
     (out / "floorplan.json").write_text(json.dumps(summary, indent=2) + "\n")
     return pins
 
