@@ -31,7 +31,8 @@ clock-report:
 	  --views $(PROJECT_ROOT)/build/dg_diffuse/views --build $(NETCHECKS_BUILD)/clock_report
 
 # The kit's antenna deck made strict, on the top's GDS with the partitions merged, so that the
-# nets across their edges are judged whole.
+# nets across their edges are judged whole. One and four threads gave the same markers on the
+# test cases and on the routed top.
 antenna-strict:
 	$(PYTHON) $(PROJECT_ROOT)/scripts/antenna_strict.py $(PROJECT_ROOT)/build/dg_top/final.gds --topcell dg_top \
-	  --require-cell dg_diffuse --threads 1 --build $(NETCHECKS_BUILD)/antenna_strict
+	  --require-cell dg_diffuse --threads 4 --build $(NETCHECKS_BUILD)/antenna_strict
