@@ -11,6 +11,8 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 READBACK = os.path.join(ROOT, "scripts", "handoff_readback.tcl")
+CONSTRAINTS = os.path.join(ROOT, "scripts", "handoff_constraints.tcl")
+MODES = ("func", "shift")
 LEVELS = ("dg_diffuse", "dg_top")
 CORNERS = ("slow", "typ", "fast")
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -27,12 +29,11 @@ def fail(message):
 # parasitics are the ones that its slack was read with.
 
 def sources(build, level):
-    results = os.path.join(build, level, "results", "ihp-sg13g2", level, "base")
     views = os.path.join(build, level, "views")
     files = {
         f"{level}.gds": os.path.join(build, level, "final.gds"),
         f"{level}.lef": os.path.join(views, f"{level}.lef"),
-        f"{level}.v": os.path.join(results, "6_final.v"),
+        f"{level}.v": os.path.join(views, f"{level}.v"),
         "floorplan.json": os.path.join(build, level, "floorplan", "floorplan.json"),
         "pins.tcl": os.path.join(build, level, "floorplan", "pins.tcl"),
     }
@@ -46,6 +47,94 @@ def sources(build, level):
     for mode in ("common", "func", "shift"):
         files[f"constraints/{level}.{mode}.sdc"] = os.path.join(ROOT, "constraints", f"{level}.{mode}.sdc")
     return files
+
+
+# HAND-OFF CONSTRAINTS
+# The project's SDC counts each port budget from the registers' mean clock arrival through a
+# helper of the sign-off command, which an integrator's timer does not have. The hand-off copy
+# names the register that the helper picks in this layout as each clock's reference pin instead.
+# Each mode is read with both copies on the routed netlist and its slow extraction, and the two
+# must give the same worst slacks.
+SLACK_TOLERANCE_NS = 0.0005
+
+
+def slow_liberty(level):
+    listing = "liberty:\n\t@echo $(SLOW_LIB_FILES)\n"
+    config = os.path.join(ROOT, "flow", level, "config.mk")
+    output = subprocess.run(["make", "-s", "--no-print-directory", "-f", config, "-f", "-", "liberty"],
+                            input=listing, capture_output=True, text=True, cwd=ROOT,
+                            env=dict(os.environ, FLOW_HOME=FLOW_HOME))
+    files = output.stdout.split()
+    if output.returncode or not files:
+        fail(f"{level}: cannot list its slow Liberty files ({output.stderr.strip()[-200:]})")
+    return files
+
+
+def constraint_session(tool, work, name, level, netlist, spef, sdc, root):
+    report = os.path.join(work, f"{name}.txt")
+    log = os.path.join(work, f"{name}.log")
+    environment = dict(os.environ, HC_LIBERTY=" ".join(slow_liberty(level)), HC_NETLIST=netlist, HC_TOP=level,
+                       HC_SPEF=spef, HC_SDC=sdc, HC_ROOT=root, HC_REPORT=report)
+    with open(log, "w") as output:
+        done = subprocess.run(shlex.split(tool) + ["-exit", "-threads", "4", CONSTRAINTS], stdout=output,
+                              stderr=subprocess.STDOUT, env=environment, cwd=work, timeout=1800)
+    lines = open(report).read().splitlines() if os.path.isfile(report) else []
+    if done.returncode or not lines or lines[-1] != "end":
+        fail(f"{name}: the constraint session failed, see {log}")
+    references, slacks = {}, {}
+    for line in lines[:-1]:
+        words = line.split("\t")
+        if words[0] == "reference" and len(words) == 4:
+            references[words[1]] = (words[2], words[3])
+        elif words[0] == "slack" and len(words) == 3:
+            slacks[words[1]] = float(words[2])
+        else:
+            fail(f"{name}: unread line in {report}: {line}")
+    if set(slacks) != {"max", "min"}:
+        fail(f"{name}: no worst slack in {report}")
+    return references, slacks
+
+
+def handoff_constraints(tool, folder, work, level):
+    netlist = os.path.join(folder, f"{level}.v")
+    spef = os.path.join(folder, f"{level}_slow.spef")
+    own = {mode: constraint_session(tool, work, f"{level}_{mode}_project", level, netlist, spef,
+                                    f"constraints/{level}.{mode}.sdc", ROOT) for mode in MODES}
+    references = own[MODES[0]][0]
+    if not references or any(own[mode][0] != references for mode in MODES):
+        fail(f"{level}: the modes give different port delay references ({[own[mode][0] for mode in MODES]})")
+
+    path = os.path.join(folder, "constraints", f"{level}.common.sdc")
+    text = open(path).read()
+    helper = re.compile(r"^source /opt/signoff/sdc\.tcl\n", re.M)
+    if len(helper.findall(text)) != 1:
+        fail(f"{path} does not source the helper exactly once")
+    lines = ["# Port budgets count from these registers' clock pins, whose arrival is nearest each clock's",
+             "# mean arrival in this layout."]
+    for name, (clock, pin) in sorted(references.items()):
+        assignment = re.compile(r"^set " + re.escape(name) + r" \[at_mean_arrival " + re.escape(clock) + r"\]\n", re.M)
+        if len(assignment.findall(text)) != 1:
+            fail(f"{path} sets {name} other than by one at_mean_arrival {clock}")
+        text = assignment.sub("", text)
+        lines.append(f"set {name} [list -clock {clock} -reference_pin [get_pins {{{pin}}}]]")
+    text = helper.sub("\n".join(lines) + "\n", text)
+    if "signoff" in text or "at_mean_arrival" in text:
+        fail(f"{path} still names the sign-off helper")
+    open(path, "w").write(text)
+
+    found = []
+    for mode in MODES:
+        copy = constraint_session(tool, work, f"{level}_{mode}_handoff", level, netlist, spef,
+                                  f"constraints/{level}.{mode}.sdc", folder)
+        if copy[0] != references:
+            fail(f"{level} {mode}: the hand-off SDC references {copy[0]}, not {references}")
+        for side in ("max", "min"):
+            if abs(copy[1][side] - own[mode][1][side]) > SLACK_TOLERANCE_NS:
+                fail(f"{level} {mode}: worst {side} slack {copy[1][side]} ns with the hand-off SDC, "
+                     f"{own[mode][1][side]} ns with the project's")
+        found.append(f"{level}\t{mode}\tSDC at slow\tsetup {copy[1]['max']:.3f} ns\thold {copy[1]['min']:.3f} ns\t"
+                     + " ".join(f"{name}={pin}" for name, (clock, pin) in sorted(references.items())))
+    return found
 
 
 # NETLIST PORTS
@@ -138,6 +227,9 @@ def main():
                 fail(f"{level}: missing {source}")
             target = os.path.join(folder, name)
             shutil.copyfile(source, target)
+        readback.extend(handoff_constraints(arguments.tool, folder, work, level))
+        for name in sources(arguments.build, level):
+            target = os.path.join(folder, name)
             digest = hashlib.sha256(open(target, "rb").read()).hexdigest()
             manifest.append(f"{level}/{name}\t{os.path.getsize(target)}\t{digest}")
         ports = netlist_ports(os.path.join(folder, f"{level}.v"), level)
