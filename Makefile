@@ -9,7 +9,7 @@ include $(PROJECT_ROOT)/flow/flow.mk
 include $(PROJECT_ROOT)/flow/checks.mk
 include $(PROJECT_ROOT)/flow/netchecks.mk
 
-.PHONY: all ci ci-flow model cases check-cases units function early signoff own-checks xcheck frame-cycles handoff clean
+.PHONY: all ci ci-flow model cases check-cases units function early signoff own-checks xcheck frame-cycles link-monitor handoff clean
 
 all: handoff
 
@@ -52,7 +52,7 @@ ci: model check-cases units function ci-flow check-pin-tables
 # project's own checks.
 signoff: diffuse-signoff top-signoff own-checks
 
-own-checks: flat-timing scan-shift passthrough clock-report xcheck frame-cycles antenna-strict
+own-checks: flat-timing scan-shift passthrough clock-report xcheck frame-cycles antenna-strict link-monitor
 
 # The four-state reset run, once in each order of release
 xcheck:
@@ -61,6 +61,13 @@ xcheck:
 
 frame-cycles:
 	$(PYTHON) scripts/frame_cycles.py --frames 2 --build $(BUILD)/frame_cycles
+
+# The partition link monitor on the RTL in every testbench run, and on three patched copies of
+# the RTL that it must catch. Sign-off's bench may not hold it, since it is bound into the
+# partition.
+link-monitor:
+	$(PYTHON) scripts/link_monitor_probe.py --build $(BUILD)/link_monitor --all-runs \
+	  --test "+test=workload" --test "+test=reset_min +verilator+rand+reset+2"
 
 # HAND-OFF
 # GDS, LEF, Liberty and SPEF at each corner, netlist, floorplan and constraints of both levels,

@@ -364,6 +364,28 @@ A receiver holds ready high only while it has room for at least four more
 beats, and has a four-entry skid buffer. A partition accepts a new tile only
 after the last tile-out beat of the one before.
 
+Seen at the partition's ports, ``valid`` can therefore be high in a cycle only
+if ready was high two cycles before. The partition also holds these rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Behaviour
+   * - ``tin_ready``, ``tout_valid``
+     - low while ``rst_n`` is low
+   * - ``tin_ready``
+     - after ``rst_n`` rises, low until the third rising ``clk`` edge and high from that edge on
+   * - ``tin_ready``
+     - low from the second cycle after the last tile-in beat of a tile until its last tile-out
+       beat, and high in the cycle after that beat
+   * - ``tout_valid``
+     - low until the partition has received a whole tile
+   * - ``tout_data``
+     - meaningful only with ``tout_valid``. It may change between the beats of a tile, settles in
+       the cycle after the last tile-out beat, and then holds until the last tile-in beat of the
+       next tile. It also holds from the rise of ``rst_n`` until the first tile is in
+
 Frame-buffer master
 -------------------
 

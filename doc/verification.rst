@@ -455,7 +455,41 @@ of 30:
   They found that such a sample was written into bin 3 during the clear,
   which the RTL now prevents, but they reach none of the five survivors
 
-The miss stands in ``signoff/pending`` with these reasons.
+Three of the five change what a partition shows at its own link ports, which
+the interface specification gives (section Partition links). We therefore
+wrote a link monitor (``tb/dg_link_monitor.sv``), bound to every copy of
+``dg_diffuse``. For each tile it checks the header, every tile-in beat for
+edge repeats outside the frame and agreement with the other tiles and with the
+previous sweep's tile-out, all 256 tile-out beats against a reference of six
+diffusion passes computed from the same tile-in (rows and columns outside the
+frame included), and the cycle rules of the links, with those of the reset
+and of ``tout_data`` between tiles that the specification now states. On the
+RTL it passes all twelve runs. On patched copies of the RTL it fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - First failing line (``make link-monitor``, workload run)
+   * - 18, reset synchronizer of ``u_part0``
+     - ``LINK FAIL dg_top_tb.dut.u_part0 tin_ready high after clk edge 2 from the rst_n rise, expected low until edge 3``
+   * - 19, centre row flag of lane 3
+     - ``LINK FAIL dg_top_tb.dut.u_part0 sweep 0 tile (0, 1) tile-out beat 129 (row 22, columns 10 to 13) = 47d214a12d, expected 47d214912d``
+   * - 28, enable of buffer A
+     - ``LINK FAIL dg_top_tb.dut.u_part0 tout_data changed from 49d274e937 to 000004e937 between tiles``
+
+The monitor cannot count in sign-off. The design check fails a bench that
+binds into the design (``bench/inside``), and the top's mutant runs simulate a
+flattened copy of ``dg_top`` in which no ``dg_diffuse`` module or partition
+port is left. It therefore runs as a check of its own, on the RTL only, and the
+top's figure stays at 25 of 30. The row in ``signoff/pending`` names this as a
+limit of the sign-off command. Survivors 6 and 16 change no behaviour that the
+specification states.
+
+The monitor leaves some tile-in data unchecked against the model. Sweep 0
+loads (``d0`` and the guide) are checked only for edge repeats and agreement
+between tiles, so an error that is the same in every tile reaches only the
+bench's comparison of the W0 plane. Reserved header bits are not checked.
 
 The control draw changed with the loader's spacing of sweep-2 tiles, which
 added one survivor: the spacing wait skipped, which only lengthens residencies

@@ -30,6 +30,15 @@ package dg_tb_pkg;
     return random_range(state, 0, 99) < percent;
   endfunction
 
+  // LINK MONITORS
+  // Shared by the monitors of all partitions for the tile phase in progress. Keys are
+  // (sweep << 20) | (row << 10) | column in frame samples.
+  int              link_sweep = -1;            // sweep of the last tile-in header
+  logic [63:0]     link_lut;                   // range LUT and LAMBDA of the tile phase
+  int              link_lambda;
+  logic [15:0]     link_samples [int];         // tile-in samples, {guide, depth}
+  logic [9:0]      link_results [int];         // tile-out depths
+
   // FAILURE
   // The caller is held after $finish, so that nothing it would print next follows the failure.
   task automatic fail(input string message);
