@@ -53,8 +53,15 @@ if {![info exists scan_budgets]} {
   set scan_budgets {3.0 3.0}
 }
 lassign $scan_budgets scan_input_max scan_output_max
+
+# Each chain ends in a lockup latch of the top, whose tree clocks the latches of u_part0 and
+# u_part1 up to 0.14 ns after those copies' mean arrival. The scan outputs therefore hold for
+# 0.2 ns, twice the links' 0.1 ns.
+if {![info exists scan_output_hold]} {
+  set scan_output_hold -0.2
+}
 set scan_inputs [get_ports {scan_in[*] scan_en test_mode}]
 set_input_delay {*}$outside -max $scan_input_max $scan_inputs
 set_input_delay {*}$outside -min 0.1 $scan_inputs
 set_output_delay {*}$outside -max $scan_output_max [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min -0.1 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min $scan_output_hold [get_ports {scan_out[*]}]

@@ -1,4 +1,8 @@
 set core_period 8.7
+
+# The flow's hold margin of 0.1 ns on top of this bound gives the scan outputs the 0.2 ns that
+# sign-off asks.
+set scan_output_hold -0.1
 source constraints/dg_diffuse.common.sdc
 
 # TEST MODE
