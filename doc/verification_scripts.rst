@@ -2,7 +2,7 @@ Verification scripts
 ====================
 
 The sign-off command covers the testbench, equivalence, timing and layout.
-Six checks that it does not make are kept as short scripts in ``scripts/``.
+Seven checks that it does not make are kept as short scripts in ``scripts/``.
 Each one builds in its own folder under ``/var/cache/dg_build`` (``scripts``
 by default, ``flat`` for flat timing, ``netchecks`` for the scan, pass-through
 and clock checks under make), prints a last line that starts
@@ -38,9 +38,15 @@ build, a time-out) fails.
      - none, static timing
      - 6 s for both routed levels
    * - ``flat_timing.py``
-     - slack of the routed top with its partitions flat, partition port budgets at all four copies
+     - slack of the routed top with its partitions flat, partition port budgets at all four
+       copies, partition views against flat timing
      - none, static timing
      - 8 s for both routed levels, four sessions at once
+   * - ``link_monitor_probe.py``
+     - partition link monitor on the RTL in all twelve testbench runs, and on three patched
+       copies of the RTL
+     - Verilator
+     - about 8 minutes, four builds
 
 Four-state reset run
 --------------------
@@ -300,6 +306,53 @@ a driver whose net has a load has no parasitics or only part of them, or when
 the SPEF names a net, pin or node that the netlist lacks. Unused top inputs
 have no wire and no load, so they are listed and let pass.
 
+Partition views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off of the top reads each partition copy as its timing view. Two more
+sessions, one a corner in the functional mode for which the views are written,
+time the top in that way: the same top netlist, extraction and SDC, with the
+partition's view of that corner in place of its netlist. The view must be the
+file that the top's sign-off run read (by checksum). For every partition pin
+both sessions report the top's side of the net, where they share every cell
+and wire: the latest and earliest arrival at each of the top's loads of an
+output, and the setup and hold requirement at the top's driver of an input.
+The difference is then the view's own error on that arc at the load and slew
+that the top gives that copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc class
+     - Figure compared
+     - Optimistic when the view gives
+   * - clock to output, late
+     - latest arrival at the top's loads
+     - an earlier arrival
+   * - clock to output, early
+     - earliest arrival at the top's loads
+     - a later arrival
+   * - setup
+     - setup requirement at the top's driver
+     - a later requirement
+   * - hold
+     - hold requirement at the top's driver
+     - an earlier requirement
+
+The check fails where a view is optimistic by more than 10 ps on any arc, or
+where a net is timed in one session only. We take 10 ps as the error that a
+view's tables may add: each arc is sampled at 4 to 9 loads and input slews and
+interpolated linearly between them, and the view applies the 5% derate to the
+arc as a whole and has no clock reconvergence credit inside the partition.
+Views written from the flow's nominal extraction were up to 0.225 ns
+optimistic, and those from sign-off's extraction stay within a few
+picoseconds (release record, section Partition views). ``rst_n`` is left out:
+both levels bound it by ``set_max_delay`` with clock latency ignored, which a
+view's check against its clock pin cannot carry, so its paths are judged in
+the flat sessions alone. The table gives the worst optimistic and pessimistic
+difference of each class at each corner, and where the worst optimistic one
+lies.
+
 .. code-block:: sh
 
    make flat-timing
@@ -464,10 +517,38 @@ place through ``--klayout``. The time-out was shown with KLayout itself and
      - FAIL
    * - routed top (``make antenna-strict``)
      - PASS: 31 rules, no marker, 17.9 minutes on one thread, 3.5 GB
+   * - no diode, and diode joined only through Metal3, on one and on four threads
+     - FAIL: the same six markers, with the same polygons and ratios, on both thread counts
+   * - routed top of release 1.0, on four threads
+     - PASS: 31 rules, no marker, as on one thread. 23.3 minutes, on a machine that ran a
+       sign-off and other builds at the same time
 
 It judges only what the kit's antenna deck judges. The layout is read whole,
 so nets inside the partitions and the SRAMs are judged as well. Sign-off's
 antenna check of each level still runs as before.
+
+Partition link monitor
+----------------------
+
+``tb/dg_link_monitor.sv`` watches the link ports of every ``dg_diffuse`` copy
+(it is bound to the module) and checks what the interface specification gives
+for them, section Partition links: the tile headers, the tile-in samples, all
+256 tile-out beats against six diffusion passes computed from the tile-in that
+the same copy received, and the cycle rules of the links and of the
+partition's reset. Sign-off's bench may not hold a monitor inside the design,
+so ``link_monitor_probe.py`` builds the testbench with it in Verilator on a
+copy of the RTL. The unpatched copy must pass every run of ``design.json``.
+Each patch in ``tests/cases/link_monitor`` (survivors 18, 19 and 28 of the
+top's mutant draw) must then make the workload or the short reset run fail
+with a ``LINK FAIL`` line.
+
+.. code-block:: sh
+
+   make link-monitor
+   python3 scripts/link_monitor_probe.py --build DIR [--all-runs] [--test "+test=workload"]...
+
+It checks the RTL only, since the netlists reach the monitor in no simulation
+of ours.
 
 Running from make
 -----------------

@@ -22,6 +22,10 @@ CORNERS = ("slow", "fast")
 LIBERTY_LISTS = {"slow": "SLOW_LIB_FILES", "fast": "FAST_LIB_FILES"}
 EXTRACTIONS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}  # maximum and minimum RC
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+VIEW_BOUND_NS = 0.010
+# rst_n is bounded at both levels by set_max_delay with clock latency ignored, which a view's
+# check against its clock pin cannot carry, so its paths are judged flat alone.
+VIEW_EXCEPTED_PINS = ("rst_n",)
 
 
 def finish(passed, faults):
@@ -170,6 +174,20 @@ def signoff_inputs(folder):
     return inputs
 
 
+# The partition's views at each corner, as the top's sign-off run read them
+def partition_views(inputs):
+    views = {}
+    for corner in CORNERS:
+        name = f"build/{PARTITION}/views/{PARTITION}_{corner}.lib"
+        path = os.path.join(ROOT, name)
+        if not os.path.isfile(path):
+            raise RuntimeError(f"missing {name}")
+        if inputs[TOP]["read"].get(name) != sha256(path):
+            raise RuntimeError(f"{name} is not the view that the sign-off run of {TOP} read")
+        views[corner] = path
+    return views
+
+
 def run_tool(tool, environment, log):
     command = shlex.split(tool) + ["-exit", "-threads", "1", SCRIPT]
     with open(log, "w") as output:
@@ -182,7 +200,7 @@ def run_tool(tool, environment, log):
 
 def read_session(folder, log):
     figures = {"copies": [], "slack": {}, "level_slack": {}, "latency": {}, "registers": {}, "pins": [],
-               "counts": {}, "unannotated": [], "partial": []}
+               "counts": {}, "unannotated": [], "partial": [], "boundary": {}}
     path = os.path.join(folder, "figures.txt")
     lines = open(path).read().split("\n") if os.path.isfile(path) else []
     if "end" not in lines:
@@ -207,6 +225,9 @@ def read_session(folder, log):
         elif fields[0] == "pin":
             values = [None if value == "-" else float(value) for value in fields[4:8]]
             figures["pins"].append((fields[1], fields[2], fields[3], *values))
+        elif fields[0] == "boundary":
+            values = [None if value == "-" else float(value) for value in fields[5:7]]
+            figures["boundary"][tuple(fields[1:5])] = values
         elif fields[0] not in ("", "end"):
             raise RuntimeError(f"unread line in {path}: {line}")
     if set(figures["counts"]) != {"unannotated", "partial"}:
@@ -222,15 +243,15 @@ def read_session(folder, log):
     return figures
 
 
-def session(tool, build, mode, corner, libraries, inputs):
-    folder = os.path.join(build, f"{mode}_{corner}")
+def session(tool, build, mode, corner, libraries, inputs, view=None):
+    folder = os.path.join(build, f"{mode}_{corner}" + ("_views" if view else ""))
     log = folder + ".log"
     environment = {"FLAT_TOP": TOP, "FLAT_PARTITION": PARTITION,
                    "FLAT_TOP_NETLIST": inputs[TOP]["netlist"], "FLAT_TOP_SPEF": inputs[TOP]["spef"][corner],
-                   "FLAT_PARTITION_NETLIST": inputs[PARTITION]["netlist"],
-                   "FLAT_PARTITION_SPEF": inputs[PARTITION]["spef"][corner],
+                   "FLAT_PARTITION_NETLIST": "" if view else inputs[PARTITION]["netlist"],
+                   "FLAT_PARTITION_SPEF": "" if view else inputs[PARTITION]["spef"][corner],
                    "FLAT_SDC": f"constraints/{TOP}.{mode}.sdc", "FLAT_REPORTS": folder,
-                   "FLAT_LIBERTY": " ".join(libraries)}
+                   "FLAT_LIBERTY": " ".join(libraries + ([view] if view else []))}
     if run_tool(tool, environment, log):
         raise RuntimeError(f"{mode} {corner} session failed, see {log}")
     return read_session(folder, log)
@@ -286,11 +307,17 @@ def main():
         modes = {mode: read_budgets(arguments.budgets.format(mode=mode), arguments.build) for mode in MODES}
         libraries = {corner: liberty(corner) for corner in CORNERS}
         inputs = signoff_inputs(arguments.signoff)
+        views = partition_views(inputs)
         runs = [(mode, corner) for mode in MODES for corner in CORNERS]
+        view_runs = [("func", corner) for corner in CORNERS]
         with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
             futures = {run: pool.submit(session, arguments.tool, arguments.build, *run, libraries[run[1]], inputs)
                        for run in runs}
+            view_futures = {run: pool.submit(session, arguments.tool, arguments.build, *run, libraries[run[1]], inputs,
+                                             views[run[1]])
+                            for run in view_runs}
             sessions = {run: future.result() for run, future in futures.items()}
+            view_sessions = {run: future.result() for run, future in view_futures.items()}
     except (RuntimeError, OSError, KeyError, ValueError) as error:
         finish(False, [str(error)])
 
@@ -422,6 +449,51 @@ def main():
             for side in ("max", "min"):
                 if side in budgets[(kind, name)] and (kind, name, side) not in timed:
                     faults.append(f"{kind} {side} {name}: no timed pin in any mode")
+
+    # VIEWS AGAINST FLAT TIMING
+    # At every boundary net, the top with the partition's views against the flat design, in the
+    # functional mode for which the views are written. A figure is optimistic where the view lets
+    # a path pass that the flat design does not: a later requirement or an earlier arrival for
+    # setup, the reverse for hold.
+    classes = (("output", 0, -1, "clock to output, late"), ("output", 1, 1, "clock to output, early"),
+               ("input", 0, 1, "setup"), ("input", 1, -1, "hold"))
+    report.append(f"\n{'Views against flat (ns)':28}{'corner':>8}{'nets':>7}{'optimistic':>12}"
+                  f"{'pessimistic':>13}   worst optimistic at")
+    report.append(f"{'  not compared':28}{' '.join(VIEW_EXCEPTED_PINS)}, judged flat alone")
+    for mode, corner in view_runs:
+        flat = sessions[(mode, corner)]["boundary"]
+        viewed = view_sessions[(mode, corner)]["boundary"]
+        if not flat or set(flat) != set(viewed):
+            faults.append(f"{mode} {corner}: boundary nets differ between flat timing and the views "
+                          f"({len(flat)} against {len(viewed)})")
+        for direction, index, sign, label in classes:
+            differences = []
+            one_sided = []
+            for key in sorted(set(flat) & set(viewed)):
+                if key[2] != direction or key[1] in VIEW_EXCEPTED_PINS:
+                    continue
+                flat_value, view_value = flat[key][index], viewed[key][index]
+                if flat_value is None and view_value is None:
+                    continue
+                if flat_value is None or view_value is None:
+                    one_sided.append(key)
+                    continue
+                differences.append((sign * (view_value - flat_value), key))
+            if not differences:
+                faults.append(f"{mode} {corner} {label}: no boundary net is timed in both sessions")
+                report.append(f"{label:28}{corner:>8}{0:7d}{'-':>12}{'-':>13}")
+                continue
+            optimistic = max(differences)
+            pessimistic = min(differences)
+            where = f"{optimistic[1][0]}/{optimistic[1][1]} at {optimistic[1][3]}"
+            report.append(f"{label:28}{corner:>8}{len(differences):7d}{optimistic[0]:12.3f}{-pessimistic[0]:13.3f}"
+                          f"   {where}")
+            if optimistic[0] > VIEW_BOUND_NS:
+                faults.append(f"{mode} {corner} {label}: the view is {optimistic[0]:.3f} ns optimistic at {where}")
+            if one_sided:
+                report.append(f"{'  timed in one session only':28}{corner:>8}{len(one_sided):7d}   first "
+                              f"{one_sided[0][0]}/{one_sided[0][1]}")
+                faults.append(f"{mode} {corner} {label}: {len(one_sided)} boundary nets timed in one session only")
 
     report.append(f"\nReports in {arguments.build}, {time.time() - started:.0f} s")
     with open(summary, "w") as file:

@@ -3,7 +3,11 @@
 foreach file $::env(FLAT_LIBERTY) {
   read_liberty $file
 }
-read_verilog $::env(FLAT_PARTITION_NETLIST)
+# With no partition netlist the copies are linked as their timing views, as sign-off reads them.
+set flat [expr {$::env(FLAT_PARTITION_NETLIST) ne ""}]
+if {$flat} {
+  read_verilog $::env(FLAT_PARTITION_NETLIST)
+}
 read_verilog $::env(FLAT_TOP_NETLIST)
 if {![link_design -no_black_boxes $::env(FLAT_TOP)]} {
   error "$::env(FLAT_TOP) does not link: a cell is in no Liberty file"
@@ -20,8 +24,10 @@ set copies [lsort $copies]
 if {![llength $copies]} {
   error "$::env(FLAT_TOP) holds no $::env(FLAT_PARTITION)"
 }
-foreach copy $copies {
-  read_spef -path $copy $::env(FLAT_PARTITION_SPEF)
+if {$flat} {
+  foreach copy $copies {
+    read_spef -path $copy $::env(FLAT_PARTITION_SPEF)
+  }
 }
 read_spef $::env(FLAT_TOP_SPEF)
 
@@ -205,6 +211,41 @@ foreach copy $copies {
       set required_max [finite [lmap load $loads { through $pin $load }] min]
       set required_min [finite [lmap load $loads { get_property $load required_min }] max]
       puts $figures [join [list pin $copy $name output - - $required_max $required_min] \t]
+    }
+  }
+}
+
+# BOUNDARY NETS
+# Each partition pin is also judged from the top's side of its net, where the flat design and the
+# top with the partition's views share every cell and wire: the arrivals at the top's loads of an
+# output, and the requirements at the top's driver of an input. The difference between the two
+# sessions is then the view's own error.
+foreach copy $copies {
+  foreach pin [get_pins $copy/*] {
+    set name [string range [get_full_name $pin] [string length $copy/] end]
+    set direction [get_property $pin direction]
+    set outside {}
+    foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+      if {[get_property $other is_hierarchical]} continue
+      set inner 0
+      foreach scope $copies {
+        if {[string first $scope/ [get_full_name $other]] == 0} {
+          set inner 1
+        }
+      }
+      if {!$inner && [get_property $other direction] eq ($direction eq "input" ? "output" : "input")} {
+        lappend outside $other
+      }
+    }
+    foreach other $outside {
+      if {$direction eq "input"} {
+        set late [finite [list [get_property $other required_max]] min]
+        set early [finite [list [get_property $other required_min]] max]
+      } else {
+        set late [finite [list [get_property $other arrival_max]] max]
+        set early [finite [list [get_property $other arrival_min]] min]
+      }
+      puts $figures [join [list boundary $copy $name $direction [get_full_name $other] $late $early] \t]
     }
   }
 }
