@@ -10,8 +10,9 @@ Supply
 
 The block has one supply pair, VDD and VSS at 1.2 V, in a single power
 domain. Its supply pins are the top's TopMetal2 straps, 6 um wide across the
-whole die and repeated every 60 um for each net (117 pin shapes for VDD, 119
-for VSS), and the chip's grid joins them there. The partitions and SRAMs are
+whole die and repeated every 60 um for each net (39 straps and 117 pin shapes
+for each), and the chip's grid joins them there. *Floorplan and pins*, section
+Supply pins, gives their centres. The partitions and SRAMs are
 fed from these straps inside the block, so the chip connects nothing else.
 The block's signals stay on TopMetal1 and below.
 
@@ -203,32 +204,24 @@ because each file is rebuilt from the sources.
 
 The partition's views are written one corner a session, from constraints
 without port drivers, since a session with several corners loaded gives the
-fast view the slow clock-to-output. ``MANIFEST.txt`` lists every file with its
-size and checksum. ``readback.txt`` gives the result of reading each LEF and
-Liberty view back into the timer, one corner a session, where every pin must
-match a port of the routed netlist in name and direction.
+fast view the slow clock-to-output. Each corner's view is characterized on the
+sign-off extraction of that corner (maximum RC at slow, minimum at fast),
+which the sign-off command writes from the final DEF. The flow's own
+extraction has about a tenth less capacitance, and a slow view written from it
+was 0.225 ns fast on the clock-to-``scan_out[0]`` arc at ``u_part2``. The
+hand-off netlist is written from the final database with the antenna diodes
+that the SPEF names. ``MANIFEST.txt`` lists every file with its size and
+checksum. ``readback.txt`` gives the result of reading each LEF and Liberty
+view back into the timer, one corner a session, where every pin must match a
+port of the routed netlist in name and direction.
 
-The SDC files count port delays from the mean clock arrival at the registers,
-which they take from the sign-off command's own helper (``at_mean_arrival`` in
-``/opt/signoff/sdc.tcl``). A tool without it needs that figure as a number.
-The release sign-off runs give these mean arrivals, the same in both modes.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - Slow
-     - Typical
-     - Fast
-   * - ``clk`` at the top's registers
-     - 1.972 ns
-     - 1.252 ns
-     - 0.846 ns
-   * - ``hclk`` at the top's registers
-     - 0.485 ns
-     - 0.310 ns
-     - 0.211 ns
-   * - ``clk`` at the partition's registers, from its own pin
-     - 1.247 ns
-     - 0.803 ns
-     - 0.554 ns
+The project's SDC files count port delays from the mean clock arrival at the
+registers, which they take from the sign-off command's own helper
+(``at_mean_arrival``). The hand-off copy of each level's common SDC needs no
+helper. In its place it names the register clock pin that the helper picks in
+this layout as each clock's reference (``-reference_pin``), the register whose
+arrival lies closest to the mean over all corners, so every corner counts from
+the same point as in sign-off. ``make`` reads each mode with the project's SDC and
+with the hand-off copy on the routed netlist and its slow extraction, and the
+worst setup and hold slacks must agree to 0.5 ps. ``readback.txt`` lists the
+slacks and the reference pins.

@@ -70,11 +70,11 @@ def slow_liberty(level):
     return files
 
 
-def constraint_session(tool, work, name, level, netlist, spef, sdc, root):
+def constraint_session(tool, work, name, level, netlist, spef, sdc, root, references):
     report = os.path.join(work, f"{name}.txt")
     log = os.path.join(work, f"{name}.log")
     environment = dict(os.environ, HC_LIBERTY=" ".join(slow_liberty(level)), HC_NETLIST=netlist, HC_TOP=level,
-                       HC_SPEF=spef, HC_SDC=sdc, HC_ROOT=root, HC_REPORT=report)
+                       HC_SPEF=spef, HC_SDC=sdc, HC_ROOT=root, HC_REPORT=report, HC_REFERENCES=" ".join(references))
     with open(log, "w") as output:
         done = subprocess.run(shlex.split(tool) + ["-exit", "-threads", "4", CONSTRAINTS], stdout=output,
                               stderr=subprocess.STDOUT, env=environment, cwd=work, timeout=1800)
@@ -98,14 +98,17 @@ def constraint_session(tool, work, name, level, netlist, spef, sdc, root):
 def handoff_constraints(tool, folder, work, level):
     netlist = os.path.join(folder, f"{level}.v")
     spef = os.path.join(folder, f"{level}_slow.spef")
-    own = {mode: constraint_session(tool, work, f"{level}_{mode}_project", level, netlist, spef,
-                                    f"constraints/{level}.{mode}.sdc", ROOT) for mode in MODES}
-    references = own[MODES[0]][0]
-    if not references or any(own[mode][0] != references for mode in MODES):
-        fail(f"{level}: the modes give different port delay references ({[own[mode][0] for mode in MODES]})")
-
     path = os.path.join(folder, "constraints", f"{level}.common.sdc")
     text = open(path).read()
+    names = re.findall(r"^set (\w+) \[at_mean_arrival \w+\]$", text, re.M)
+    if not names:
+        fail(f"{path} takes no reference from at_mean_arrival")
+    own = {mode: constraint_session(tool, work, f"{level}_{mode}_project", level, netlist, spef,
+                                    f"constraints/{level}.{mode}.sdc", ROOT, names) for mode in MODES}
+    references = own[MODES[0]][0]
+    if set(references) != set(names) or any(own[mode][0] != references for mode in MODES):
+        fail(f"{level}: the modes give different port delay references ({[own[mode][0] for mode in MODES]})")
+
     helper = re.compile(r"^source /opt/signoff/sdc\.tcl\n", re.M)
     if len(helper.findall(text)) != 1:
         fail(f"{path} does not source the helper exactly once")
@@ -125,7 +128,7 @@ def handoff_constraints(tool, folder, work, level):
     found = []
     for mode in MODES:
         copy = constraint_session(tool, work, f"{level}_{mode}_handoff", level, netlist, spef,
-                                  f"constraints/{level}.{mode}.sdc", folder)
+                                  f"constraints/{level}.{mode}.sdc", folder, names)
         if copy[0] != references:
             fail(f"{level} {mode}: the hand-off SDC references {copy[0]}, not {references}")
         for side in ("max", "min"):

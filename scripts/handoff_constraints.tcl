@@ -19,14 +19,15 @@ set_propagated_clock [all_clocks]
 set output [open $::env(HC_REPORT) w]
 
 # PORT DELAY REFERENCES
-# A variable that holds a -clock and -reference_pin pair is a budget's reference.
-foreach name [lsort [info globals]] {
-  if {![array exists ::$name] && [llength [set ::$name]] == 4 && [lindex [set ::$name] 0] eq "-clock"
-      && [lindex [set ::$name] 2] eq "-reference_pin"} {
-    set clock [get_name [lindex [get_clocks [lindex [set ::$name] 1]] 0]]
-    set pin [get_full_name [lindex [set ::$name] 3]]
-    puts $output [join [list reference $name $clock $pin] \t]
+# Each variable named in HC_REFERENCES holds a -clock and -reference_pin pair.
+foreach reference $::env(HC_REFERENCES) {
+  set value [set ::$reference]
+  if {[llength $value] != 4 || [lindex $value 0] ne "-clock" || [lindex $value 2] ne "-reference_pin"} {
+    error "$reference holds no clock and reference pin: $value"
   }
+  set reference_clock [get_name [lindex [get_clocks [lindex $value 1]] 0]]
+  set reference_pin [get_full_name [lindex [get_pins [lindex $value 3]] 0]]
+  puts $output [join [list reference $reference $reference_clock $reference_pin] \t]
 }
 
 # SLACK
