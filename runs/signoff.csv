@@ -16,16 +16,16 @@ dg_diffuse,timed_endpoints,10159
 dg_diffuse,wire_length_um,917460
 dg_top,bench_cycles,81594
 dg_top,bench_tile_cycles,3950
-dg_top,cell_area_um2,1.23278e+06
+dg_top,cell_area_um2,1.23273e+06
 dg_top,core_area_um2,7.22953e+06
 dg_top,die_area_um2,7.46564e+06
 dg_top,excepted_endpoints,3756
 dg_top,exceptions,10
-dg_top,hold_slack_ns,0.072673
+dg_top,hold_slack_ns,0.059704
 dg_top,max_delays_ns,65.4
 dg_top,period_ns,8.7
-dg_top,power_mw,132.644
-dg_top,setup_slack_ns,1.17929
-dg_top,synth_cells,42778
+dg_top,power_mw,132.148
+dg_top,setup_slack_ns,1.58208
+dg_top,synth_cells,42631
 dg_top,timed_endpoints,59010
-dg_top,wire_length_um,4.43626e+06
+dg_top,wire_length_um,4.46588e+06
