@@ -240,8 +240,9 @@ Supply pins
      - x = 59.60 + 60 k, k = 0 to 21
 
 The chip grid joins the top at its TopMetal2 straps, which are also the straps
-that cross every partition copy and join its TopMetal1 straps. These 78 straps
-are the only TopMetal2 shapes of the block. The offset puts one strap of each
+that cross every partition copy and join its TopMetal1 straps. These 78 straps,
+with their pin shapes at the die edges, are the only TopMetal2 shapes of the
+block. The offset puts one strap of each
 net inside the 37.8 um gap between the partition rows (VSS at y = 827.68 um,
 VDD at 857.68 um), where the top's TopMetal1 straps are short. With the VSS
 strap over the lower partitions instead, the grid builder had added a VSS strap

@@ -492,7 +492,7 @@ just below it. They were first measured at the top's placement.
 
 The table gives each budget as the partition's SDC sets it, with the use that
 flat timing measured at each placement. The run is the flat run of the release
-build (``make signoff`` in a clean clone of commit 4429de6), with sign-off's own
+build of release 1.1 (``make signoff`` in a clean clone of commit ed8dab9), with sign-off's own
 extraction of each level at maximum RC for the slow corner and minimum RC for
 the fast one. Each use is
 given as slow / fast, in ns. For an input, use is the arrival at the pin after
@@ -519,10 +519,10 @@ both.
      - input max
      - both
      - 5.5 ns
-     - 3.257 / 1.026
-     - 3.245 / 1.016
-     - 4.598 / 1.518
-     - 4.580 / 1.504
+     - 3.457 / 1.133
+     - 3.447 / 1.124
+     - 4.521 / 1.518
+     - 4.504 / 1.505
      - The loader drives ``tin_data`` to all four partitions from registers in
        the strip. They reached the far pair at 4.24 and 5.10 ns in two
        placements of the top. The partition registers its inputs at the pins
@@ -531,19 +531,19 @@ both.
      - input min
      - both
      - 0.1 ns
-     - 0.429 / 0.166
-     - 0.480 / 0.179
-     - 1.137 / 0.397
-     - 1.369 / 0.425
+     - 0.544 / 0.236
+     - 0.608 / 0.223
+     - 1.519 / 0.503
+     - 1.535 / 0.503
      - The earliest input reached the near pair at 0.14 ns in the placed top.
    * - ``tout_data``, ``tout_valid``, ``tin_ready``
      - output max
      - both
      - 3.0 ns
-     - 0.650 / 0.270
-     - 0.690 / 0.298
-     - 1.897 / 0.643
-     - 1.927 / 0.665
+     - 0.545 / 0.241
+     - 0.590 / 0.272
+     - 1.692 / 0.567
+     - 1.839 / 0.624
      - The top captures these outputs in registers beside the pins. The far
        pair needed 2.27 ns after the pin, setup and uncertainty included, so
        3.0 ns leaves 0.7 ns.
@@ -551,10 +551,10 @@ both.
      - output min
      - both
      - -0.1 ns
-     - 0.210 / 0.062
-     - 0.214 / 0.070
-     - 0.339 / 0.092
-     - 0.309 / 0.082
+     - 0.065 / -0.019
+     - 0.078 / 0.020
+     - 0.235 / 0.028
+     - 0.246 / 0.067
      - The top's capture allows an output change 0.15 ns before the edge, so
        -0.1 ns leaves 0.25 ns for skew.
    * - ``scan_in``, ``scan_en``, ``test_mode``
@@ -571,10 +571,10 @@ both.
      - input max
      - shift
      - 12.0 ns
-     - 9.460 / 8.581
-     - 9.576 / 8.611
-     - 9.283 / 8.480
-     - 9.531 / 8.585
+     - 9.457 / 8.578
+     - 9.483 / 8.580
+     - 9.437 / 8.544
+     - 10.291 / 8.816
      - The chains start at the top's ``scan_in`` pins, which have 8.0 ns
        outside the chip, so the shift mode gives these pins 12 ns of its 40 ns
        period. ``scan_en`` and ``test_mode`` are held at 1.
@@ -582,42 +582,44 @@ both.
      - input min
      - both
      - 0.1 ns
-     - 0.719 / 0.333
-     - 0.902 / 0.402
-     - 0.691 / 0.292
-     - 0.808 / 0.338
+     - 0.950 / 0.423
+     - 0.989 / 0.406
+     - 0.833 / 0.354
+     - 1.033 / 0.413
      - As for the link inputs. The figures are from the shift mode, since the
        functional mode times no path here.
    * - ``scan_out``
      - output max
      - func
      - 3.0 ns
-     - 0.205 / 0.125
-     - 0.239 / 0.136
-     - 0.460 / 0.233
-     - 0.422 / 0.207
+     - 0.141 / 0.091
+     - 0.148 / 0.090
+     - 0.378 / 0.197
+     - 1.009 / 0.376
      - As for the link outputs. Each chain ends in a lockup latch at the top,
        which needs its data only by its closing edge.
    * - ``scan_out``
      - output max
      - shift
      - 14.0 ns
-     - 9.745 / 8.669
-     - 9.870 / 8.706
-     - 9.788 / 8.699
-     - 9.982 / 8.749
+     - 9.304 / 8.500
+     - 9.504 / 8.564
+     - 9.711 / 8.661
+     - 10.478 / 8.911
      - The lockup latches drive the top's ``scan_out`` pins, which have 8.0 ns
        outside the chip, so the shift mode gives these pins 14 ns of its 40 ns
        period.
    * - ``scan_out``
      - output min
      - both
-     - -0.1 ns
-     - 0.013 / 0.057
-     - 0.035 / 0.064
-     - 0.164 / 0.090
-     - 0.171 / 0.094
-     - As for the link outputs.
+     - -0.2 ns
+     - -0.138 / -0.011
+     - -0.115 / -0.007
+     - 0.058 / 0.039
+     - 0.086 / 0.077
+     - Each chain ends in a lockup latch of the top, which the tree clocks up
+       to 0.14 ns after the near pair's mean arrival, so the scan outputs hold for
+       twice the links' 0.1 ns.
    * - ``rst_n``
      - input
      - both
@@ -632,12 +634,14 @@ both.
 
 Every use was within its budget at all four placements, at both corners and
 in both modes. Of the maximum budgets, the far pair's links leave the least:
-0.90 ns on the inputs at ``u_part2`` and 1.07 ns on the outputs at
-``u_part3``, both at the slow corner. Of the minimum budgets, the near pair's
-link inputs leave 0.066 ns at ``u_part0`` at the fast corner. On the layouts
-of the first sign-off of both levels, which were placed from the RTL before the
-histogram fix, the longest link input was 4.282 ns at ``u_part2``, so the
-figures move by about 0.3 ns from one placement of the top to the next.
+0.98 ns on the inputs at ``u_part2`` and 1.16 ns on the outputs at
+``u_part3``, both at the slow corner. Of the minimum budgets, the near pair
+leaves the least: 0.062 ns on the scan outputs at ``u_part0`` (slow), 0.081 ns
+on the link outputs at ``u_part0`` and 0.123 ns on the link inputs at
+``u_part1`` (both fast). Release 1.0, whose top was routed on views from the
+flow's own extraction, had 4.598 ns on the far link inputs and 0.066 ns on the
+near ones, so the figures move by a few tenths of a nanosecond from one route
+of the top to the next.
 
 The top does not repair the input links to the far pair, because the
 partition's view shows slack there. The 5.5 ns budget therefore holds only by

@@ -333,11 +333,51 @@ Runs
      - 6
      - 0
      - 5,951,078
+   * - 14, release 1.1
+     - dg_diffuse
+     - routed
+     - +1.120
+     - 0.000
+     - +0.057
+     - 17
+     - 0
+     - 600,746
+   * - 14, release 1.1
+     - dg_top
+     - placed
+     - -0.294
+     - -0.294
+     - -0.730
+     - 0.098
+     - not routed
+     - 5,907,560
+   * - 14, release 1.1
+     - dg_top
+     - clock tree
+     - +1.527
+     - 0.000
+     - +0.100
+     - not routed
+     - not routed
+     - 5,943,379
+   * - 14, release 1.1
+     - dg_top
+     - routed
+     - +1.702
+     - 0.000
+     - +0.045
+     - 17
+     - 0
+     - 5,957,851
 
 A checked run passed ``make LEVEL-check`` (floorplan and layout checks). From run 6 on, each
 partition placement was also proved equal to its RTL with ``make diffuse-equivalence``.
 Run 13 is the release build of both levels, from a clean clone of commit 4429de6 (RTL with the
-histogram fix), on the floorplans of runs 11 and 12. Run 10's routed timing is sign-off's, since the flow's own final report stopped at the
+histogram fix), on the floorplans of runs 11 and 12. Run 14 is the release 1.1 build, from a
+clean clone of commit ed8dab9. Its partition layout equals run 13's, and its top was routed
+again on the new partition views, a new TopMetal2 offset and port nets kept from repair. Its
+placed top misses by 0.294 ns on one ``hclk`` endpoint with ideal clocks (``u_ahb_slave.state[2]``),
+which the repair after the clock tree clears. Run 10's routed timing is sign-off's, since the flow's own final report stopped at the
 shorts of that layout. Run 12's is the flow's final report on extracted wires. Overflow is
 the final overflow of global placement, and for routed stages the tracks over the adjusted
 capacity at the end of global routing. DRC counts the detailed router's markers. Area is the
@@ -353,6 +393,7 @@ and 82% of the top at placement). Runs that decided something have their own rec
 - *The top's floorplan after its first route* (runs 11 and 12)
 - *Sign-off of both levels, first complete pass* (runs 11 and 12, commit c45b842)
 - *Release 1.0* (run 13)
+- *Release 1.1* (run 14)
 
 Cell counts
 -----------
@@ -387,9 +428,9 @@ The release build's counts, as sign-off counts them, are in its record.
 Pictures
 --------
 
-``dg_diffuse_place.png`` and ``dg_top_place.png`` show the placed layouts of runs 11 and 13,
+``dg_diffuse_place.png`` and ``dg_top_place.png`` show the placed layouts of runs 11 and 14,
 cells, macros and pins without the supply grid. ``dg_diffuse_route.png`` shows the routed
-partition of run 11, signal wires included, and ``dg_top_route.png`` the routed top of run 13,
-the release.
+partition of run 11, signal wires included, and ``dg_top_route.png`` the routed top of run 14,
+release 1.1.
 They are the flow's ``3_place.png`` and ``6_final.png``, scaled to 700 and 1,000 pixels wide with
 32 and 64 colours.
