@@ -11,7 +11,9 @@ level is `dg_top`; the partition is `dg_diffuse`, placed four times.
 
 **Status: release 1.1, not signed off.** Release 1.1 is commit ed8dab9.
 `make signoff` in a clean clone of that commit, with an empty build folder,
-ran every check (`runs/2026-12-23-release-1.1.rst`):
+built both levels and ran both sign-offs, then stopped at the flat timing miss
+below, and `make -k own-checks` ran the other own checks
+(`runs/2026-12-23-release-1.1.rst`):
 
 - `dg_diffuse`: SIGNOFF PASS, 30 checks, and SIGNOFF PASS again with
   `signoff run --release`.
