@@ -208,8 +208,10 @@ fast view the slow clock-to-output. Each corner's view is characterized on the
 sign-off extraction of that corner (maximum RC at slow, minimum at fast),
 which the sign-off command writes from the final DEF. The flow's own
 extraction has about a tenth less capacitance, and a slow view written from it
-was 0.225 ns fast on the clock-to-``scan_out[0]`` arc at ``u_part2``. The
-hand-off netlist is written from the final database with the antenna diodes
+was 0.225 ns fast on the clock-to-``scan_out[0]`` arc at ``u_part2``. Every
+port buffer of the partition stands at its pin and every link register beside
+it, so no port net runs inside the partition and the views need no model of
+a long wire driven from outside. The hand-off netlist is written from the final database with the antenna diodes
 that the SPEF names. ``MANIFEST.txt`` lists every file with its size and
 checksum. ``readback.txt`` gives the result of reading each LEF and Liberty
 view back into the timer, one corner a session, where every pin must match a

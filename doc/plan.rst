@@ -381,6 +381,11 @@ area, as derived at the end of this part, and was fixed at RTL freeze.
   The link, clock, reset and scan pins are on the east edge, on Metal3
   tracks 1.68 um apart. The first is 39.90 um below the north-east corner, on
   the track nearest to 40 um.
+- Each link's capture and launch registers stand beside their pins, and every
+  port buffer at its pin, so no port net runs inside the partition. A port
+  net that crosses the partition is modelled by the timing views as if driven
+  from an ideal source, while in the chip the top's buffer drives it, and at
+  up to 160 fF the two differed by 13.5 ps.
 - The partitions form a 2 x 2 block below a top strip about 520 um high.
   ``u_part0`` and ``u_part2`` are placed R0 on the west and ``u_part1`` and
   ``u_part3`` mirrored on the east, so the pins of every copy face the bus

@@ -51,7 +51,7 @@ $(1)-floorplan: $(1)-synth
 
 $(1)-place: $(1)-floorplan
 	$(STAGE) $$($(2)_STAMPS)/place --env NUM_CORES --after $$($(2)_STAMPS)/floorplan \
-	  --inputs $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/report_place.tcl $$($(2)_CONFIG) $(FLOW_SCRIPTS) \
+	  --inputs $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/link_registers.tcl $(FLOW_DIR)/port_buffers.tcl $(FLOW_DIR)/report_place.tcl $$($(2)_CONFIG) $(FLOW_SCRIPTS) \
 	  --outputs $$($(2)_RESULTS)/3_place.odb $$($(2)_RESULTS)/3_place.def -- \
 	  "$$($(2)_ORFS) do-place NUM_CORES=$$($(2)_PLACE_CORES) && $$(call EXPORT,$(2),3_place) && \
 	   cp $$($(2)_RESULTS)/3_place.def $$($(2)_BUILD)/placed.def"

@@ -4,6 +4,12 @@ global_placement -skip_io -density [place_density_with_lb_addon] \
   -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
   -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 
+# LINK REGISTERS
+# A partition puts its link registers beside their pins before the chains are ordered.
+if {[info exists ::env(LINK_PORTS)]} {
+  source [file join [file dirname [info script]] link_registers.tcl]
+}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set max_chain 1000

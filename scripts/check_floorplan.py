@@ -15,6 +15,8 @@ KIT_SRAM = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/s
 PARTITION_UTILIZATION = (0.50, 0.54)   # synthesized cells and macros over the core
 STRIP_UTILIZATION = (0.55, 0.65)       # top cells and SRAMs over the strip, at synthesis
 PLACED_LIMIT = 0.70                    # leaves room for the clock tree and repair
+PORT_BUFFER_REACH = 40.0               # um from a pin to its port buffer, Manhattan
+LINK_REGISTER_REACH = 100.0            # um from a link pin to its register, Manhattan
 MAX_CHAIN = 1000
 MAX_PLAIN_CHANNEL = 40.0              # um between partitions, for die cost
 ORIENTATION = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
@@ -195,6 +197,50 @@ def check_pins(report, level, plan, die, pins):
         report.check("link pins at the north corner", not outside, f"{len(outside)} outside {low:.1f} to {high:.1f}")
 
 
+def check_port_cells(report, pins, nets, components, sizes, config):
+    pattern = re.search(r"^export LINK_PORTS = (\S+)", config, re.M).group(1)
+    centre = {}
+    for name, (master, x, y, orient) in components.items():
+        width, height = sizes.get(master, (0.0, 0.0))
+        centre[name] = (x + width / 2, y + height / 2)
+    by_net = {}
+    for net, terms in nets.items():
+        for inst, pin in terms:
+            by_net.setdefault(net, []).append((inst, pin))
+
+    def reach(port, inst):
+        return abs(centre[inst][0] - pins[port]["at"][0]) + abs(centre[inst][1] - pins[port]["at"][1])
+
+    far_buffers, unbuffered, far_registers = [], [], []
+    for port, pin in sorted(pins.items()):
+        if pin["use"] != "SIGNAL" or not pin["at"]:
+            continue
+        net = next((net for net, terms in by_net.items() if ("PIN", port) in terms), None)
+        cells = [(inst, term) for inst, term in by_net.get(net, []) if inst != "PIN"]
+        link = re.search(pattern, port) is not None
+        if len(cells) != 1:
+            if link:
+                unbuffered.append(port)
+            continue
+        buffer, term = cells[0]
+        if reach(port, buffer) > PORT_BUFFER_REACH:
+            far_buffers.append(f"{port} {reach(port, buffer):.0f} um")
+        if not link:
+            continue
+        # The register is on the buffer's other net: a D load behind an input, the driver ahead of an output.
+        other = "X" if term == "A" else "A"
+        inner = next((net for net, terms in by_net.items() if (buffer, other) in terms), None)
+        registers = [inst for inst, term in by_net.get(inner, [])
+                     if inst != buffer and components[inst][0].startswith("sg13g2_sdf") and term in ("D", "Q")]
+        if not registers or max(reach(port, inst) for inst in registers) > LINK_REGISTER_REACH:
+            far_registers.append(f"{port} {max((reach(port, inst) for inst in registers), default=0):.0f} um")
+    report.check("port buffers at their pins", not far_buffers,
+                 f"{len(far_buffers)} farther than {PORT_BUFFER_REACH:.0f} um {sorted(far_buffers, key=lambda e: -float(e.split()[1]))[:3]}")
+    report.check("link ports buffered", not unbuffered, f"{len(unbuffered)} without a single port buffer {unbuffered[:3]}")
+    report.check("link registers by their pins", not far_registers,
+                 f"{len(far_registers)} farther than {LINK_REGISTER_REACH:.0f} um {sorted(far_registers, key=lambda e: -float(e.split()[1]))[:3]}")
+
+
 def check_layers(report, level, pins, config):
     limits = tomllib.loads((ROOT / "signoff" / f"{level}.limits.toml").read_text())["routing"]
     top = re.search(r"^export MAX_ROUTING_LAYER = (\S+)", config, re.M).group(1)
@@ -306,6 +352,8 @@ def main():
     check_macros(report, args.level, plan, components)
     check_pins(report, args.level, plan, die, pins)
     check_layers(report, args.level, pins, config)
+    if args.level == "dg_diffuse":
+        check_port_cells(report, pins, nets, components, sizes, config)
     check_chains(report, components, nets, pins, config)
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0

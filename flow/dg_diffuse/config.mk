@@ -23,6 +23,14 @@ export MAX_ROUTING_LAYER = Metal5
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 
+# LINK REGISTERS AND PORT BUFFERS
+# The link registers are placed beside their pins, and every port buffer at its pin, so that no
+# port net runs inside the partition. Repair is kept off the port nets.
+export LINK_PORTS = ^(tin|tout)_
+export LINK_BUFFER_SPACE = 10
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/port_buffers.tcl
+export KEEP_PORT_NETS = 1
+
 # SCAN
 export SCAN_CHAINS = clk:0:3
 
