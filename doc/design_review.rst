@@ -164,13 +164,13 @@ review's findings.
    * - R20
      - ``tin_data`` takes the pin indices farthest from the strip, so its worst arrival (5.10 ns against 5.5 ns) is on the longest wires.
      - low
-     - None now. Reversing the pin order shortens every bit by about 90 um, but needs the partition routed and signed off again, and the budget holds.
-     - flat timing of both levels (4.598 ns of 5.5 at ``u_part2`` at maximum RC, release build)
+     - The tile-in pins now come first from the north-east corner, nearest the strip, and the link registers stand beside their pins.
+     - flat timing of both levels (3.986 ns of 5.5 at ``u_part2`` at maximum RC, against 4.521 ns before)
    * - R21
      - The partition's last TopMetal1 straps stop 29 um short of the east core edge, where the link registers now sit, so the rails there run twice as far to a strap as elsewhere.
      - low
-     - None now. The partition's static IR-drop check covers the rails.
-     - sign-off ir of the partition (0.03% against 1.5%)
+     - One more VSS strap, centred 11.2 um inside the east core edge, so the rails there reach a strap of each net within 30 um.
+     - sign-off ir of the partition (0.02% against 1.5%, 0.03% before)
    * - R22
      - The die is 1.2959 : 1 because the strip sets the height, and a 2.9 um sliver of rows is left at the east edge.
      - low

@@ -24,87 +24,87 @@
      - Pitch (um)
      - From (um)
      - To (um)
-   * - ``scan_out``
-     - out
-     - 0 to 2
+   * - ``tin_data``
+     - in
+     - 0 to 63
      - Metal3
      - 1.68
      - 761.46
-     - 758.10
-   * - ``scan_in``
-     - in
-     - 0 to 2
-     - Metal3
-     - 1.68
-     - 756.42
-     - 753.06
-   * - ``test_mode``
+     - 655.62
+   * - ``tin_valid``
      - in
      -
      - Metal3
      -
-     - 751.38
+     - 653.94
      -
-   * - ``scan_en``
-     - in
-     -
-     - Metal3
-     -
-     - 749.70
-     -
-   * - ``rst_n``
-     - in
-     -
-     - Metal3
-     -
-     - 748.02
-     -
-   * - ``clk``
-     - in
-     -
-     - Metal3
-     -
-     - 746.34
-     -
-   * - ``tout_ready``
-     - in
-     -
-     - Metal3
-     -
-     - 744.66
-     -
-   * - ``tout_valid``
+   * - ``tin_ready``
      - out
      -
      - Metal3
      -
-     - 742.98
+     - 652.26
      -
    * - ``tout_data``
      - out
      - 0 to 39
      - Metal3
      - 1.68
-     - 741.30
-     - 675.78
-   * - ``tin_ready``
+     - 650.58
+     - 585.06
+   * - ``tout_valid``
      - out
      -
      - Metal3
      -
-     - 674.10
+     - 583.38
      -
-   * - ``tin_valid``
+   * - ``tout_ready``
      - in
      -
      - Metal3
      -
-     - 672.42
+     - 581.70
      -
-   * - ``tin_data``
+   * - ``clk``
      - in
-     - 0 to 63
+     -
+     - Metal3
+     -
+     - 580.02
+     -
+   * - ``rst_n``
+     - in
+     -
+     - Metal3
+     -
+     - 578.34
+     -
+   * - ``scan_en``
+     - in
+     -
+     - Metal3
+     -
+     - 576.66
+     -
+   * - ``test_mode``
+     - in
+     -
+     - Metal3
+     -
+     - 574.98
+     -
+   * - ``scan_in``
+     - in
+     - 0 to 2
      - Metal3
      - 1.68
-     - 670.74
+     - 573.30
+     - 569.94
+   * - ``scan_out``
+     - out
+     - 0 to 2
+     - Metal3
+     - 1.68
+     - 568.26
      - 564.90

@@ -380,7 +380,8 @@ area, as derived at the end of this part, and was fixed at RTL freeze.
   the lanes between them, and lane k lies under bits 16k to 16k+15 of both.
   The link, clock, reset and scan pins are on the east edge, on Metal3
   tracks 1.68 um apart. The first is 39.90 um below the north-east corner, on
-  the track nearest to 40 um.
+  the track nearest to 40 um. The tile-in link takes the first pins, nearest
+  the strip, because its input budget is the tightest.
 - Each link's capture and launch registers stand beside their pins, and every
   port buffer at its pin, so no port net runs inside the partition. A port
   net that crosses the partition is modelled by the timing views as if driven

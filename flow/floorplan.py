@@ -196,9 +196,10 @@ def partition_files(chip, out, ports):
 
     # Link, clock and scan pins on the east edge, from the north corner southwards, on Metal3.
     # At the top every copy then faces the bus channel with them, and no link turns into the gap
-    # between the partition rows.
-    order = ["scan_out", "scan_in", "test_mode", "scan_en", "rst_n", "clk", "tout_ready", "tout_valid",
-             "tout_data", "tin_ready", "tin_valid", "tin_data"]
+    # between the partition rows. The tile-in link comes first, nearest the strip, since its
+    # input budget is the tightest.
+    order = ["tin_data", "tin_valid", "tin_ready", "tout_data", "tout_valid", "tout_ready", "clk", "rst_n",
+             "scan_en", "test_mode", "scan_in", "scan_out"]
     names = [entry for port in order for entry in port_bits(port, ports)]
     missing = set(ports) - set(order)
     if missing:
