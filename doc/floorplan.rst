@@ -236,7 +236,7 @@ Supply pins
    * - partition
      - TopMetal1
      - vertical, 4 um wide, 60 um pitch, over the full partition height
-     - x = 29.60 + 60 k, k = 0 to 21
+     - x = 29.60 + 60 k, k = 0 to 21, and x = 1337.60
      - x = 59.60 + 60 k, k = 0 to 21
 
 The chip grid joins the top at its TopMetal2 straps, which are also the straps
@@ -249,7 +249,10 @@ strap over the lower partitions instead, the grid builder had added a VSS strap
 off the pattern in the gap. The top's TopMetal1 straps also end in pin shapes
 of 4 x 1.64 um at the north and south die edges (57 for each net), which the
 chip need not join. The partition's x positions above are in its own
-coordinates and are mirrored in ``u_part1`` and ``u_part3``.
+coordinates and are mirrored in ``u_part1`` and ``u_part3``. Its last VSS
+strap, at x = 1337.60 um, is off the 60 um pattern, 11.2 um inside the east
+core edge, so the rails by the link registers reach a strap of each net
+within 30 um.
 
 Pins
 ----

@@ -12,6 +12,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 60.0 -offset 20.0 -extend_to_boundary
+
+# The pattern's last VSS strap stands 57 um from the east core edge, where the link registers
+# sit. One more VSS strap, centred 11.2 um inside that edge, brings the rails' ends there within
+# 30 um of a strap of each net, as elsewhere.
+set core_width [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] dx]]
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -nets VSS -offset [expr {$core_width - 11.2}] \
+  -pitch 60.0 -number_of_straps 1 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM GRID
