@@ -369,6 +369,60 @@ Runs
      - 17
      - 0
      - 5,957,851
+   * - 15, release 1.2
+     - dg_diffuse
+     - placed
+     - +0.382
+     - 0.000
+     - -0.645
+     - 0.099
+     - not routed
+     - 591,646
+   * - 15, release 1.2
+     - dg_diffuse
+     - clock tree
+     - +1.093
+     - 0.000
+     - +0.101
+     - not routed
+     - not routed
+     - 598,654
+   * - 15, release 1.2
+     - dg_diffuse
+     - routed
+     - +1.188
+     - 0.000
+     - +0.073
+     - 3
+     - 0
+     - 601,047
+   * - 15, release 1.2
+     - dg_top
+     - placed
+     - -0.537
+     - -1.752
+     - -0.730
+     - 0.096
+     - not routed
+     - 5,910,845
+   * - 15, release 1.2
+     - dg_top
+     - clock tree
+     - +1.465
+     - 0.000
+     - +0.100
+     - not routed
+     - not routed
+     - 5,949,875
+   * - 15, release 1.2
+     - dg_top
+     - routed
+     - +1.552
+     - 0.000
+     - +0.060
+     - 11
+     - 0
+     - 5,963,349
 
 A checked run passed ``make LEVEL-check`` (floorplan and layout checks). From run 6 on, each
 partition placement was also proved equal to its RTL with ``make diffuse-equivalence``.
@@ -377,7 +431,11 @@ histogram fix), on the floorplans of runs 11 and 12. Run 14 is the release 1.1 b
 clean clone of commit ed8dab9. Its partition layout equals run 13's, and its top was routed
 again on the new partition views, a new TopMetal2 offset and port nets kept from repair. Its
 placed top misses by 0.294 ns on one ``hclk`` endpoint with ideal clocks (``u_ahb_slave.state[2]``),
-which the repair after the clock tree clears. Run 10's routed timing is sign-off's, since the flow's own final report stopped at the
+which the repair after the clock tree clears. Run 15 is the release 1.2 build, from a clean clone
+of commit dbe96f2. Both levels were routed again: the partition with its link registers and
+port buffers at its pins, its tile-in pins first and one more VSS strap, and the top on the new
+partition views. Its placed top misses by 0.537 ns with ideal clocks on seven bits of
+``u_tile_writer.stage_difference[2]``, which the repair after the clock tree clears. Run 10's routed timing is sign-off's, since the flow's own final report stopped at the
 shorts of that layout. Run 12's is the flow's final report on extracted wires. Overflow is
 the final overflow of global placement, and for routed stages the tracks over the adjusted
 capacity at the end of global routing. DRC counts the detailed router's markers. Area is the
@@ -394,6 +452,7 @@ and 82% of the top at placement). Runs that decided something have their own rec
 - *Sign-off of both levels, first complete pass* (runs 11 and 12, commit c45b842)
 - *Release 1.0* (run 13)
 - *Release 1.1* (run 14)
+- *Release 1.2* (run 15)
 
 Cell counts
 -----------
@@ -428,9 +487,9 @@ The release build's counts, as sign-off counts them, are in its record.
 Pictures
 --------
 
-``dg_diffuse_place.png`` and ``dg_top_place.png`` show the placed layouts of runs 11 and 14,
-cells, macros and pins without the supply grid. ``dg_diffuse_route.png`` shows the routed
-partition of run 11, signal wires included, and ``dg_top_route.png`` the routed top of run 14,
-release 1.1.
+``dg_diffuse_place.png`` and ``dg_top_place.png`` show the placed layouts of run 15,
+cells, macros and pins without the supply grid. ``dg_diffuse_route.png`` and
+``dg_top_route.png`` show the routed partition and top of run 15, release 1.2, signal wires
+included.
 They are the flow's ``3_place.png`` and ``6_final.png``, scaled to 700 and 1,000 pixels wide with
 32 and 64 colours.
