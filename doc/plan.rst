@@ -196,8 +196,10 @@ without them). Without buffers and ties the top and its four partitions hold
 102,588 cells, against about 79,000 in the requirements. These are the
 sign-off figures of the runs of commit c45b842. The histogram fix that
 followed (commit ded4fd2) took the top to 42,631 cells (41,097 without buffers
-and ties), so the release holds 102,369 such cells over both levels. The unit
-table above is of the earlier RTL.
+and ties). In release 1.2 synthesis gives the top 42,802 cells (41,193 without
+buffers and ties) from the same RTL. Synthesis reads the partition's timing views,
+which changed, and the release holds 102,465 such cells over both
+levels. The unit table above is of the earlier RTL.
 
 Most of the top's excess is storage that no SRAM is left for, which is held
 in flip-flops. The top's 13,375 flip-flops take 70% of its cell area.
@@ -498,7 +500,7 @@ just below it. They were first measured at the top's placement.
 
 The table gives each budget as the partition's SDC sets it, with the use that
 flat timing measured at each placement. The run is the flat run of the release
-build of release 1.1 (``make signoff`` in a clean clone of commit ed8dab9), with sign-off's own
+build of release 1.2 (``make signoff`` in a clean clone of commit dbe96f2), with sign-off's own
 extraction of each level at maximum RC for the slow corner and minimum RC for
 the fast one. Each use is
 given as slow / fast, in ns. For an input, use is the arrival at the pin after
@@ -525,10 +527,10 @@ both.
      - input max
      - both
      - 5.5 ns
-     - 3.457 / 1.133
-     - 3.447 / 1.124
-     - 4.521 / 1.518
-     - 4.504 / 1.505
+     - 2.254 / 0.785
+     - 2.427 / 0.813
+     - 3.986 / 1.349
+     - 3.980 / 1.342
      - The loader drives ``tin_data`` to all four partitions from registers in
        the strip. They reached the far pair at 4.24 and 5.10 ns in two
        placements of the top. The partition registers its inputs at the pins
@@ -537,19 +539,19 @@ both.
      - input min
      - both
      - 0.1 ns
-     - 0.544 / 0.236
-     - 0.608 / 0.223
-     - 1.519 / 0.503
-     - 1.535 / 0.503
+     - 0.640 / 0.233
+     - 0.664 / 0.241
+     - 1.158 / 0.384
+     - 1.156 / 0.382
      - The earliest input reached the near pair at 0.14 ns in the placed top.
    * - ``tout_data``, ``tout_valid``, ``tin_ready``
      - output max
      - both
      - 3.0 ns
-     - 0.545 / 0.241
-     - 0.590 / 0.272
-     - 1.692 / 0.567
-     - 1.839 / 0.624
+     - 0.398 / 0.136
+     - 0.407 / 0.133
+     - 1.812 / 0.622
+     - 1.752 / 0.600
      - The top captures these outputs in registers beside the pins. The far
        pair needed 2.27 ns after the pin, setup and uncertainty included, so
        3.0 ns leaves 0.7 ns.
@@ -557,10 +559,10 @@ both.
      - output min
      - both
      - -0.1 ns
-     - 0.065 / -0.019
-     - 0.078 / 0.020
-     - 0.235 / 0.028
-     - 0.246 / 0.067
+     - 0.068 / -0.003
+     - 0.072 / -0.000
+     - 0.767 / 0.227
+     - 0.632 / 0.186
      - The top's capture allows an output change 0.15 ns before the edge, so
        -0.1 ns leaves 0.25 ns for skew.
    * - ``scan_in``, ``scan_en``, ``test_mode``
@@ -577,10 +579,10 @@ both.
      - input max
      - shift
      - 12.0 ns
-     - 9.457 / 8.578
-     - 9.483 / 8.580
-     - 9.437 / 8.544
-     - 10.291 / 8.816
+     - 9.389 / 8.562
+     - 9.376 / 8.544
+     - 9.214 / 8.444
+     - 8.720 / 8.272
      - The chains start at the top's ``scan_in`` pins, which have 8.0 ns
        outside the chip, so the shift mode gives these pins 12 ns of its 40 ns
        period. ``scan_en`` and ``test_mode`` are held at 1.
@@ -588,30 +590,30 @@ both.
      - input min
      - both
      - 0.1 ns
-     - 0.950 / 0.423
-     - 0.989 / 0.406
-     - 0.833 / 0.354
-     - 1.033 / 0.413
+     - 0.817 / 0.399
+     - 0.988 / 0.448
+     - 0.775 / 0.333
+     - 0.432 / 0.199
      - As for the link inputs. The figures are from the shift mode, since the
        functional mode times no path here.
    * - ``scan_out``
      - output max
      - func
      - 3.0 ns
-     - 0.141 / 0.091
-     - 0.148 / 0.090
-     - 0.378 / 0.197
-     - 1.009 / 0.376
+     - 0.189 / 0.096
+     - 0.504 / 0.207
+     - 0.974 / 0.363
+     - 0.987 / 0.373
      - As for the link outputs. Each chain ends in a lockup latch at the top,
        which needs its data only by its closing edge.
    * - ``scan_out``
      - output max
      - shift
      - 14.0 ns
-     - 9.304 / 8.500
-     - 9.504 / 8.564
-     - 9.711 / 8.661
-     - 10.478 / 8.911
+     - 10.709 / 8.982
+     - 9.777 / 8.668
+     - 10.511 / 8.919
+     - 10.516 / 8.898
      - The lockup latches drive the top's ``scan_out`` pins, which have 8.0 ns
        outside the chip, so the shift mode gives these pins 14 ns of its 40 ns
        period.
@@ -619,10 +621,10 @@ both.
      - output min
      - both
      - -0.2 ns
-     - -0.138 / -0.011
-     - -0.115 / -0.007
-     - 0.058 / 0.039
-     - 0.086 / 0.077
+     - -0.129 / -0.034
+     - -0.123 / -0.026
+     - 0.105 / 0.095
+     - 0.158 / 0.118
      - Each chain ends in a lockup latch of the top, which the tree clocks up
        to 0.14 ns after the near pair's mean arrival, so the scan outputs hold for
        twice the links' 0.1 ns.
@@ -640,14 +642,13 @@ both.
 
 Every use was within its budget at all four placements, at both corners and
 in both modes. Of the maximum budgets, the far pair's links leave the least:
-0.98 ns on the inputs at ``u_part2`` and 1.16 ns on the outputs at
-``u_part3``, both at the slow corner. Of the minimum budgets, the near pair
-leaves the least: 0.062 ns on the scan outputs at ``u_part0`` (slow), 0.081 ns
-on the link outputs at ``u_part0`` and 0.123 ns on the link inputs at
-``u_part1`` (both fast). Release 1.0, whose top was routed on views from the
-flow's own extraction, had 4.598 ns on the far link inputs and 0.066 ns on the
-near ones, so the figures move by a few tenths of a nanosecond from one route
-of the top to the next.
+1.514 ns on the inputs and 1.188 ns on the outputs at ``u_part2``, both at the
+slow corner. Of the minimum budgets, the near pair leaves the least: 0.071 ns
+on the scan outputs (slow), 0.097 ns on the link outputs and 0.133 ns on the
+link inputs (both fast), all at ``u_part0``. Release 1.1, whose partition had
+its link registers away from the pins and the tile-in pins farthest from the
+strip, had 4.521 ns on the far link inputs, and release 1.0 4.598 ns, so the
+figures move by a few tenths of a nanosecond with each route.
 
 The top does not repair the input links to the far pair, because the
 partition's view shows slack there. The 5.5 ns budget therefore holds only by

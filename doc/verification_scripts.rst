@@ -345,10 +345,12 @@ view's tables may add: each arc is sampled at 4 to 9 loads and input slews and
 interpolated linearly between them, and the view applies the 5% derate to the
 arc as a whole and has no clock reconvergence credit inside the partition.
 Views written from the flow's nominal extraction were up to 0.225 ns
-optimistic. Those from sign-off's extraction err by 0.8 ps on average and by
-at most 14 ps optimistic and 20 ps pessimistic, so two setup arcs miss the
-bound, which stands in ``signoff/pending`` (release 1.1 record, section
-Partition views). ``rst_n`` is left out:
+optimistic. Those from sign-off's extraction were still up to 13.5 ps
+optimistic on the setup arcs of inputs whose port nets ran up to 900 um
+inside the partition (release 1.1 record, section Partition views), because a
+view models such a net as driven from an ideal source. With every port buffer
+at its pin and the link registers beside them, the views agree with flat
+timing within 2 ps on every arc (release 1.2 record). ``rst_n`` is left out:
 both levels bound it by ``set_max_delay`` with clock latency ignored, which a
 view's check against its clock pin cannot carry, so its paths are judged in
 the flat sessions alone. The table gives the worst optimistic and pessimistic
@@ -711,8 +713,8 @@ cycles in frame 2, the first with D[prev] reads, which is over the 4,000-cycle
 limit per tile. The SRAM models are functional with no timing, so these
 figures are cycle counts only.
 
-Flat timing of the release 1.1 build (``make signoff`` in a clean clone of
-commit ed8dab9), with sign-off's extraction of each level at each corner, gave
+Flat timing of the release 1.2 build (``make signoff`` in a clean clone of
+commit dbe96f2), with sign-off's extraction of each level at each corner, gave
 these figures. Every slack and every partition budget was met in both modes at
 both corners, with every loaded driver annotated and every SPEF name linked.
 Each level's worst flat slack stands beside that level's sign-off figure from
@@ -727,60 +729,60 @@ the same run. All figures are in ns.
      - Flat, ``dg_diffuse``
      - Sign-off, ``dg_diffuse``
    * - setup, func, slow
-     - 1.581
-     - 1.582
-     - 1.085
-     - 1.085
+     - 1.435
+     - 1.435
+     - 1.145
+     - 1.146
    * - setup, func, fast
-     - 3.172
-     - 3.173
-     - 5.465
-     - 2.587
+     - 3.116
+     - 3.087
+     - 5.467
+     - 2.679
    * - setup, shift, slow
-     - 4.370
-     - 4.370
-     - 28.731
-     - 5.175
+     - 2.325
+     - 2.326
+     - 29.234
+     - 2.760
    * - setup, shift, fast
-     - 7.257
-     - 7.258
-     - 30.654
-     - 7.263
+     - 6.236
+     - 6.236
+     - 30.787
+     - 6.279
    * - hold, func, slow
-     - 0.112
-     - 0.153
-     - 0.158
-     - 0.158
+     - 0.132
+     - 0.195
+     - 0.228
+     - 0.226
    * - hold, func, fast
-     - 0.055
-     - 0.060
-     - 0.077
-     - 0.065
+     - 0.064
+     - 0.064
+     - 0.078
+     - 0.064
    * - hold, shift, slow
-     - 0.112
-     - 0.160
-     - 0.392
-     - 0.261
+     - 0.132
+     - 0.197
+     - 0.377
+     - 0.226
    * - hold, shift, fast
-     - 0.055
-     - 0.060
-     - 0.121
-     - 0.065
+     - 0.075
+     - 0.086
+     - 0.120
+     - 0.064
 
 Sign-off's figures are its worst setup and hold slack of each mode and
 corner, which count recovery, removal and output checks too. Where both runs
 bind on the same path, flat and sign-off agree to 1 ps. Where the partition's
 flat slack is larger, its sign-off binds at a port, against a budget or the
 reset's 8.7 ns bound, while flat timing reads the top's real arrivals. The
-top's flat hold binds on an input port (``pass_in[216]`` into
-``u_pass_north``), whose delay counts from the SDC's mean clock arrival. Flat
-timing counts the partitions' registers into that mean (0.823 against 0.844 ns
-at fast), which moves the port paths. In release 1.0
+top's flat hold binds on an input port (``axi_rdata[81]`` into
+``u_axi_master`` at slow, ``axi_rdata[87]`` at fast), whose delay counts from
+the SDC's mean clock arrival. Flat timing counts the partitions' registers
+into that mean (0.931 against 0.959 ns at fast), which moves the port paths. In release 1.0
 the top's functional setup at slow read 1.099 ns flat against 1.324 ns in
 sign-off, because the partition's slow view, written from the flow's nominal
 extraction, gave the clock-to-``scan_out`` arc 0.225 ns short. The views are
 now written from sign-off's extraction, and the comparison of every arc is in
-the release 1.1 record. The use of each partition budget at each copy and
+the release 1.1 and 1.2 records. The use of each partition budget at each copy and
 corner is in the plan (section Partition port budgets).
 
 On those earlier layouts, the flow's single nominal extraction read at both

@@ -9,11 +9,10 @@ level is `dg_top`; the partition is `dg_diffuse`, placed four times.
 
 ![Routed top level](runs/dg_top_route.png)
 
-**Status: release 1.1, not signed off.** Release 1.1 is commit ed8dab9.
+**Status: release 1.2, not signed off.** Release 1.2 is commit dbe96f2.
 `make signoff` in a clean clone of that commit, with an empty build folder,
-built both levels and ran both sign-offs, then stopped at the flat timing miss
-below, and `make -k own-checks` ran the other own checks
-(`runs/2026-12-23-release-1.1.rst`):
+built both levels, ran both sign-offs and every own check, and exited 0
+(`runs/2026-12-24-release-1.2.rst`):
 
 - `dg_diffuse`: SIGNOFF PASS, 30 checks, and SIGNOFF PASS again with
   `signoff run --release`.
@@ -22,18 +21,15 @@ below, and `make -k own-checks` ran the other own checks
   ports are caught by the project's link monitor (`make link-monitor`), which
   sign-off's bench may not hold, so `signoff/pending` lists the miss as a
   limit of the sign-off command.
-- Flat timing fails on one item of its own: the partition's timing views are
-  up to 13.5 ps optimistic against the flat design on the setup arc of
-  `tin_valid`, against a bound of 10 ps. Every flat slack and partition
-  budget passes. The miss stands in `signoff/pending`.
 
-Because of these two items the design is not signed off. Every other own check
-of that run passes: the scan flush through every chain, the pass-through
-stages, the clock report, the four-state reset run in both orders, two
-1080p frames against the model, the strict antenna run over the merged top
-and the link monitor. `make` then collects the hand-off views of both levels
-in `build/handoff` (integration notes, section Hand-off views), with
-constraints that need no sign-off helper.
+Because of this item the design is not signed off. Every own check of that
+run passes: flat timing, with the partition's timing views within 2 ps of
+the flat design on every boundary arc, the scan flush through every chain,
+the pass-through stages, the clock report, the four-state reset run in both
+orders, two 1080p frames against the model, the strict antenna run over the
+merged top and the link monitor. `make` then collects the hand-off views of
+both levels in `build/handoff` (integration notes, section Hand-off views),
+with constraints that need no sign-off helper.
 
 **RTL freeze.** The RTL was frozen at commit 47e3b9f. One change followed,
 commit ded4fd2, which makes both histograms drop a sample held in the cycle
@@ -48,20 +44,20 @@ specification's goal at both levels, and the release keeps it:
 
 ## Targets and results
 
-Each figure comes from the release run of commit ed8dab9 and names the check
+Each figure comes from the release run of commit dbe96f2 and names the check
 or script that gave it (the run table is `runs/README.rst`).
 
 | Target | Required | Measured | From |
 |---|---|---|---|
-| Core clock 8.7 ns, setup at slow (1.08 V, 125 C), both modes, 5% OCV | met | partition +1.085 ns; top +1.582 ns | sign-off slack |
-| Hold at slow and fast, both modes | met | partition +0.065 ns; top +0.060 ns | sign-off slack |
-| Flat timing of both levels at sign-off's extraction, both modes and corners, partition budgets at all four placements | met | setup +1.085 ns (func), +4.370 ns (shift); hold +0.055 ns; link inputs 4.521 of 5.5 ns (`u_part2`); views within 13.5 ps of flat on every arc but `rst_n` **(10 ps missed)** | `make flat-timing` |
+| Core clock 8.7 ns, setup at slow (1.08 V, 125 C), both modes, 5% OCV | met | partition +1.146 ns; top +1.435 ns | sign-off slack |
+| Hold at slow and fast, both modes | met | partition +0.064 ns; top +0.064 ns | sign-off slack |
+| Flat timing of both levels at sign-off's extraction, both modes and corners, partition budgets at all four placements | met | setup +1.145 ns (func), +2.325 ns (shift); hold +0.064 ns; link inputs 3.986 of 5.5 ns (`u_part2`); views within 2 ps of flat on every arc but `rst_n` (bound 10 ps) | `make flat-timing` |
 | Partition cells | about 16,000 | 15,795 synthesized, four lanes | sign-off size |
-| Top cells | about 15,000 | 42,631 synthesized (41,097 without buffers and ties); the plan gives the size by unit | sign-off size |
+| Top cells | about 15,000 | 42,802 synthesized (41,193 without buffers and ties); the plan gives the size by unit | sign-off size |
 | Partition utilization | 52% | 51.7% of the core at synthesis | `scripts/check_floorplan.py` |
 | Outline | 1.3 : 1, held since the RTL freeze | 3,115.2 x 2,396.52 um (1.300 : 1) | sign-off goals |
 | Plain channel between partitions | at most 40 um | 37.8 um | `scripts/check_floorplan.py` |
-| Top global-route overflow, bus channel | none | 17 tracks over the adjusted capacity at the end of global routing, none left after detailed routing (0 markers); worst channel cut 58.8% | `make top-channel` |
+| Top global-route overflow, bus channel | none | 11 tracks over the adjusted capacity at the end of global routing, none left after detailed routing (0 markers); worst channel cut 57.6% | `make top-channel` |
 | Tile residency, bench workload | at most 4,000 cycles | 3,950 | testbench run `workload` |
 | Tile residency, two 1080p frames | at most 4,000 cycles | 3,914 and 3,971 | `make frame-cycles` |
 | Tile phase per frame | 1.54 M of 1.917 M cycles | 1.519 M and 1.525 M | `make frame-cycles` |
@@ -70,10 +66,10 @@ or script that gave it (the run table is `runs/README.rst`).
 | Mutants caught | 26 of 30, 14 of 20 in control | partition 27 and 17; top 25 **(missed)** and 17; link monitor catches 3 more of the top's survivors | sign-off mutants, `make link-monitor` |
 | Four-state reset run | no unknown control output | passes, both orders of release | `make xcheck` |
 | Pass-through register stages | exactly two on all 272 bits | two on every bit of the routed top | `make passthrough` |
-| Scan chains | at most 1,000 flops, every chain shifts | 32 top chains (805, 700, 682, 90 flops), 3 partition chains of 805 | `make scan-shift` |
-| Clock skew at the registers, SRAM branch lead | within 0.35 ns; 0.4 to 0.8 ns | partition 0.063 ns, 0.61 ns; top 0.265 ns, 0.54 to 0.65 ns | `make clock-report` |
-| Static IR drop | 1.5% per level | partition 0.03%; top 0.09% | sign-off ir |
-| DRC and LVS | clean | partition and top clean (no violation, LVS matched); the kit's extra rules, run once on the release 1.0 top, no marker, not run on this one | sign-off drc, lvs |
+| Scan chains | at most 1,000 flops, every chain shifts | 32 top chains (805, 703, 700, 682, 90 flops), 3 partition chains of 805 | `make scan-shift` |
+| Clock skew at the registers, SRAM branch lead | within 0.35 ns; 0.4 to 0.8 ns | partition 0.066 ns, 0.59 ns; top 0.202 ns, 0.57 to 0.65 ns | `make clock-report` |
+| Static IR drop | 1.5% per level | partition 0.02%; top 0.12% | sign-off ir |
+| DRC and LVS | clean | partition and top clean (no violation, LVS matched); the kit's extra rules on this top, no marker (release record) | sign-off drc, lvs; the kit's DRC script |
 | Antennas across the partition edge | no marker | none in 31 rules | `make antenna-strict` |
 
 ## Layout of the repository
