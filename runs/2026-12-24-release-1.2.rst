@@ -64,14 +64,14 @@ Partition port nets and the views
 
 Release 1.1 left the partition's slow and fast views up to 13.5 ps optimistic against flat
 timing on the setup arc of ``tin_valid`` (the same at all four copies) and 12.6 ps on
-``tin_data[28]`` at fast, against a 10 ps bound. The cause was the length of the port nets
-inside the partition. Global placement had pulled the link capture registers, and the port
-buffers with them, towards the logic that they feed, up to 1,044 um from their pins
+``tin_data[28]`` at fast, against a 10 ps bound. The two arcs had the longest port nets
+inside the partition. Global placement had pulled the link registers, and the port buffers
+with them, towards the logic that they feed or that feeds them, up to 1,044 um from their pins
 (``tin_ready``). ``tin_valid``'s net ran 880 um on Metal5 from its pin to a ``sg13g2_buf_1``
 beside its register, at 134 fF, and ``tin_data[28]``'s was the largest of the link nets at
 158 fF. A timing view models such a net as driven from an ideal source at the view's slew index,
-while in the chip the top's buffer drives the net, so the two disagree by the wire's resistive
-shielding. The arcs with the longest port nets were the ones over the bound.
+while in the chip the top's buffer drives the net, so the two can disagree on a long net.
+With the port nets cut to stubs (below) the error is gone, which bears this out.
 
 The partition's flow now locks each link register (``tin_*`` and ``tout_*``, 108 registers)
 beside its pin after the first placement, before the scan chains are ordered, and keeps it
