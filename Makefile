@@ -9,7 +9,7 @@ include $(PROJECT_ROOT)/flow/flow.mk
 include $(PROJECT_ROOT)/flow/checks.mk
 include $(PROJECT_ROOT)/flow/netchecks.mk
 
-.PHONY: all ci ci-flow model cases check-cases units function early signoff own-checks xcheck frame-cycles link-monitor handoff clean
+.PHONY: all ci ci-flow model cases check-cases units function early signoff own-checks xcheck frame-cycles link-monitor power-breakdown sram-accesses handoff clean
 
 all: handoff
 
@@ -68,6 +68,20 @@ frame-cycles:
 link-monitor:
 	$(PYTHON) scripts/link_monitor_probe.py --build $(BUILD)/link_monitor --all-runs \
 	  --test "+test=workload" --test "+test=reset_min +verilator+rand+reset+2"
+
+# POWER
+# Power of each level by group, unit, held clock edges, gate and clock buffer, from its sign-off run,
+# and every SRAM's accesses in the workload run.
+power-breakdown:
+	mkdir -p $(BUILD)/power
+	for level in dg_diffuse dg_top; do \
+	  $(PYTHON) scripts/power_breakdown.py --signoff $(BUILD)/signoff/$$level \
+	    --netlist $(BUILD)/$$level/results/ihp-sg13g2/$$level/base/6_final.v \
+	    --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib > $(BUILD)/power/$$level.txt || exit 1; \
+	done
+
+sram-accesses:
+	$(PYTHON) scripts/sram_accesses.py --build $(BUILD)/sram_accesses
 
 # HAND-OFF
 # GDS, LEF, Liberty and SPEF at each corner, netlist, floorplan and constraints of both levels,
