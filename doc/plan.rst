@@ -371,6 +371,71 @@ ports 0 to 11 through lockup latches. The top adds nineteen core-clock chains
 and one fabric-clock chain. Clock gates are ``dg_clock_gate`` around
 sg13g2_slgcp_1 with the test enable on ``scan_en``.
 
+Power
+-----
+
+Release 1.2 draws 131.5 mW at the typical corner on the testbench's workload run, and release
+1.3 must draw at most 105.2 mW on the same run. The breakdown of release 1.2 (run record "Power
+breakdown of release 1.2") puts most of the power into registers clocked while their data
+holds: 5,949 of the top's 6,477 register clock edges per cycle, and in each partition the
+window's shift of 1,472 flip-flops per step. We therefore gate the clock of every register
+group that holds for most of the run, and change the storage of the row window. The SRAMs' use
+is unchanged, apart from the read-data registers.
+
+Clock gating follows these rules at both levels:
+
+- Every gate is a ``dg_clock_gate`` on ``clk``, with its test enable on ``scan_en``, so that
+  shift clocks every flip-flop. ``hclk`` registers are not gated.
+- A group shares one load condition, and the gate's enable is that condition. It is high in
+  every cycle in which a register of the group takes new data. Behind the gate the registers
+  load on every gated edge, with no multiplexer that holds them, except where a register in the
+  group loads on a narrower condition.
+- Enables come from registers or from a few gates after them, because the gate's clock arrives
+  earlier than its registers' by the insertion delay below the gate.
+- A group has at least eight flip-flops. Smaller ones join a neighbour or stay ungated.
+- The pass-through stages move on every edge and are not gated. The histogram owners stay
+  clocked while the scene analyser or a clear uses their SRAMs.
+
+The groups per unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gated groups
+   * - ``dg_regs``
+     - each host register, or the registers of one write, on its write strobe; the frame and
+       tile-phase copies on their copy pulses; status and counters on their updates
+   * - ``dg_scene``
+     - the analysis state, sums, divider, signatures and prior blend on the frame-end activity
+   * - ``dg_luma_writer``
+     - each burst slot on its own write, so that only the beat being written is clocked
+   * - ``dg_axi_master``
+     - each table entry and spare entry on its own write, port registers on their handshakes
+   * - ``dg_video_in``, ``dg_downscale``, ``dg_edge_hist``, ``dg_color_hist``
+     - geometry and counters on their updates, pipeline stages on their valid
+   * - ``dg_template_store``, ``dg_tile_sched``, ``dg_reg_bridge``
+     - request, address and data registers on their loads
+   * - ``dg_tile_loader``, ``dg_tile_writer``
+     - the existing gates with enables narrowed to the data's changes, and the pipeline stages
+       on their valid
+   * - ``dg_tin_rx``, ``dg_pass_seq``, ``dg_tout_tx``, ``dg_lane``
+     - header, skid, token and address registers on their loads
+   * - SRAM wrappers
+     - the read-data register, on the cycle after a read
+
+The read-data register of each SRAM wrapper loads only in the cycle after a read and holds
+otherwise. Every consumer takes the read data in that cycle or keeps its own copy, so none
+depends on the register following the macro's output between reads.
+
+The row window keeps the same 23-word history of the read stream, but only the words that the
+lanes read shift: words 1 to 3, 11 to 14 and 22 to 23 of the stream's past. The two untapped
+stretches, words 4 to 10 and 15 to 21, are each seven-word circular buffers with one write
+pointer. In each step one word of each stretch is written through its own gate, and the word
+that leaves the stretch is read at the pointer through a seven-to-one multiplexer. The window
+therefore presents the same words to the lanes in every step, and clocks 704 history
+flip-flops per step instead of 1,472.
+
 Floorplan
 ---------
 
