@@ -554,6 +554,29 @@ with a ``LINK FAIL`` line.
 It checks the RTL only, since the netlists reach the monitor in no simulation
 of ours.
 
+Power reports
+-------------
+
+Two scripts report where the power goes. They judge nothing, so they print
+tables and no verdict, but they stop with an error on an input that they
+cannot read.
+
+- ``power_breakdown.py`` reads a level's sign-off power figures,
+  ``power/instances.tsv``, sign-off's grouping of clock and sequential cells,
+  the workload's activity and the routed netlist. It gives power by group and
+  by unit, the register clock edges at which the data holds, each clock gate's
+  enable duty and the registers behind it, and the clock tree by the unit that
+  it feeds. Cells without a unit name go to the unit of most of the registers
+  that they drive.
+- ``sram_accesses.py`` builds the top testbench with ``sram_access_probe.sv``
+  beside it, runs the workload on the RTL and counts every SRAM's reads and
+  writes, and the partition pass accesses that the drained core depends on.
+
+.. code-block:: sh
+
+   make power-breakdown      # after both sign-off runs; tables in build/power
+   make sram-accesses
+
 Running from make
 -----------------
 
