@@ -23,6 +23,9 @@ CHANNEL_USE = 0.70                # share of the channel's vertical tracks that 
 # top is synthesized. This is the synthesized top's cell area, so that the partition's outline
 # does not follow whatever top netlist a build folder holds.
 TOP_LOGIC_ESTIMATE = 932227.34     # um2 of top cells, from the top's synthesis of run 12
+# The partition outline is held at its size at the RTL freeze, so it is shaped from the cell area of
+# that synthesis and not from the netlist in the build folder, whose utilization is only reported.
+PARTITION_CELLS_AT_FREEZE = 244381.914   # um2, partition cells of release 1.2's synthesis
 
 # GRID
 SITE = 0.48
@@ -159,7 +162,7 @@ def plan(args):
     if args.level == "dg_top":
         top_cells, top_srams_found = synthesized_area(args.top_netlist, {"dg_diffuse": (0.0, 0.0)})
         top_area, top_srams, estimate = top_cells, top_srams_found, False
-    result = chip_plan(part_cells + part_macros, top_area + top_srams, top_strip_floor())
+    result = chip_plan(PARTITION_CELLS_AT_FREEZE + part_macros, top_area + top_srams, top_strip_floor())
     result.update({
         "partition_cells_um2": part_cells,
         "partition_macros_um2": part_macros,

@@ -12,7 +12,7 @@ PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-
 KIT_SRAM = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/lef"
 
 # TARGETS
-PARTITION_UTILIZATION = (0.50, 0.54)   # synthesized cells and macros over the core
+PARTITION_UTILIZATION = (0.52, 0.54)   # sized for, and highest; synthesized cells and macros over the core
 STRIP_UTILIZATION = (0.55, 0.65)       # top cells and SRAMs over the strip, at synthesis
 PLACED_LIMIT = 0.70                    # leaves room for the clock tree and repair
 PORT_BUFFER_REACH = 40.0               # um from a pin to its port buffer, Manhattan
@@ -89,9 +89,10 @@ def check_utilization(report, level, plan, components, sizes):
     core = plan["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     if level == "dg_diffuse":
-        low, high = PARTITION_UTILIZATION
-        report.check("utilization at synthesis", low <= plan["utilization"] <= high,
-                     f"{plan['utilization']:.3f} of the core, target {low:.2f} to {high:.2f}")
+        # The outline is held at its RTL-freeze size, so fewer cells only lower the figure.
+        sized, high = PARTITION_UTILIZATION
+        report.check("utilization at synthesis", plan["utilization"] <= high,
+                     f"{plan['utilization']:.3f} of the core, sized at {sized:.2f}, at most {high:.2f}")
     else:
         low, high = STRIP_UTILIZATION
         report.check("strip utilization at synthesis", low <= plan["strip_utilization"] <= high,
