@@ -176,3 +176,61 @@ review's findings.
      - low
      - The die widens to 1.3 : 1 and the channel takes the width that the partitions leave.
      - ``flow/floorplan.py`` summary (3,115.2 x 2,396.5 um)
+
+Power change of release 1.3
+---------------------------
+
+The plan's Power section (clock gating, the SRAM wrappers' read-data registers and the row
+window's storage) had the same kind of review: one reviewer with only the requirements and the
+changed plan, who worked failing cases through it. Where a row's test is still to run, its last
+column says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 7 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The floorplan script shapes the partition from the synthesized netlist's area, so a change to the partition's cells moves both outlines after the RTL freeze.
+     - high
+     - The partition is shaped from its cell area at the freeze (244,381.9 um2); the netlist's utilization is only reported, against the 52% at which it was sized.
+     - floorplan check in CI; sign-off's die-area goal at the top
+   * - P2
+     - AXI output registers gated on their handshake never load while empty, so after reset no read or write is issued and the tile phase hangs.
+     - high
+     - A port register's enable includes the empty case: it loads when it holds nothing or when its transfer completes.
+     - every testbench run (each issues AXI reads and writes from reset)
+   * - P3
+     - Enables that name only the main load miss other load cycles: a stage's valid in blanking, a state machine's start from idle, a host write-one-to-clear, a synchronizer that joins a group.
+     - medium
+     - An enable is the OR of every load condition. Valid and state flags, request levels and synchronizers stay on the free clock.
+     - all twelve testbench runs bit-exact, two 1080p frames (``make frame-cycles``)
+   * - P4
+     - A gate that only saves power gives mutants that no port shows: with the read-data register's enable held high the wrapper behaves as in release 1.2.
+     - medium
+     - A survivor of this kind gets a test that watches the enable, outside the locked testbench.
+     - sign-off mutant runs of both levels (to run)
+   * - P5
+     - An enable taken straight from an input port (``vid_valid``, AXI ready) has less time than the plan's rule assumes.
+     - low
+     - Such an enable is registered first, or its budget is in the timing reports.
+     - sign-off setup at slow, flat timing (to run)
+   * - P6
+     - The window's 704 flip-flops per step would hold only at four lanes if the shifted words were clocked in every cycle of a two-cycle step.
+     - low
+     - None needed: the window's clock already has one edge per step at every lane count. The plan now says so.
+     - the window's gate enable in the power breakdown
+   * - P7
+     - Gating each burst slot of the luma writer clocks 512 flip-flops per beat, not the 128 of the beat written.
+     - low
+     - One gate per beat of each slot.
+     - register clock edges of ``u_luma_writer`` in the power breakdown (to run)
+   * - P8
+     - The top's cell headroom is stated as 3,903; with 41,193 cells it is 3,807.
+     - low
+     - Corrected in the plan.
+     - sign-off size check

@@ -242,8 +242,8 @@ where the flat run spends those cells. The flip-flops agree exactly at both
 levels.
 
 We neither pad nor cut the function to meet the estimate. The sign-off size
-check allows the top at most 45,000 cells without buffers and ties, so 3,903
-remain in the release. A later change that adds cells to the top names, in its commit
+check allows the top at most 45,000 cells without buffers and ties, so 3,807
+remain in release 1.2. A later change that adds cells to the top names, in its commit
 message, the saving that pays for them.
 
 The partition's lane count ``LANES`` (2 to 4) is a package constant, because a
@@ -386,12 +386,18 @@ Clock gating follows these rules at both levels:
 
 - Every gate is a ``dg_clock_gate`` on ``clk``, with its test enable on ``scan_en``, so that
   shift clocks every flip-flop. ``hclk`` registers are not gated.
-- A group shares one load condition, and the gate's enable is that condition. It is high in
-  every cycle in which a register of the group takes new data. Behind the gate the registers
-  load on every gated edge, with no multiplexer that holds them, except where a register in the
-  group loads on a narrower condition.
+- A group shares one load condition, and the gate's enable is that condition: the OR of every
+  case in which a register of the group takes new data, a host write or clear as well as the
+  hardware update. Behind the gate the registers load on every gated edge, with no multiplexer
+  that holds them, except where a register in the group loads on a narrower condition.
+- A register that must load while its stage is empty (an output register that takes the next
+  request when it holds none) has that case in its enable, not only the handshake.
+- Valid and state flags, request and acknowledge levels and synchronizers stay on the free
+  clock. They are few, and a gate that misses their one load cycle stops the unit.
 - Enables come from registers or from a few gates after them, because the gate's clock arrives
-  earlier than its registers' by the insertion delay below the gate.
+  earlier than its registers' by the insertion delay below the gate. An enable that must come
+  from an input port (AXI ready) has its budget in the timing reports: 8.7 - 4.3 - 0.26 ns,
+  less the insertion below the gate.
 - A group has at least eight flip-flops. Smaller ones join a neighbour or stay ungated.
 - The pass-through stages move on every edge and are not gated. The histogram owners stay
   clocked while the scene analyser or a clear uses their SRAMs.
@@ -409,9 +415,11 @@ The groups per unit:
    * - ``dg_scene``
      - the analysis state, sums, divider, signatures and prior blend on the frame-end activity
    * - ``dg_luma_writer``
-     - each burst slot on its own write, so that only the beat being written is clocked
+     - each beat of each burst slot on its own write, so that only the beat being written is
+       clocked
    * - ``dg_axi_master``
-     - each table entry and spare entry on its own write, port registers on their handshakes
+     - each table entry and spare entry on its own write, port registers when empty or on their
+       handshakes
    * - ``dg_video_in``, ``dg_downscale``, ``dg_edge_hist``, ``dg_color_hist``
      - geometry and counters on their updates, pipeline stages on their valid
    * - ``dg_template_store``, ``dg_tile_sched``, ``dg_reg_bridge``
@@ -434,7 +442,13 @@ stretches, words 4 to 10 and 15 to 21, are each seven-word circular buffers with
 pointer. In each step one word of each stretch is written through its own gate, and the word
 that leaves the stretch is read at the pointer through a seven-to-one multiplexer. The window
 therefore presents the same words to the lanes in every step, and clocks 704 history
-flip-flops per step instead of 1,472.
+flip-flops per step instead of 1,472. The window's clock already has one edge per step at every
+lane count, so at two or three lanes, where a step lasts two cycles, the figure is the same per
+step. The pointer is reset, so that no unknown reaches the lanes after a reset.
+
+Gates that only save power change nothing at the ports: a mutant that holds such an enable
+high passes every testbench run. The sign-off mutant draw can pick one, and we answer a
+survivor of that kind with a test that watches the enable, outside the locked testbench.
 
 Floorplan
 ---------
