@@ -206,6 +206,9 @@ module dg_diffuse
   // WINDOW
   dg_row_window u_window (
     .clk          (clk_window),
+    .core_clk     (clk),
+    .rst_n        (part_rst_n),
+    .shift        (window_shift),
     .read_data_a  (read_data_a),
     .read_data_b  (read_data_b),
     .read_from_b  (read_from_b),
@@ -217,7 +220,8 @@ module dg_diffuse
     .guides       (guides),
     .enables      (enables),
     .depths       (depths),
-    .center_depth (center_depth)
+    .center_depth (center_depth),
+    .scan_en      (scan_en)
   );
 
   // LANES

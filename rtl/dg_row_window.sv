@@ -3,6 +3,9 @@ module dg_row_window
   import dg_pkg::*;
 (
   input  logic                                  clk,            // gated, one edge per step
+  input  logic                                  core_clk,
+  input  logic                                  rst_n,
+  input  logic                                  shift,          // clk has an edge at the end of this cycle
   input  logic [63:0]                           read_data_a,
   input  logic [63:0]                           read_data_b,
   input  logic                                  read_from_b,
@@ -20,17 +23,30 @@ module dg_row_window
   output logic [LANES-1:0][8:0][DEPTH_W-1:0]    depths,
 
   // LANE STAGE C
-  output logic [LANES-1:0][DEPTH_W-1:0]         center_depth
+  output logic [LANES-1:0][DEPTH_W-1:0]         center_depth,
+  input  logic                                  scan_en
 );
 
   localparam int CPW = (SAMPLES_PER_WORD + LANES - 1) / LANES;
   localparam int N = SAMPLES_PER_WORD;
   localparam int LINE = 2 * WORDS_PER_ROW + 1;
+  localparam int STRETCH = WORDS_PER_ROW - 4;
 
-  // Word n-k of the read stream sits in line[k] while word n is at the buffer output. Only
-  // the depths and the last guide of word n-24, and the last depth of word n-25, are still read.
+  // Word n-k of the read stream is word k of the history while word n is at the buffer output.
+  // Words 1 to 3, 11 to 14 and 22 to 23 are read and shift on every step. Words 4 to 10 and
+  // 15 to 21 are never read, so each of these stretches is a circular buffer that writes one
+  // slot per step and passes on the word it overwrites. Only the depths and the last guide of
+  // word n-24, and the last depth of word n-25, are still read.
   logic [63:0]                  incoming;
-  logic [63:0]                  line [1:LINE];
+  logic [63:0]                  recent [1:3];
+  logic [63:0]                  middle [WORDS_PER_ROW:WORDS_PER_ROW+3];
+  logic [63:0]                  oldest [LINE-1:LINE];
+  logic [63:0]                  early_stretch [STRETCH];   // words 4 to 10
+  logic [63:0]                  late_stretch [STRETCH];    // words 15 to 21
+  logic [2:0]                   slot;
+  logic [STRETCH-1:0]           slot_write;
+  logic [63:0]                  early_exit;
+  logic [63:0]                  late_exit;
   logic [N-1:0][DEPTH_W-1:0]    tail_depths;
   logic [GUIDE_W-1:0]           tail_guide;
   logic [DEPTH_W-1:0]           last_depth;
@@ -59,54 +75,99 @@ module dg_row_window
   assign incoming = read_from_b ? read_data_b : read_data_a;
 
   always_ff @(posedge clk) begin
-    line[1] <= incoming;
-    for (int k = 2; k <= LINE; k++) begin
-      line[k] <= line[k-1];
+    recent[1] <= incoming;
+    for (int k = 2; k <= 3; k++) begin
+      recent[k] <= recent[k-1];
     end
+    middle[WORDS_PER_ROW] <= early_exit;
+    for (int k = WORDS_PER_ROW + 1; k <= WORDS_PER_ROW + 3; k++) begin
+      middle[k] <= middle[k-1];
+    end
+    oldest[LINE-1] <= late_exit;
+    oldest[LINE] <= oldest[LINE-1];
     for (int s = 0; s < N; s++) begin
-      tail_depths[s] <= depth_of(line[LINE], s);
+      tail_depths[s] <= depth_of(oldest[LINE], s);
     end
-    tail_guide <= guide_of(line[LINE], N - 1);
+    tail_guide <= guide_of(oldest[LINE], N - 1);
     last_depth <= tail_depths[N-1];
+  end
+
+  // STRETCH SLOTS
+  // The slot pointer only fixes which slot a word waits in, so any start gives the same delay.
+  // It is reset all the same so that the four-state runs see no unknown pointer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot <= '0;
+    end else if (slot == 3'(STRETCH - 1)) begin
+      slot <= '0;
+    end else begin
+      slot <= slot + 3'd1;
+    end
+  end
+
+  always_comb begin
+    early_exit = '0;
+    late_exit = '0;
+    for (int i = 0; i < STRETCH; i++) begin
+      slot_write[i] = shift && slot == 3'(i);
+      early_exit = early_exit | (early_stretch[i] & {64{slot == 3'(i)}});
+      late_exit = late_exit | (late_stretch[i] & {64{slot == 3'(i)}});
+    end
+  end
+
+  for (genvar i = 0; i < STRETCH; i++) begin : g_slot
+    logic clk_slot;
+
+    dg_clock_gate u_gate (
+      .clk       (core_clk),
+      .enable    (slot_write[i]),
+      .scan_en   (scan_en),
+      .gated_clk (clk_slot)
+    );
+
+    always_ff @(posedge clk_slot) begin
+      early_stretch[i] <= recent[3];
+      late_stretch[i] <= middle[WORDS_PER_ROW + 3];
+    end
   end
 
   // STRIPS
   always_comb begin
     guide_strip[0][0] = tail_guide;
-    guide_strip[1][0] = guide_of(line[WORDS_PER_ROW + 2], N - 1);
-    guide_strip[2][0] = guide_of(line[2], N - 1);
+    guide_strip[1][0] = guide_of(middle[WORDS_PER_ROW + 2], N - 1);
+    guide_strip[2][0] = guide_of(recent[2], N - 1);
     for (int s = 0; s < N; s++) begin
-      guide_strip[0][s+1] = guide_of(line[LINE], s);
-      guide_strip[1][s+1] = guide_of(line[WORDS_PER_ROW + 1], s);
-      guide_strip[2][s+1] = guide_of(line[1], s);
+      guide_strip[0][s+1] = guide_of(oldest[LINE], s);
+      guide_strip[1][s+1] = guide_of(middle[WORDS_PER_ROW + 1], s);
+      guide_strip[2][s+1] = guide_of(recent[1], s);
     end
-    guide_strip[0][5] = guide_of(line[LINE - 1], 0);
-    guide_strip[1][5] = guide_of(line[WORDS_PER_ROW], 0);
+    guide_strip[0][5] = guide_of(oldest[LINE-1], 0);
+    guide_strip[1][5] = guide_of(middle[WORDS_PER_ROW], 0);
     guide_strip[2][5] = guide_of(incoming, 0);
 
     depth_strip_now[0][0] = tail_depths[N-1];
-    depth_strip_now[1][0] = depth_of(line[WORDS_PER_ROW + 2], N - 1);
-    depth_strip_now[2][0] = depth_of(line[2], N - 1);
+    depth_strip_now[1][0] = depth_of(middle[WORDS_PER_ROW + 2], N - 1);
+    depth_strip_now[2][0] = depth_of(recent[2], N - 1);
     for (int s = 0; s < N; s++) begin
-      depth_strip_now[0][s+1] = depth_of(line[LINE], s);
-      depth_strip_now[1][s+1] = depth_of(line[WORDS_PER_ROW + 1], s);
-      depth_strip_now[2][s+1] = depth_of(line[1], s);
+      depth_strip_now[0][s+1] = depth_of(oldest[LINE], s);
+      depth_strip_now[1][s+1] = depth_of(middle[WORDS_PER_ROW + 1], s);
+      depth_strip_now[2][s+1] = depth_of(recent[1], s);
     end
-    depth_strip_now[0][5] = depth_of(line[LINE - 1], 0);
-    depth_strip_now[1][5] = depth_of(line[WORDS_PER_ROW], 0);
+    depth_strip_now[0][5] = depth_of(oldest[LINE-1], 0);
+    depth_strip_now[1][5] = depth_of(middle[WORDS_PER_ROW], 0);
     depth_strip_now[2][5] = depth_of(incoming, 0);
 
     depth_strip_next[0][0] = last_depth;
-    depth_strip_next[1][0] = depth_of(line[WORDS_PER_ROW + 3], N - 1);
-    depth_strip_next[2][0] = depth_of(line[3], N - 1);
+    depth_strip_next[1][0] = depth_of(middle[WORDS_PER_ROW + 3], N - 1);
+    depth_strip_next[2][0] = depth_of(recent[3], N - 1);
     for (int s = 0; s < N; s++) begin
       depth_strip_next[0][s+1] = tail_depths[s];
-      depth_strip_next[1][s+1] = depth_of(line[WORDS_PER_ROW + 2], s);
-      depth_strip_next[2][s+1] = depth_of(line[2], s);
+      depth_strip_next[1][s+1] = depth_of(middle[WORDS_PER_ROW + 2], s);
+      depth_strip_next[2][s+1] = depth_of(recent[2], s);
     end
-    depth_strip_next[0][5] = depth_of(line[LINE], 0);
-    depth_strip_next[1][5] = depth_of(line[WORDS_PER_ROW + 1], 0);
-    depth_strip_next[2][5] = depth_of(line[1], 0);
+    depth_strip_next[0][5] = depth_of(oldest[LINE], 0);
+    depth_strip_next[1][5] = depth_of(middle[WORDS_PER_ROW + 1], 0);
+    depth_strip_next[2][5] = depth_of(recent[1], 0);
   end
 
   // LANE VIEWS
@@ -126,9 +187,9 @@ module dg_row_window
         end
       end
       if (CPW == 1) begin
-        center_depth[k] = depth_of(line[WORDS_PER_ROW + 3], k);
+        center_depth[k] = depth_of(middle[WORDS_PER_ROW + 3], k);
       end else begin
-        center_depth[k] = depth_of(line[WORDS_PER_ROW + 2], int'(sample_of(phase_c, k)));
+        center_depth[k] = depth_of(middle[WORDS_PER_ROW + 2], int'(sample_of(phase_c, k)));
       end
     end
   end
