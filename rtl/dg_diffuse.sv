@@ -174,7 +174,8 @@ module dg_diffuse
     .address    (a_address),
     .write_data (write_word),
     .write_mask (write_mask),
-    .read_data  (read_data_a)
+    .read_data  (read_data_a),
+    .scan_en    (scan_en)
   );
 
   dg_sram_512x64 u_buffer_b (
@@ -185,7 +186,8 @@ module dg_diffuse
     .address    (b_address),
     .write_data (write_word),
     .write_mask (write_mask),
-    .read_data  (read_data_b)
+    .read_data  (read_data_b),
+    .scan_en    (scan_en)
   );
 
   // CLOCK GATES

@@ -7,10 +7,13 @@ module dg_sram_512x64 (
   input  logic [8:0]  address,
   input  logic [63:0] write_data,
   input  logic [63:0] write_mask,
-  output logic [63:0] read_data   // valid the cycle after the access, one edge later
+  output logic [63:0] read_data,  // valid the cycle after the access, one edge later
+  input  logic        scan_en
 );
 
   logic [63:0] macro_dout;
+  logic        read_issued;
+  logic        clk_read;
 
   // The array is held off during scan so that shift patterns cannot write it.
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
@@ -34,7 +37,20 @@ module dg_sram_512x64 (
   );
 
   // OUTPUT REGISTER
+  // The macro output moves only after a read, so the register loads only in the cycle that
+  // follows one and read_data holds between reads.
   always_ff @(posedge clk) begin
+    read_issued <= enable & ~write;
+  end
+
+  dg_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_issued),
+    .scan_en   (scan_en),
+    .gated_clk (clk_read)
+  );
+
+  always_ff @(posedge clk_read) begin
     read_data <= macro_dout;
   end
 
