@@ -106,7 +106,8 @@ module dg_diffuse
     .x_first      (x_first),
     .x_last       (x_last),
     .y_first      (y_first),
-    .y_last       (y_last)
+    .y_last       (y_last),
+    .scan_en      (scan_en)
   );
 
   // SEQUENCER

@@ -29,7 +29,8 @@ module dg_tin_rx
   output logic [5:0]          x_first,
   output logic [5:0]          x_last,
   output logic [5:0]          y_first,
-  output logic [5:0]          y_last
+  output logic [5:0]          y_last,
+  input  logic                scan_en
 );
 
   localparam int BEATS = TILE_WORDS + 2;
@@ -48,6 +49,28 @@ module dg_tin_rx
   logic [TIN_W-1:0] head;
   logic             replay_pending;
   logic             replay_later;    // read-backs still to issue after this edge
+  logic [2:1]       ready_past;      // tin_ready one and two cycles ago
+
+  logic             clk_link;
+  logic             clk_header;
+
+  // LINK GATE
+  // A beat can arrive only two cycles after tin_ready was high, and the counts move only with
+  // a beat at the pins, a read-back or its arrival, so the pin data and the counts share a gate.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_past <= '0;
+    end else begin
+      ready_past <= {ready_past[1], tin_ready};
+    end
+  end
+
+  dg_clock_gate u_link_gate (
+    .clk       (clk),
+    .enable    (ready_past[2] || pin_valid || replay[3] || skid_read),
+    .scan_en   (scan_en),
+    .gated_clk (clk_link)
+  );
 
   // PIN REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -58,7 +81,7 @@ module dg_tin_rx
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_link) begin
     pin_data <= tin_data;
   end
 
@@ -75,19 +98,23 @@ module dg_tin_rx
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      early <= '0;
-      replayed <= '0;
       replay <= '0;
     end else begin
       replay <= {replay[2:1], skid_read};
-      if (load_done) begin
-        early <= '0;
-        replayed <= '0;
-      end else if (skid_write) begin
-        early <= early + 3'd1;
-      end else if (skid_read) begin
-        replayed <= replayed + 3'd1;
-      end
+    end
+  end
+
+  always_ff @(posedge clk_link or negedge rst_n) begin
+    if (!rst_n) begin
+      early <= '0;
+      replayed <= '0;
+    end else if (load_done) begin
+      early <= '0;
+      replayed <= '0;
+    end else if (skid_write) begin
+      early <= early + 3'd1;
+    end else if (skid_read) begin
+      replayed <= replayed + 3'd1;
     end
   end
 
@@ -96,7 +123,7 @@ module dg_tin_rx
   assign take = loading && (replay[3] || pin_valid);
   assign load_done = take && beat == 9'(BEATS - 1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_link or negedge rst_n) begin
     if (!rst_n) begin
       beat <= '0;
     end else if (load_done) begin
@@ -108,7 +135,7 @@ module dg_tin_rx
 
   // READY
   // Beats received after this edge, early ones included, against the beats of a tile.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_link or negedge rst_n) begin
     if (!rst_n) begin
       received <= '0;
     end else if (load_done) begin
@@ -127,11 +154,17 @@ module dg_tin_rx
   end
 
   // HEADER CAPTURE
-  always_ff @(posedge clk) begin
-    if (take && beat == 9'd0) begin
+  dg_clock_gate u_header_gate (
+    .clk       (clk),
+    .enable    (take && beat < 9'd2),
+    .scan_en   (scan_en),
+    .gated_clk (clk_header)
+  );
+
+  always_ff @(posedge clk_header) begin
+    if (beat == 9'd0) begin
       range_lut <= head;
-    end
-    if (take && beat == 9'd1) begin
+    end else begin
       lambda <= head[H1_LAMBDA_LSB +: LAMBDA_W];
       x_first <= head[H1_X_FIRST_LSB +: 6];
       x_last <= head[H1_X_LAST_LSB +: 6];
