@@ -144,7 +144,8 @@ module dg_diffuse
     .phase_b        (phase_b),
     .phase_c        (phase_c),
     .row_flags      (row_flags),
-    .column_flags   (column_flags)
+    .column_flags   (column_flags),
+    .scan_en        (scan_en)
   );
 
   // TILE BUFFERS

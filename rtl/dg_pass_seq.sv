@@ -44,7 +44,8 @@ module dg_pass_seq
   output logic                        phase_b,
   output logic                        phase_c,
   output logic [2:0]                  row_flags,
-  output logic [5:0]                  column_flags
+  output logic [5:0]                  column_flags,
+  input  logic                        scan_en
 );
 
   // Cycles per word: 1 at four lanes, 2 at two or three.
@@ -88,6 +89,7 @@ module dg_pass_seq
   logic        pass_end;
   logic [2:0]  row_next;
   logic [5:0]  column_next;
+  logic        clk_step;
 
   // Token stages: 1 and 2 follow the read into the buffer, 3 to 5 are lane stages A to C, 6 is the write.
   logic [6:1]  token_center;
@@ -121,8 +123,19 @@ module dg_pass_seq
     end
   end
 
+  // STEP GATE
+  // The tile state and the step, centre, drain and write counters move only at a load's end,
+  // in a pass or in the drain. The window flags of the tokens below are used by the lanes only
+  // in a pass, and in every pass they are as fresh as before from its third cycle on.
+  dg_clock_gate u_step_gate (
+    .clk       (clk),
+    .enable    (state != LOAD || load_done),
+    .scan_en   (scan_en),
+    .gated_clk (clk_step)
+  );
+
   // STATE
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_step or negedge rst_n) begin
     if (!rst_n) begin
       state <= LOAD;
       pass_index <= '0;
@@ -165,7 +178,7 @@ module dg_pass_seq
   end
 
   // STEP AND CENTRE COUNTERS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_step or negedge rst_n) begin
     if (!rst_n) begin
       step <= '0;
       center_row <= '0;
@@ -209,7 +222,7 @@ module dg_pass_seq
   end
 
   // WRITE ADDRESS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_step or negedge rst_n) begin
     if (!rst_n) begin
       write_address <= '0;
     end else if (load_done || pass_end) begin
@@ -244,7 +257,7 @@ module dg_pass_seq
     assign token_phase = '0;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_step) begin
     token_rows[1] <= row_next;
     token_columns[1] <= column_next;
     for (int k = 2; k <= 3; k++) begin
