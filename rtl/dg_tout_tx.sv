@@ -39,6 +39,7 @@ module dg_tout_tx
   logic [1:0]                      count_next;
   logic [2:0]                      committed;
   logic                            clk_hold;
+  logic                            clk_drain;
 
   // PIN REGISTER
   always_ff @(posedge clk or negedge rst_n) begin
@@ -62,7 +63,15 @@ module dg_tout_tx
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Realignment and beat count move only with an arrival or a beat sent from the buffer.
+  dg_clock_gate u_drain_gate (
+    .clk       (clk),
+    .enable    (arrival || (ready && count != 2'd0)),
+    .scan_en   (scan_en),
+    .gated_clk (clk_drain)
+  );
+
+  always_ff @(posedge clk_drain or negedge rst_n) begin
     if (!rst_n) begin
       word_index <= '0;
     end else if (arrival && word_index == 4'(ROW_WORDS - 1)) begin
@@ -72,7 +81,7 @@ module dg_tout_tx
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_drain) begin
     if (arrival) begin
       for (int j = 0; j < HALF; j++) begin
         previous[j] <= read_data[SAMPLE_W*(j+HALF) +: DEPTH_W];
@@ -141,7 +150,7 @@ module dg_tout_tx
   // BEAT COUNT
   assign done = send && beats == 8'(CORE_BEATS - 1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_drain or negedge rst_n) begin
     if (!rst_n) begin
       beats <= '0;
     end else if (send) begin
