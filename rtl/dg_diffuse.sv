@@ -106,7 +106,8 @@ module dg_diffuse
     .x_first      (x_first),
     .x_last       (x_last),
     .y_first      (y_first),
-    .y_last       (y_last)
+    .y_last       (y_last),
+    .scan_en      (scan_en)
   );
 
   // SEQUENCER
@@ -143,7 +144,8 @@ module dg_diffuse
     .phase_b        (phase_b),
     .phase_c        (phase_c),
     .row_flags      (row_flags),
-    .column_flags   (column_flags)
+    .column_flags   (column_flags),
+    .scan_en        (scan_en)
   );
 
   // TILE BUFFERS
@@ -174,7 +176,8 @@ module dg_diffuse
     .address    (a_address),
     .write_data (write_word),
     .write_mask (write_mask),
-    .read_data  (read_data_a)
+    .read_data  (read_data_a),
+    .scan_en    (scan_en)
   );
 
   dg_sram_512x64 u_buffer_b (
@@ -185,7 +188,8 @@ module dg_diffuse
     .address    (b_address),
     .write_data (write_word),
     .write_mask (write_mask),
-    .read_data  (read_data_b)
+    .read_data  (read_data_b),
+    .scan_en    (scan_en)
   );
 
   // CLOCK GATES
@@ -206,6 +210,9 @@ module dg_diffuse
   // WINDOW
   dg_row_window u_window (
     .clk          (clk_window),
+    .core_clk     (clk),
+    .rst_n        (part_rst_n),
+    .shift        (window_shift),
     .read_data_a  (read_data_a),
     .read_data_b  (read_data_b),
     .read_from_b  (read_from_b),
@@ -217,7 +224,8 @@ module dg_diffuse
     .guides       (guides),
     .enables      (enables),
     .depths       (depths),
-    .center_depth (center_depth)
+    .center_depth (center_depth),
+    .scan_en      (scan_en)
   );
 
   // LANES
