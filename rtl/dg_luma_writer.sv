@@ -21,7 +21,8 @@ module dg_luma_writer
   output logic [AXI_DATA_W-1:0] w_data,
   output logic                  w_last,
 
-  output logic                  overflow
+  output logic                  overflow,
+  input  logic                  scan_en
 );
 
   // The buffer is two burst slots of four beats. A slot fills in place, one
@@ -46,15 +47,27 @@ module dg_luma_writer
   assign burst_end = take & (down_x[5:0] == 6'd63);
   assign no_room = burst_start & slot_full[fill_slot];
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < 8; index++) begin
-      if (take & ~no_room & (3'(index) == {fill_slot, down_x[5:4]})) begin
-        beat[index] <= {down_luma, beat[index][AXI_DATA_W-1:8]};
-      end
+  // A slot's address is written with its first sample, under the gate of its first beat
+  for (genvar index = 0; index < 8; index++) begin : g_beat
+    logic beat_clk;
+
+    dg_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (take & ~no_room & (3'(index) == {fill_slot, down_x[5:4]})),
+      .scan_en   (scan_en),
+      .gated_clk (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      beat[index] <= {down_luma, beat[index][AXI_DATA_W-1:8]};
     end
 
-    if (burst_start & ~no_room) begin
-      slot_address[fill_slot] <= {frame_luma_base + 20'(down_y[9:2]), down_y[1:0], down_x[9:6]};
+    if (index % 4 == 0) begin : g_address
+      always_ff @(posedge beat_clk) begin
+        if (down_x[3:0] == 4'd0) begin
+          slot_address[index/4] <= {frame_luma_base + 20'(down_y[9:2]), down_y[1:0], down_x[9:6]};
+        end
+      end
     end
   end
 

@@ -320,7 +320,8 @@ module dg_top
     .w_ready         (luma_w_ready),
     .w_data          (luma_w_data),
     .w_last          (luma_w_last),
-    .overflow        (luma_overflow)
+    .overflow        (luma_overflow),
+    .scan_en         (scan_en)
   );
 
   // HISTOGRAMS

@@ -33,7 +33,8 @@ module dg_luma_writer_tb;
     .w_ready         (w_ready),
     .w_data          (w_data),
     .w_last          (w_last),
-    .overflow        (overflow)
+    .overflow        (overflow),
+    .scan_en         (1'b0)
   );
 
   always #5 clk = ~clk;
