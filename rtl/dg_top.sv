@@ -273,7 +273,8 @@ module dg_top
     .frame_complete (frame_complete),
     .frame_error    (frame_error),
     .sof_overrun    (sof_overrun),
-    .frame_active   (frame_active)
+    .frame_active   (frame_active),
+    .scan_en        (scan_en)
   );
 
   logic       down_valid;

@@ -25,7 +25,8 @@ module dg_video_in
   output logic        frame_complete,
   output logic        frame_error,
   output logic        sof_overrun,
-  output logic        frame_active
+  output logic        frame_active,
+  input  logic        scan_en
 );
 
   // INPUT CAPTURE
@@ -33,6 +34,7 @@ module dg_video_in
   logic        in_sof;
   logic        in_eol;
   logic [47:0] in_data;
+  logic        stage_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -46,7 +48,20 @@ module dg_video_in
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Pair data, geometry and luma are clocked from a pair's capture to its output register. The
+  // reset values of the gated registers are never used. active stays on clk, because a simulator
+  // applies the reset of a gated register only on an edge of rst_n or of its own clock, and
+  // rst_n may be low from time zero.
+  logic pixel_clk;
+
+  dg_clock_gate u_pixel_gate (
+    .clk       (clk),
+    .enable    (vid_valid | in_valid | stage_valid),
+    .scan_en   (scan_en),
+    .gated_clk (pixel_clk)
+  );
+
+  always_ff @(posedge pixel_clk) begin
     in_data <= vid_data;
   end
 
@@ -54,7 +69,6 @@ module dg_video_in
   logic        active;                 // inside an accepted, error-free frame
   logic [10:0] count_x;                // pairs taken in the current line
   logic [10:0] count_y;                // lines ended in the current frame
-  logic        stage_valid;
   logic [9:0]  stage_x;
   logic [10:0] stage_y;
   logic        stage_complete;
@@ -94,8 +108,6 @@ module dg_video_in
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
-      count_x <= '0;
-      count_y <= '0;
       stage_valid <= 1'b0;
       stage_complete <= 1'b0;
       stage_error <= 1'b0;
@@ -112,18 +124,26 @@ module dg_video_in
         active <= 1'b0;
       end else if (in_frame) begin
         active <= ~bad_pair & ~frame_done;
-        if (in_eol) begin
-          count_x <= '0;
-          count_y <= position_y + 11'd1;
-        end else begin
-          count_x <= position_x + 11'd1;
-          count_y <= position_y;
-        end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pixel_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_x <= '0;
+      count_y <= '0;
+    end else if (in_frame & ~early_sof) begin
+      if (in_eol) begin
+        count_x <= '0;
+        count_y <= position_y + 11'd1;
+      end else begin
+        count_x <= position_x + 11'd1;
+        count_y <= position_y;
+      end
+    end
+  end
+
+  always_ff @(posedge pixel_clk) begin
     stage_x <= position_x[9:0];
     stage_y <= position_y;
   end
@@ -134,7 +154,7 @@ module dg_video_in
   logic [14:0] green_term [2];         // 150 G is even, so 75 G is kept
   logic [12:0] blue_term [2];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pixel_clk) begin
     stage_data <= in_data;
     for (int pixel = 0; pixel < 2; pixel++) begin
       red_term[pixel] <= 15'({in_data[24*pixel+16 +: 8], 6'b0}) + 15'({in_data[24*pixel+16 +: 8], 3'b0})
@@ -174,7 +194,7 @@ module dg_video_in
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pixel_clk) begin
     pixel_data <= stage_data;
     pixel_x <= stage_x;
     pixel_y <= stage_y;

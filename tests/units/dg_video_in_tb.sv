@@ -41,7 +41,8 @@ module dg_video_in_tb;
     .frame_complete (frame_complete),
     .frame_error    (frame_error),
     .sof_overrun    (sof_overrun),
-    .frame_active   (frame_active)
+    .frame_active   (frame_active),
+    .scan_en        (1'b0)
   );
 
   always #5 clk = ~clk;
