@@ -14,7 +14,8 @@ module dg_downscale
   output logic        down_valid,
   output logic [7:0]  down_luma,
   output logic [9:0]  down_x,
-  output logic [9:0]  down_y
+  output logic [9:0]  down_y,
+  input  logic        scan_en
 );
 
   // LINE SRAM ACCESS
@@ -25,6 +26,16 @@ module dg_downscale
   logic [31:0] sram_write_data;
   logic [31:0] sram_write_mask;
   logic [31:0] sram_read_data;
+  logic        delay_valid [3];
+  logic        pipe_clk;
+
+  // Every data register is clocked from a pair's arrival until its sample leaves
+  dg_clock_gate u_pipe_gate (
+    .clk       (clk),
+    .enable    (pixel_valid | delay_valid[0] | delay_valid[1] | delay_valid[2]),
+    .scan_en   (scan_en),
+    .gated_clk (pipe_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -36,7 +47,7 @@ module dg_downscale
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     sram_address <= pixel_x[9:1];
     sram_write_data <= {pixel_luma, pixel_luma};
     sram_write_mask <= pixel_x[0] ? 32'hFFFF_0000 : 32'h0000_FFFF;
@@ -54,7 +65,6 @@ module dg_downscale
   );
 
   // DELAY TO THE READ DATA
-  logic        delay_valid [3];
   logic [15:0] delay_luma [3];
   logic [9:0]  delay_x [3];
   logic [9:0]  delay_y [3];
@@ -71,7 +81,7 @@ module dg_downscale
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     delay_luma[0] <= pixel_luma;
     delay_x[0] <= pixel_x;
     delay_y[0] <= pixel_y[10:1];
@@ -97,7 +107,7 @@ module dg_downscale
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     down_luma <= 8'(block_sum >> 2);
     down_x <= delay_x[2];
     down_y <= delay_y[2];

@@ -293,7 +293,8 @@ module dg_top
     .down_valid  (down_valid),
     .down_luma   (down_luma),
     .down_x      (down_x),
-    .down_y      (down_y)
+    .down_y      (down_y),
+    .scan_en     (scan_en)
   );
 
   // LUMA WRITER

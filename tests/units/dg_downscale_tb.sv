@@ -22,7 +22,8 @@ module dg_downscale_tb;
     .down_valid  (down_valid),
     .down_luma   (down_luma),
     .down_x      (down_x),
-    .down_y      (down_y)
+    .down_y      (down_y),
+    .scan_en     (1'b0)
   );
 
   always #5 clk = ~clk;
