@@ -141,6 +141,7 @@ module dg_color_hist
   logic             forward;
   logic [BIN_W-1:0] new_count;
   logic [BIN_W-1:0] sram_read_data;
+  logic             bin_clk;
 
   assign issue = hold_valid | (sample_valid & ~phase & ~clear_busy);
   assign issue_bin = hold_valid ? hold_bin : sample_bin;
@@ -160,7 +161,7 @@ module dg_color_hist
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bin_clk) begin
     hold_bin <= sample_bin;
     update_bin[0] <= issue_bin;
     update_bin[1] <= update_bin[0];
@@ -181,13 +182,20 @@ module dg_color_hist
     if (!rst_n) begin
       clearing <= 1'b0;
       never_cleared <= 1'b1;
-      clear_address <= '0;
     end else if (clear) begin
       clearing <= 1'b1;
       never_cleared <= 1'b0;
-      clear_address <= '0;
     end else if (clearing) begin
       clearing <= clear_address != 8'd255;
+    end
+  end
+
+  always_ff @(posedge bin_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_address <= '0;
+    end else if (clear) begin
+      clear_address <= '0;
+    end else if (clearing) begin
       clear_address <= clear_address + 8'd1;
     end
   end
@@ -208,6 +216,18 @@ module dg_color_hist
   assign count_valid = read_stage[2];
   assign count = sram_read_data;
 
+  // BIN REGISTERS CLOCK
+  // Open from a sample to its bin write and through every clear and read, so that the scene
+  // analyser and a clear never find these registers stopped. The reset value of the clear
+  // address is never used. The clear and read flags stay on clk, because a simulator applies
+  // the reset of a gated register only on an edge of rst_n or of its own clock.
+  dg_clock_gate u_bin_gate (
+    .clk       (clk),
+    .enable    (sample_valid | hold_valid | (|update_valid) | clear | clearing | read | read_stage[0]),
+    .scan_en   (scan_en),
+    .gated_clk (bin_clk)
+  );
+
   // SRAM PORT
   logic             sram_enable;
   logic             sram_write;
@@ -225,7 +245,7 @@ module dg_color_hist
   end
 
   // The zero write after a read reuses the address still held from the read
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bin_clk) begin
     if (clearing) begin
       sram_address <= clear_address;
     end else if (read) begin
