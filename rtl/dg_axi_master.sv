@@ -82,7 +82,8 @@ module dg_axi_master
   input  logic [1:0]            axi_rresp,
   input  logic                  axi_rlast,
   input  logic                  axi_rvalid,
-  output logic                  axi_rready
+  output logic                  axi_rready,
+  input  logic                  scan_en
 );
 
   localparam int ORDER_DEPTH = 4;
@@ -127,25 +128,46 @@ module dg_axi_master
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       axi_awvalid <= 1'b0;
+      aw_spare_valid <= 1'b0;
+    end else begin
+      if (aw_out_free) begin
+        if (aw_spare_valid) begin
+          axi_awvalid <= 1'b1;
+          aw_spare_valid <= 1'b0;
+        end else begin
+          axi_awvalid <= aw_accept;
+        end
+      end else if (aw_accept) begin
+        aw_spare_valid <= 1'b1;
+      end
+    end
+  end
+
+  logic aw_clk;
+
+  dg_clock_gate u_aw_gate (
+    .clk       (clk),
+    .enable    (aw_accept || (aw_out_free && aw_spare_valid)),
+    .scan_en   (scan_en),
+    .gated_clk (aw_clk)
+  );
+
+  always_ff @(posedge aw_clk or negedge rst_n) begin
+    if (!rst_n) begin
       axi_awid <= '0;
       axi_awaddr <= '0;
-      aw_spare_valid <= 1'b0;
       aw_spare_tile <= 1'b0;
       aw_spare_addr <= '0;
     end else begin
       if (aw_out_free) begin
         if (aw_spare_valid) begin
-          axi_awvalid <= 1'b1;
           axi_awid <= aw_spare_tile ? ID_TILE : ID_LUMA;
           axi_awaddr <= aw_spare_addr;
-          aw_spare_valid <= 1'b0;
         end else begin
-          axi_awvalid <= aw_accept;
           axi_awid <= aw_accept_tile ? ID_TILE : ID_LUMA;
           axi_awaddr <= aw_accept_addr;
         end
-      end else if (aw_accept) begin
-        aw_spare_valid <= 1'b1;
+      end else begin
         aw_spare_tile <= aw_accept_tile;
         aw_spare_addr <= aw_accept_addr;
       end
@@ -218,10 +240,19 @@ module dg_axi_master
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic w_clk;
+
+  dg_clock_gate u_w_gate (
+    .clk       (clk),
+    .enable    (w_accept || (w_out_free && w_spare_valid)),
+    .scan_en   (scan_en),
+    .gated_clk (w_clk)
+  );
+
+  always_ff @(posedge w_clk) begin
     if (w_out_free) begin
       axi_wdata <= w_spare_valid ? w_spare_data : w_source_data;
-    end else if (w_accept) begin
+    end else begin
       w_spare_data <= w_source_data;
     end
   end
@@ -270,29 +301,50 @@ module dg_axi_master
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       axi_arvalid <= 1'b0;
+      ar_spare_valid <= 1'b0;
+    end else begin
+      if (ar_out_free) begin
+        if (ar_spare_valid) begin
+          axi_arvalid <= 1'b1;
+          ar_spare_valid <= 1'b0;
+        end else begin
+          axi_arvalid <= ar_accept;
+        end
+      end else if (ar_accept) begin
+        ar_spare_valid <= 1'b1;
+      end
+    end
+  end
+
+  logic ar_clk;
+
+  dg_clock_gate u_ar_gate (
+    .clk       (clk),
+    .enable    (ar_accept || (ar_out_free && ar_spare_valid)),
+    .scan_en   (scan_en),
+    .gated_clk (ar_clk)
+  );
+
+  always_ff @(posedge ar_clk or negedge rst_n) begin
+    if (!rst_n) begin
       axi_arid <= '0;
       axi_araddr <= '0;
       axi_arlen <= '0;
-      ar_spare_valid <= 1'b0;
       ar_spare_prev <= 1'b0;
       ar_spare_addr <= '0;
       ar_spare_len <= '0;
     end else begin
       if (ar_out_free) begin
         if (ar_spare_valid) begin
-          axi_arvalid <= 1'b1;
           axi_arid <= ar_spare_prev ? ID_PREV : ID_LOADER;
           axi_araddr <= ar_spare_addr;
           axi_arlen <= ar_spare_len;
-          ar_spare_valid <= 1'b0;
         end else begin
-          axi_arvalid <= ar_accept;
           axi_arid <= prev_ar_valid ? ID_PREV : ID_LOADER;
           axi_araddr <= ar_accept_addr;
           axi_arlen <= ar_accept_len;
         end
-      end else if (ar_accept) begin
-        ar_spare_valid <= 1'b1;
+      end else begin
         ar_spare_prev <= prev_ar_valid;
         ar_spare_addr <= ar_accept_addr;
         ar_spare_len <= ar_accept_len;
@@ -321,7 +373,16 @@ module dg_axi_master
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic r_clk;
+
+  dg_clock_gate u_r_gate (
+    .clk       (clk),
+    .enable    (axi_rvalid && axi_rready),
+    .scan_en   (scan_en),
+    .gated_clk (r_clk)
+  );
+
+  always_ff @(posedge r_clk) begin
     r_data <= axi_rdata;
   end
 
@@ -374,7 +435,16 @@ module dg_axi_master
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic skid_clk;
+
+  dg_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (pop || push),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
     if (pop) begin
       skid_data[0] <= skid_data[1];
     end

@@ -661,7 +661,8 @@ module dg_top
     .axi_rresp       (axi_rresp),
     .axi_rlast       (axi_rlast),
     .axi_rvalid      (axi_rvalid),
-    .axi_rready      (axi_rready)
+    .axi_rready      (axi_rready),
+    .scan_en         (scan_en)
   );
 
   // DIFFUSION PARTITIONS

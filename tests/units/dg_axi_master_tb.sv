@@ -67,6 +67,7 @@ module dg_axi_master_tb;
   logic                  axi_rlast = 1'b0;
   logic                  axi_rvalid = 1'b0;
   logic                  axi_rready;
+  logic                  scan_en = 1'b0;
 
   dg_axi_master dut (.*);
 
