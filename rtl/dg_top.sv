@@ -273,7 +273,8 @@ module dg_top
     .frame_complete (frame_complete),
     .frame_error    (frame_error),
     .sof_overrun    (sof_overrun),
-    .frame_active   (frame_active)
+    .frame_active   (frame_active),
+    .scan_en        (scan_en)
   );
 
   logic       down_valid;
@@ -292,7 +293,8 @@ module dg_top
     .down_valid  (down_valid),
     .down_luma   (down_luma),
     .down_x      (down_x),
-    .down_y      (down_y)
+    .down_y      (down_y),
+    .scan_en     (scan_en)
   );
 
   // LUMA WRITER
@@ -320,7 +322,8 @@ module dg_top
     .w_ready         (luma_w_ready),
     .w_data          (luma_w_data),
     .w_last          (luma_w_last),
-    .overflow        (luma_overflow)
+    .overflow        (luma_overflow),
+    .scan_en         (scan_en)
   );
 
   // HISTOGRAMS
@@ -658,7 +661,8 @@ module dg_top
     .axi_rresp       (axi_rresp),
     .axi_rlast       (axi_rlast),
     .axi_rvalid      (axi_rvalid),
-    .axi_rready      (axi_rready)
+    .axi_rready      (axi_rready),
+    .scan_en         (scan_en)
   );
 
   // DIFFUSION PARTITIONS
