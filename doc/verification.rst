@@ -475,7 +475,9 @@ RTL it passes all twelve runs. On patched copies of the RTL it fails:
      - ``LINK FAIL dg_top_tb.dut.u_part0 tin_ready high after clk edge 2 from the rst_n rise, expected low until edge 3``
    * - 19, centre row flag of lane 3
      - ``LINK FAIL dg_top_tb.dut.u_part0 sweep 0 tile (0, 1) tile-out beat 129 (row 22, columns 10 to 13) = 47d214a12d, expected 47d214912d``
-   * - 28, enable of buffer A
+   * - 28, enable of buffer A (the patch also opens the read-data register in every cycle
+       without a write, as the release 1.2 wrapper did, since with the gated register an
+       extra read no longer reaches the port)
      - ``LINK FAIL dg_top_tb.dut.u_part0 tout_data changed from 49d274e937 to 000004e937 between tiles``
 
 The monitor cannot count in sign-off. The design check fails a bench that
