@@ -28,7 +28,8 @@ module dg_template_store
   output logic        host_grant,
   output logic        host_valid,
 
-  output logic [63:0] read_data
+  output logic [63:0] read_data,
+  input  logic        scan_en
 );
 
   localparam logic [63:0] PRIOR_FIELD = {16'hFFFF, 48'h0};
@@ -44,18 +45,38 @@ module dg_template_store
   logic [7:0]  sram_address;
   logic [63:0] sram_write_data;
   logic [63:0] sram_write_mask;
+  logic        access;
+  logic        access_clk;
+  logic [2:0]  read_stage0;
+  logic [2:0]  read_stage1;
+  logic [2:0]  read_stage2;
+  logic        return_busy;
+
+  assign access = loader_request | builder_request | host_request;
+  assign return_busy = (read_stage0 != '0) | (read_stage1 != '0) | (read_stage2 != '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sram_enable <= 1'b0;
       sram_write <= 1'b0;
     end else begin
-      sram_enable <= loader_request | builder_request | host_request;
+      sram_enable <= access;
       sram_write <= builder_grant ? builder_write : host_grant & host_write;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The input registers and the read return stages share a gate, open from an access until its
+  // data returns. It is also open while rst_n is low, because a simulator sees no reset edge when
+  // rst_n is low from time zero and would leave the stages at their initial values.
+  dg_clock_gate u_access_gate (
+    .clk       (clk),
+    .enable    (access | return_busy | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (access_clk)
+  );
+
+  // The macro reads these only in the cycle after an access, so they need no edge in between.
+  always_ff @(posedge access_clk) begin
     if (loader_grant) begin
       sram_address <= loader_point;
     end else if (builder_grant) begin
@@ -82,11 +103,7 @@ module dg_template_store
 
   // READ RETURN
   // Read data is in the wrapper's register three cycles after the grant.
-  logic [2:0] read_stage0;
-  logic [2:0] read_stage1;
-  logic [2:0] read_stage2;
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_stage0 <= '0;
       read_stage1 <= '0;

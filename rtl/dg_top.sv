@@ -449,7 +449,8 @@ module dg_top
     .host_data                (host_template_data),
     .host_grant               (host_template_grant),
     .host_valid               (host_template_valid),
-    .read_data                (template_read_data)
+    .read_data                (template_read_data),
+    .scan_en                  (scan_en)
   );
 
   // TILE SCHEDULER

@@ -40,7 +40,8 @@ module dg_template_store_tb;
     .host_data       (host_data),
     .host_grant      (host_grant),
     .host_valid      (host_valid),
-    .read_data       (read_data)
+    .read_data       (read_data),
+    .scan_en         (1'b0)
   );
 
   always #5 clk = ~clk;
