@@ -47,7 +47,8 @@ module dg_scene
   output logic [26:0]      scene_weights,
   output logic             drop_geometry,
   output logic             drop_overrun,
-  output logic             drop_luma
+  output logic             drop_luma,
+  input  logic             scan_en
 );
 
   // A legal frame counts at most 259,200 colour and 257,702 edge samples, so
@@ -80,6 +81,7 @@ module dg_scene
   logic   overrun_seen;
   logic   overrun_pending;
   logic [4:0] step;
+  logic   sequence_clk;
 
   // HISTOGRAM READ
   // Bins are read class by class, band inside, so that each colour signature
@@ -141,7 +143,7 @@ module dg_scene
   logic                   delta_valid;
   logic [TOTAL_W-1:0]     difference;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequence_clk) begin
     if (color_count_valid) begin
       class_sum <= (color_band == 4'd0 ? '0 : class_sum) + color_value[SIGNATURE_W-1:0];
     end
@@ -204,19 +206,13 @@ module dg_scene
   assign drop_now = frame_error | decide_luma | decide_overrun;
 
   // CONTROL
+  // The pulses and the drop tracking run on the free clock
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= CLEAR;
       clear_pulse <= 1'b1;
-      first_frame <= 1'b1;
       luma_lost <= 1'b0;
-      overrun_seen <= 1'b0;
       overrun_pending <= 1'b0;
-      step <= '0;
       read_pulse <= 1'b0;
-      read_index <= '0;
-      color_return <= '0;
-      edge_return <= '0;
       class_done <= 1'b0;
       delta_valid <= 1'b0;
       drop_geometry <= 1'b0;
@@ -224,18 +220,11 @@ module dg_scene
       drop_luma <= 1'b0;
       tile_start <= 1'b0;
       scene_update <= 1'b0;
-      scene_change <= 1'b0;
-      tile_scene_change <= 1'b0;
-      sky_weight <= '0;
-      ground_weight <= '0;
-      wall_weight <= '0;
-      second_weight <= 1'b0;
-      point <= '0;
     end else begin
-      clear_pulse <= 1'b0;
-      tile_start <= 1'b0;
-      scene_update <= 1'b0;
-      read_pulse <= 1'b0;
+      clear_pulse <= ((state == IDLE) & frame_error) | (settle_end & (luma_lost | overrun_seen));
+      tile_start <= state == START;
+      scene_update <= state == START;
+      read_pulse <= read_issue;
 
       // Drop pulses never share a cycle, so each one is counted
       drop_geometry <= frame_error;
@@ -246,7 +235,37 @@ module dg_scene
       luma_lost <= (luma_lost & ~frame_accepted) | luma_overflow;
       class_done <= color_count_valid & (color_band == 4'd15);
       delta_valid <= class_done;
+    end
+  end
 
+  // SEQUENCE CLOCK
+  // Everything else in the analyser moves only from frame end until the sequencer is idle again,
+  // so one gate covers it. The gate is also open while rst_n is low, because a simulator sees no
+  // reset edge when rst_n is low from time zero and would leave the flip-flops at their initial values.
+  dg_clock_gate u_sequence_gate (
+    .clk       (clk),
+    .enable    ((state != IDLE) | frame_error | frame_complete | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= CLEAR;
+      first_frame <= 1'b1;
+      overrun_seen <= 1'b0;
+      step <= '0;
+      read_index <= '0;
+      color_return <= '0;
+      edge_return <= '0;
+      scene_change <= 1'b0;
+      tile_scene_change <= 1'b0;
+      sky_weight <= '0;
+      ground_weight <= '0;
+      wall_weight <= '0;
+      second_weight <= 1'b0;
+      point <= '0;
+    end else begin
       if (color_count_valid) begin
         color_return <= color_return + 9'd1;
       end
@@ -264,7 +283,6 @@ module dg_scene
         IDLE: begin
           if (frame_error) begin
             state <= CLEAR;
-            clear_pulse <= 1'b1;
           end else if (frame_complete) begin
             state <= SETTLE;
             overrun_seen <= tile_busy;
@@ -277,7 +295,6 @@ module dg_scene
           if (settle_end) begin
             if (luma_lost | overrun_seen) begin
               state <= CLEAR;
-              clear_pulse <= 1'b1;
             end else begin
               state <= READ;
               read_index <= '0;
@@ -289,7 +306,6 @@ module dg_scene
 
         READ: begin
           if (read_issue) begin
-            read_pulse <= 1'b1;
             read_index <= read_index + 9'd1;
           end
           if (reads_done) begin
@@ -348,8 +364,6 @@ module dg_scene
         end
 
         START: begin
-          tile_start <= 1'b1;
-          scene_update <= 1'b1;
           tile_scene_change <= scene_change;
           first_frame <= 1'b0;
           state <= IDLE;
@@ -360,7 +374,7 @@ module dg_scene
   end
 
   // DATAPATH
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequence_clk) begin
     if (read_issue) begin
       read_bin <= {read_index[3:0], read_index[7:4]};
     end

@@ -420,7 +420,8 @@ module dg_top
     .scene_weights            (scene_weights),
     .drop_geometry            (drop_geometry),
     .drop_overrun             (drop_overrun),
-    .drop_luma                (drop_luma)
+    .drop_luma                (drop_luma),
+    .scan_en                  (scan_en)
   );
 
   // TEMPLATE STORE

@@ -88,7 +88,8 @@ module dg_scene_tb;
     .scene_weights         (scene_weights),
     .drop_geometry         (drop_geometry),
     .drop_overrun          (drop_overrun),
-    .drop_luma             (drop_luma)
+    .drop_luma             (drop_luma),
+    .scan_en               (1'b0)
   );
 
   dg_template_store store (
