@@ -63,7 +63,8 @@ module dg_regs
   output logic [19:0]         tile_work_base0,
   output logic [19:0]         tile_work_base1,
   output logic [19:0]         tile_depth_base,
-  output logic [19:0]         tile_prev_base
+  output logic [19:0]         tile_prev_base,
+  input  logic                scan_en
 );
 
   // HOST REGISTERS
@@ -124,8 +125,29 @@ module dg_regs
   assign template_hit = reg_address[11] & (reg_address[1:0] == 2'b00);
   assign store_access = reg_request & template_hit & (reg_address[2] | ~reg_write);
 
+  // REGISTER CLOCK
+  // One gate serves the whole block, open for a host access or a returning template read, a
+  // status event, a scene result and the two copy pulses, and the groups keep their own load
+  // conditions behind it. Every gate adds about 1% to the top testbench's simulation time,
+  // so the block has no more. The gate is also open while rst_n is low, because a simulator
+  // sees no reset edge when rst_n is low from time zero and would leave the flip-flops at
+  // their initial values.
+  logic register_load;
+  logic register_clk;
+
+  assign register_load = reg_request | (template_read_wait & host_template_valid)
+                       | tile_done | drop_geometry | drop_overrun | drop_luma | bus_error
+                       | scene_update | frame_accepted | tile_start;
+
+  dg_clock_gate u_register_gate (
+    .clk       (clk),
+    .enable    (register_load | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (register_clk)
+  );
+
   // CONTROL AND SETTINGS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       run <= 1'b0;
       template_lock <= 1'b0;
@@ -205,7 +227,7 @@ module dg_regs
 
   // The level is registered from the next values so that the synchronizer on hclk sees a
   // flip-flop output and no extra cycle is added.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       status <= '0;
       irq_enable <= '0;
@@ -226,7 +248,7 @@ module dg_regs
   // FRAME COUNTERS
   assign drop_count = {1'b0, drop_geometry} + {1'b0, drop_overrun} + {1'b0, drop_luma};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       frames_done <= '0;
       frames_dropped <= '0;
@@ -242,7 +264,7 @@ module dg_regs
   // A frame accepted in the cycle of tile_start already gets the other luma plane.
   assign capture_luma_index = luma_index ^ tile_start;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       luma_index <= 1'b0;
       depth_index <= 1'b0;
@@ -263,7 +285,7 @@ module dg_regs
   // FRAME SET
   // The video input checks a frame's first pair against the copy before it is
   // loaded, so the copy starts at the register defaults rather than at zero.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_pairs <= 11'd960;
       frame_lines <= 11'd1080;
@@ -296,7 +318,7 @@ module dg_regs
   end
 
   // TILE SET
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       tile_pairs <= 11'd960;
       tile_lines <= 11'd1080;
@@ -357,16 +379,19 @@ module dg_regs
   // go to the store, which may keep the request waiting behind the loader and the builder.
   assign host_template_data = {template_wall, template_holding};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       template_holding <= '0;
+    end else if (write_strobe && template_hit && !reg_address[2]) begin
+      template_holding <= reg_write_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       host_template_request <= 1'b0;
       template_read_wait <= 1'b0;
     end else begin
-      if (write_strobe && template_hit && !reg_address[2]) begin
-        template_holding <= reg_write_data;
-      end
-
       if (store_access) begin
         host_template_request <= 1'b1;
       end else if (host_template_grant) begin
@@ -381,7 +406,7 @@ module dg_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge register_clk) begin
     if (store_access) begin
       host_template_write <= reg_write;
       host_template_point <= reg_address[10:3];
@@ -401,7 +426,7 @@ module dg_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge register_clk) begin
     if (reg_request && !reg_write) begin
       reg_read_data <= register_value;
     end else if (template_read_wait && host_template_valid) begin

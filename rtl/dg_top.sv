@@ -242,7 +242,8 @@ module dg_top
     .tile_work_base0       (tile_work_base0),
     .tile_work_base1       (tile_work_base1),
     .tile_depth_base       (tile_depth_base),
-    .tile_prev_base        (tile_prev_base)
+    .tile_prev_base        (tile_prev_base),
+    .scan_en               (scan_en)
   );
 
   // VIDEO INPUT AND DOWNSCALER

@@ -51,6 +51,7 @@ module dg_regs_tb;
   logic [19:0] tile_work_base1;
   logic [19:0] tile_depth_base;
   logic [19:0] tile_prev_base;
+  logic        scan_en = 1'b0;
 
   int errors = 0;
 
