@@ -18,7 +18,8 @@ module dg_reg_bridge (
   output logic [11:0] reg_address,
   output logic [31:0] reg_write_data,
   input  logic        reg_done,
-  input  logic [31:0] reg_read_data
+  input  logic [31:0] reg_read_data,
+  input  logic        scan_en
 );
 
   logic request_seen;
@@ -78,7 +79,16 @@ module dg_reg_bridge (
   end
 
   // REQUEST AND RESPONSE FIELDS
-  always_ff @(posedge clk) begin
+  logic field_clk;
+
+  dg_clock_gate u_field_gate (
+    .clk       (clk),
+    .enable    (issue | reg_done),
+    .scan_en   (scan_en),
+    .gated_clk (field_clk)
+  );
+
+  always_ff @(posedge field_clk) begin
     if (issue) begin
       reg_write <= cross_write;
       reg_address <= cross_address;

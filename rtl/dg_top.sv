@@ -144,7 +144,8 @@ module dg_top
     .reg_address       (reg_address),
     .reg_write_data    (reg_write_data),
     .reg_done          (reg_done),
-    .reg_read_data     (reg_read_data)
+    .reg_read_data     (reg_read_data),
+    .scan_en           (scan_en)
   );
 
   // REGISTERS AND WORKING COPIES

@@ -97,7 +97,8 @@ module dg_reg_bridge_crossing_tb;
     .reg_address       (reg_address),
     .reg_write_data    (reg_write_data),
     .reg_done          (reg_done),
-    .reg_read_data     (reg_read_data)
+    .reg_read_data     (reg_read_data),
+    .scan_en           (1'b0)
   );
 
   int errors = 0;

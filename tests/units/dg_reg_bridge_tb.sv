@@ -18,6 +18,7 @@ module dg_reg_bridge_tb;
   logic [31:0] reg_write_data;
   logic        reg_done = 1'b0;
   logic [31:0] reg_read_data = '0;
+  logic        scan_en = 1'b0;
 
   int errors = 0;
 
