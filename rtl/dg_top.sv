@@ -144,7 +144,8 @@ module dg_top
     .reg_address       (reg_address),
     .reg_write_data    (reg_write_data),
     .reg_done          (reg_done),
-    .reg_read_data     (reg_read_data)
+    .reg_read_data     (reg_read_data),
+    .scan_en           (scan_en)
   );
 
   // REGISTERS AND WORKING COPIES
@@ -242,7 +243,8 @@ module dg_top
     .tile_work_base0       (tile_work_base0),
     .tile_work_base1       (tile_work_base1),
     .tile_depth_base       (tile_depth_base),
-    .tile_prev_base        (tile_prev_base)
+    .tile_prev_base        (tile_prev_base),
+    .scan_en               (scan_en)
   );
 
   // VIDEO INPUT AND DOWNSCALER
@@ -423,7 +425,8 @@ module dg_top
     .scene_weights            (scene_weights),
     .drop_geometry            (drop_geometry),
     .drop_overrun             (drop_overrun),
-    .drop_luma                (drop_luma)
+    .drop_luma                (drop_luma),
+    .scan_en                  (scan_en)
   );
 
   // TEMPLATE STORE
@@ -452,7 +455,8 @@ module dg_top
     .host_data                (host_template_data),
     .host_grant               (host_template_grant),
     .host_valid               (host_template_valid),
-    .read_data                (template_read_data)
+    .read_data                (template_read_data),
+    .scan_en                  (scan_en)
   );
 
   // TILE SCHEDULER

@@ -88,7 +88,8 @@ module dg_scene_tb;
     .scene_weights         (scene_weights),
     .drop_geometry         (drop_geometry),
     .drop_overrun          (drop_overrun),
-    .drop_luma             (drop_luma)
+    .drop_luma             (drop_luma),
+    .scan_en               (1'b0)
   );
 
   dg_template_store store (
@@ -111,7 +112,8 @@ module dg_scene_tb;
     .host_data       (host_data),
     .host_grant      (host_grant),
     .host_valid      (host_valid),
-    .read_data       (template_read_data)
+    .read_data       (template_read_data),
+    .scan_en         (1'b0)
   );
 
   always #5 clk = ~clk;
