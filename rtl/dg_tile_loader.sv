@@ -400,18 +400,25 @@ module dg_tile_loader
   );
 
   // PIPELINE
-  // Every stage moves together and holds while the word at the end waits for its link.
-  logic                  pipe_clk;
+  // A stage loads only when a word enters it, and every stage holds while the word at the end
+  // waits for its link.
+  logic [2:1]            stage_clk;
+  logic [2:1]            stage_load;
   logic [PART_COUNT-1:0] ready_seen;
   logic                  launch;
   logic                  valid [1:2];
-  send_t                 send [1:2];
-  logic [1:0]            target [1:2];
-  logic                  cues [1:2];         // the word carries the local cues of sweep 0
+  send_t                 sum_send;           // stage 1, beside the column sums
+  logic [1:0]            sum_target;
+  logic                  sum_cues;
+  send_t                 send;               // stage 2
+  logic [1:0]            target;
+  logic                  cues;               // the word carries the local cues of sweep 0
   send_t                 send_next;
 
-  assign launch = valid[2] && ready_seen[target[2]];
-  assign advance = !valid[2] || ready_seen[target[2]];
+  assign launch = valid[2] && ready_seen[target];
+  assign advance = !valid[2] || ready_seen[target];
+  assign stage_load[1] = issue_word || issue_header;
+  assign stage_load[2] = advance && valid[1];
 
   always_comb begin
     send_next = SEND_WORD;
@@ -433,25 +440,35 @@ module dg_tile_loader
       valid[1] <= 1'b0;
       valid[2] <= 1'b0;
     end else if (advance) begin
-      valid[1] <= issue_word || issue_header;
+      valid[1] <= stage_load[1];
       valid[2] <= valid[1];
     end
   end
 
-  dg_clock_gate u_pipe_gate (
+  dg_clock_gate u_stage1_gate (
     .clk       (clk),
-    .enable    (advance),
+    .enable    (stage_load[1]),
     .scan_en   (scan_en),
-    .gated_clk (pipe_clk)
+    .gated_clk (stage_clk[1])
   );
 
-  always_ff @(posedge pipe_clk) begin
-    send[1] <= send_next;
-    target[1] <= part;
-    cues[1] <= first_sweep;
-    send[2] <= send[1];
-    target[2] <= target[1];
-    cues[2] <= cues[1];
+  dg_clock_gate u_stage2_gate (
+    .clk       (clk),
+    .enable    (stage_load[2]),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clk[2])
+  );
+
+  always_ff @(posedge stage_clk[1]) begin
+    sum_send <= send_next;
+    sum_target <= part;
+    sum_cues <= first_sweep;
+  end
+
+  always_ff @(posedge stage_clk[2]) begin
+    send <= sum_send;
+    target <= sum_target;
+    cues <= sum_cues;
   end
 
   // STAGE 1: COLUMN SUMS AND PRIOR
@@ -462,7 +479,7 @@ module dg_tile_loader
   logic [7:0]        luma [SAMPLES_PER_WORD];
   logic [10:0]       base [SAMPLES_PER_WORD];
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     for (int j = 0; j < 6; j++) begin
       column_sum[j] <= 10'(above[j]) + {1'b0, centre[j], 1'b0} + 10'(below[j]);
       rise[j] <= $signed({1'b0, below[j]}) - $signed({1'b0, above[j]});
@@ -482,10 +499,10 @@ module dg_tile_loader
   logic signed [7:0]   gain_luma;
   logic signed [7:0]   gain_contrast;
 
-  assign gain_luma = cues[1] ? $signed(tile_gain_luma) : '0;
-  assign gain_contrast = cues[2] ? $signed(tile_gain_contrast) : '0;
+  assign gain_luma = sum_cues ? $signed(tile_gain_luma) : '0;
+  assign gain_contrast = cues ? $signed(tile_gain_contrast) : '0;
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     for (int k = 0; k < SAMPLES_PER_WORD; k++) begin
       logic signed [10:0] gradient_x;
       logic signed [10:0] gradient_y;
@@ -543,7 +560,7 @@ module dg_tile_loader
       sent[k] = link_word[SAMPLE_W*k +: SAMPLE_W];
     end
 
-    case (send[2])
+    case (send)
       SEND_LUT: word_out = tile_lut;
       SEND_WINDOW: word_out = header;
       SEND_LEFT_FIRST: word_out = {4{sample[2]}};
@@ -579,8 +596,8 @@ module dg_tile_loader
     end else begin
       ready_seen <= tin_ready;
       for (int p = 0; p < PART_COUNT; p++) begin
-        tin_valid[p] <= launch && target[2] == 2'(p);
-        load_started[p] <= launch && target[2] == 2'(p) && send[2] == SEND_LUT;
+        tin_valid[p] <= launch && target == 2'(p);
+        load_started[p] <= launch && target == 2'(p) && send == SEND_LUT;
       end
     end
   end
