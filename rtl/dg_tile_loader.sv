@@ -152,6 +152,7 @@ module dg_tile_loader
   logic               burst_done;
   logic [9:0]         line;
   logic [19:0]        work_base;
+  logic               fetch_clk;
 
   assign burst_done = r_valid && r_ready && r_last;
   assign request = state != IDLE && fetch_left != '0 && outstanding != 5'(MAX_READS)
@@ -168,13 +169,18 @@ module dg_tile_loader
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  dg_clock_gate u_fetch_gate (
+    .clk       (clk),
+    .enable    (accept || request),
+    .scan_en   (scan_en),
+    .gated_clk (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_left <= '0;
       fetch_line <= '0;
       fetch_depth <= 1'b0;
-      outstanding <= '0;
-      ar_valid <= 1'b0;
       ar_addr <= '0;
       ar_len <= '0;
     end else begin
@@ -187,8 +193,7 @@ module dg_tile_loader
           fetch_line <= $signed({1'b0, line_first_next});
         end
         fetch_depth <= 1'b0;
-      end else if (request) begin
-        ar_valid <= 1'b1;
+      end else begin
         if (fetch_depth) begin
           ar_addr <= {{work_base, 1'b0} + 21'(line), left ? 11'd0 : {tile_x, 6'd0} - 11'd16};
           ar_len <= 8'd5;
@@ -205,7 +210,18 @@ module dg_tile_loader
             fetch_depth <= 1'b1;
           end
         end
-      end else if (ar_ready) begin
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      outstanding <= '0;
+      ar_valid <= 1'b0;
+    end else begin
+      if (request) begin
+        ar_valid <= 1'b1;
+      end else if (ar_ready && !accept) begin
         ar_valid <= 1'b0;
       end
       outstanding <= outstanding + 5'(request) - 5'(burst_done);
