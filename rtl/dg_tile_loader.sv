@@ -372,13 +372,19 @@ module dg_tile_loader
 
   assign left_word = left && word == '0;
 
+  // The read bus also carries the writer's beats and changes in idle cycles. It is held at zero
+  // outside this unit's beats, so that the inputs of the row store stay still.
+  logic [AXI_DATA_W-1:0] beat_data;
+
+  assign beat_data = r_valid ? r_data : '0;
+
   dg_tile_loader_rows u_rows (
     .clk         (clk),
     .scan_en     (scan_en),
     .first_sweep (first_sweep),
     .left        (left),
     .right       (right),
-    .r_data      (r_data),
+    .r_data      (beat_data),
     .luma_write  (luma_write),
     .depth_write (depth_write),
     .step        (step),
