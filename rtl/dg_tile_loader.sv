@@ -399,6 +399,7 @@ module dg_tile_loader
   );
 
   // PRIOR
+  // Only sweep 0 uses the prior, so it steps in sweep 0 alone.
   logic [10:0] prior [SAMPLES_PER_WORD];
 
   dg_tile_loader_prior u_prior (
@@ -415,7 +416,7 @@ module dg_tile_loader
     .template_valid     (template_valid),
     .template_read_data (template_read_data),
     .points_ready       (points_ready),
-    .step               (step),
+    .step               (step && first_sweep),
     .word               (word),
     .live               (first_sweep && moving && (state == ROWS || prime == 2'd1)),
     .prior              (prior)

@@ -37,10 +37,18 @@ module dg_tile_loader_prior
   logic [3:0] grid_row;
   logic [5:0] phase;                          // frame row modulo 36 of the row being prepared
   logic       wrap;
+  logic       grid_clk;
 
   assign wrap = live && step && word == LAST_WORD;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  dg_clock_gate u_grid_gate (
+    .clk       (clk),
+    .enable    (start || dividing || wrap),
+    .scan_en   (scan_en),
+    .gated_clk (grid_clk)
+  );
+
+  always_ff @(posedge grid_clk or negedge rst_n) begin
     if (!rst_n) begin
       dividing <= 1'b0;
       rest <= '0;
@@ -58,7 +66,7 @@ module dg_tile_loader_prior
         dividing <= 1'b0;
         phase <= rest[5:0];
       end
-    end else if (wrap) begin
+    end else begin
       phase <= phase == 6'(GRID_DY - 1) ? '0 : phase + 6'd1;
     end
   end
@@ -71,13 +79,14 @@ module dg_tile_loader_prior
   logic [1:0]        ask_column;
   logic [4:0]        row_sum;
   logic signed [5:0] column_sum;
+  logic              read_clk;
 
   assign row_sum = 5'(grid_row) + 5'(ask_row);
   assign column_sum = first_column + 6'(ask_column);
   assign template_point = {row_sum > 5'd15 ? 4'd15 : row_sum[3:0],
                            column_sum < 0 ? 4'd0 : column_sum > 6'sd15 ? 4'd15 : column_sum[3:0]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       first_column <= '0;
       ask_row <= '0;
@@ -116,7 +125,15 @@ module dg_tile_loader_prior
   assign shift_points = shift_due || (wrap && phase == 6'(GRID_DY - 1));
   assign points_ready = got_all && !shift_due;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The point requests and arrivals share one gate.
+  dg_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (start || dividing || template_request || template_valid || shift_due),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       got_row <= '0;
       got_column <= '0;
