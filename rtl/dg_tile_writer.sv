@@ -84,6 +84,7 @@ module dg_tile_writer
   logic       blending;
   logic       dispatch_taken;
   logic       tile_end;
+  logic       clk_queue;
 
   assign dispatch_taken = dispatch_valid && dispatch_ready;
   assign queue_push_index = queue_count - 3'(tile_end);
@@ -91,7 +92,14 @@ module dg_tile_writer
   // Sweeps are separated by a barrier on writes_idle, so every queued tile has the same sweep.
   assign blending = sweep == 2'd2 && !tile_scene_change;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  dg_clock_gate u_queue_gate (
+    .clk       (clk),
+    .enable    (dispatch_taken || tile_end),
+    .scan_en   (scan_en),
+    .gated_clk (clk_queue)
+  );
+
+  always_ff @(posedge clk_queue or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= '0;
       sweep <= '0;
@@ -120,8 +128,12 @@ module dg_tile_writer
   end
 
   // PIN REGISTERS
+  // A link carries beats only while its tile is at the head of the queue, so its data
+  // register is clocked only then. The gate takes its enable from a flip-flop, because the
+  // link leaves no time for logic after the partition's output.
   logic [PART_COUNT-1:0] pin_valid;
   logic [TOUT_W-1:0]     pin_data [PART_COUNT];
+  logic [PART_COUNT-1:0] pin_open;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -131,10 +143,22 @@ module dg_tile_writer
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < PART_COUNT; p++) begin
-      pin_data[p] <= tout_data[p*TOUT_W +: TOUT_W];
+  for (genvar p = 0; p < PART_COUNT; p++) begin : g_pin
+    logic [TOUT_W-1:0] data;
+    logic              clk_pin;
+
+    dg_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (pin_open[p]),
+      .scan_en   (scan_en),
+      .gated_clk (clk_pin)
+    );
+
+    always_ff @(posedge clk_pin) begin
+      data <= tout_data[p*TOUT_W +: TOUT_W];
     end
+
+    assign pin_data[p] = data;
   end
 
   // ACTIVE LINK
@@ -145,6 +169,7 @@ module dg_tile_writer
   logic              active;
   logic [7:0]        captured;
   logic              captured_all;
+  logic              clk_count;                // beat counters, open while a beat waits
 
   assign link = queue_part[0];
   assign link_valid = pin_valid[link];
@@ -153,16 +178,24 @@ module dg_tile_writer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      captured <= '0;
-      captured_all <= 1'b0;
+      pin_open <= '0;
       drain_done <= '0;
     end else begin
+      pin_open <= PART_COUNT'(active) << link;
       drain_done <= '0;
+      if (link_valid && captured == 8'(CORE_BEATS - 1)) begin
+        drain_done[link] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_count or negedge rst_n) begin
+    if (!rst_n) begin
+      captured <= '0;
+      captured_all <= 1'b0;
+    end else begin
       if (link_valid) begin
         captured <= captured + 8'd1;
-        if (captured == 8'(CORE_BEATS - 1)) begin
-          drain_done[link] <= 1'b1;
-        end
       end
       if (tile_end) begin
         captured_all <= 1'b0;
@@ -241,7 +274,14 @@ module dg_tile_writer
   assign take = head_valid && (dropped || (buffer_free && (!blending || prev_ready)));
   assign tile_end = take && beat == 8'(CORE_BEATS - 1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  dg_clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (head_valid),
+    .scan_en   (scan_en),
+    .gated_clk (clk_count)
+  );
+
+  always_ff @(posedge clk_count or negedge rst_n) begin
     if (!rst_n) begin
       beat <= '0;
     end else if (take) begin
@@ -297,22 +337,6 @@ module dg_tile_writer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fill_slot <= '0;
-      read_slot <= '0;
-      filled <= '0;
-    end else begin
-      if (fill_end) begin
-        fill_slot <= fill_slot == SLOT_W'(PREV_ROWS - 1) ? '0 : fill_slot + 1'b1;
-      end
-      if (row_used) begin
-        read_slot <= read_slot == SLOT_W'(PREV_ROWS - 1) ? '0 : read_slot + 1'b1;
-      end
-      filled <= filled + 3'(fill_end) - 3'(row_used);
-    end
-  end
-
   // D[PREV] REQUESTS
   // Rows are requested in drain order, as far ahead into the queue as there are free rows.
   logic [2:0] fetch_index;
@@ -324,6 +348,7 @@ module dg_tile_writer
   logic       fetch_skip;
   logic       fetch;
   logic       fetch_next_tile;
+  logic       clk_prev;
 
   always_comb begin
     fetch_x = '0;
@@ -342,12 +367,19 @@ module dg_tile_writer
   assign fetch = fetch_pending && !fetch_skip && reserved != 3'(PREV_ROWS) && (!ar_valid || ar_ready);
   assign fetch_next_tile = fetch_skip || (fetch && fetch_row == 5'(CORE - 1));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Requests and the row slots share one gate.
+  dg_clock_gate u_prev_gate (
+    .clk       (clk),
+    .enable    (fetch || fetch_skip || tile_end || fill_end || row_used),
+    .scan_en   (scan_en),
+    .gated_clk (clk_prev)
+  );
+
+  always_ff @(posedge clk_prev or negedge rst_n) begin
     if (!rst_n) begin
       fetch_index <= '0;
       fetch_row <= '0;
       reserved <= '0;
-      ar_valid <= 1'b0;
       ar_addr <= '0;
     end else begin
       fetch_index <= fetch_index + 3'(fetch_next_tile) - 3'(tile_end && fetch_index != '0);
@@ -358,11 +390,34 @@ module dg_tile_writer
       end
       reserved <= reserved + 3'(fetch) - 3'(row_used);
       if (fetch) begin
-        ar_valid <= 1'b1;
         ar_addr <= {{tile_prev_base, 1'b0} + 21'(fetch_line), fetch_x, 6'd0};
-      end else if (ar_ready) begin
-        ar_valid <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk_prev or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_slot <= '0;
+      read_slot <= '0;
+      filled <= '0;
+    end else begin
+      if (fill_end) begin
+        fill_slot <= fill_slot == SLOT_W'(PREV_ROWS - 1) ? '0 : fill_slot + 1'b1;
+      end
+      if (row_used) begin
+        read_slot <= read_slot == SLOT_W'(PREV_ROWS - 1) ? '0 : read_slot + 1'b1;
+      end
+      filled <= filled + 3'(fill_end) - 3'(row_used);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ar_valid <= 1'b0;
+    end else if (fetch) begin
+      ar_valid <= 1'b1;
+    end else if (ar_ready) begin
+      ar_valid <= 1'b0;
     end
   end
 
@@ -385,6 +440,8 @@ module dg_tile_writer
   logic [HALF_W-1:0]        blended;
   logic                     stage_load;
   logic                     clk_stage;
+  logic [9:0]               row_line;
+  logic [4:0]               row_x;
 
   assign stage_load = take && !dropped;
   assign coefficient = {1'b1, blending ? tile_alpha : ALPHA_W'(0)};
@@ -414,6 +471,10 @@ module dg_tile_writer
     for (int k = 0; k < SAMPLES_PER_WORD; k++) begin
       stage_depth[k] <= depth[k];
       stage_difference[k] <= difference[k];
+    end
+    if (row_last) begin
+      row_line <= line;
+      row_x <= queue_x[0];
     end
   end
 
@@ -510,14 +571,13 @@ module dg_tile_writer
   // A row goes out once its four beats sit in entries 0 to 3, so its data follows the address
   // without a gap. The buffer holds less than two rows, so row_line is not overwritten before
   // the address has been issued.
-  logic [9:0]  row_line;
-  logic [4:0]  row_x;
   logic        issue;
   logic        sending;                    // address issued, data not yet sent
   logic        address_taken;
   logic [1:0]  write_beat;
   logic [7:0]  responses;                  // bursts awaiting their write response
   logic [19:0] write_base;
+  logic        clk_address;
 
   assign issue = !sending && buffer_valid[BEATS-1:0] == '1;
   assign send = w_valid && w_ready;
@@ -532,10 +592,18 @@ module dg_tile_writer
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_load && row_last) begin
-      row_line <= line;
-      row_x <= queue_x[0];
+  dg_clock_gate u_address_gate (
+    .clk       (clk),
+    .enable    (issue),
+    .scan_en   (scan_en),
+    .gated_clk (clk_address)
+  );
+
+  always_ff @(posedge clk_address or negedge rst_n) begin
+    if (!rst_n) begin
+      aw_addr <= '0;
+    end else begin
+      aw_addr <= {{write_base, 1'b0} + 21'(row_line), row_x, 6'd0};
     end
   end
 
@@ -544,14 +612,12 @@ module dg_tile_writer
       sending <= 1'b0;
       address_taken <= 1'b0;
       aw_valid <= 1'b0;
-      aw_addr <= '0;
       write_beat <= '0;
       responses <= '0;
     end else begin
       if (issue) begin
         sending <= 1'b1;
         aw_valid <= 1'b1;
-        aw_addr <= {{write_base, 1'b0} + 21'(row_line), row_x, 6'd0};
       end else if (aw_ready) begin
         aw_valid <= 1'b0;
       end
