@@ -302,10 +302,15 @@ module dg_tile_writer
   logic                  row_used;
   logic                  fill_end;
   logic [HALF_W-1:0]     prev_half;
+  logic [AXI_DATA_W-1:0] fill_data;
 
   assign prev_shift = take && use_prev && half;
   assign row_used = prev_shift && row_last;
   assign fill_end = r_valid && r_last;
+
+  // The read bus carries the loader's beats and changes in idle cycles. It is held at zero
+  // outside D[prev] beats, so that the top entries of the rows keep their inputs still.
+  assign fill_data = r_valid ? r_data : '0;
 
   for (genvar s = 0; s < PREV_ROWS; s++) begin : g_prev
     logic [AXI_DATA_W-1:0] row [BEATS];
@@ -319,7 +324,7 @@ module dg_tile_writer
     );
 
     always_ff @(posedge clk_row) begin
-      row[BEATS-1] <= r_data;
+      row[BEATS-1] <= fill_data;
       for (int k = 0; k < BEATS - 1; k++) begin
         row[k] <= row[k+1];
       end
