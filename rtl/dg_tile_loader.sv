@@ -74,6 +74,7 @@ module dg_tile_loader
   state_t state;
   logic   accept;
   logic   advance;                            // the pipeline moves on at this edge
+  logic   request;                            // a row burst is requested at this edge
 
   // TILE SPACING
   // A sweep 2 tile starts at least 950 cycles after the one before. Back to back, the first
@@ -121,23 +122,26 @@ module dg_tile_loader
   assign row_last_next = bottom < 10'(LAST_ROW) ? bottom[5:0] : LAST_ROW;
   assign line_first_next = dispatch_tile_y == '0 ? '0 : {dispatch_tile_y, 5'd0} - 10'(HALO);
 
+  // The tile registers share a gate with the read requests below.
   dg_clock_gate u_tile_gate (
     .clk       (clk),
-    .enable    (accept),
+    .enable    (accept || request),
     .scan_en   (scan_en),
     .gated_clk (tile_clk)
   );
 
   always_ff @(posedge tile_clk) begin
-    part <= dispatch_part;
-    sweep <= dispatch_sweep;
-    first_sweep <= dispatch_sweep == 2'd0;
-    tile_x <= dispatch_tile_x;
-    tile_y <= dispatch_tile_y;
-    left <= dispatch_tile_x == '0;
-    right <= dispatch_tile_x == columns - 5'd1;
-    row_first <= row_first_next;
-    row_last <= row_last_next;
+    if (accept) begin
+      part <= dispatch_part;
+      sweep <= dispatch_sweep;
+      first_sweep <= dispatch_sweep == 2'd0;
+      tile_x <= dispatch_tile_x;
+      tile_y <= dispatch_tile_y;
+      left <= dispatch_tile_x == '0;
+      right <= dispatch_tile_x == columns - 5'd1;
+      row_first <= row_first_next;
+      row_last <= row_last_next;
+    end
   end
 
   // ROW FETCH
@@ -148,11 +152,9 @@ module dg_tile_loader
   logic signed [10:0] fetch_line;
   logic               fetch_depth;            // the luma burst of this row is out
   logic [4:0]         outstanding;
-  logic               request;
   logic               burst_done;
   logic [9:0]         line;
   logic [19:0]        work_base;
-  logic               fetch_clk;
 
   assign burst_done = r_valid && r_ready && r_last;
   assign request = state != IDLE && fetch_left != '0 && outstanding != 5'(MAX_READS)
@@ -169,14 +171,7 @@ module dg_tile_loader
     end
   end
 
-  dg_clock_gate u_fetch_gate (
-    .clk       (clk),
-    .enable    (accept || request),
-    .scan_en   (scan_en),
-    .gated_clk (fetch_clk)
-  );
-
-  always_ff @(posedge fetch_clk or negedge rst_n) begin
+  always_ff @(posedge tile_clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_left <= '0;
       fetch_line <= '0;
@@ -378,6 +373,16 @@ module dg_tile_loader
 
   assign beat_data = r_valid ? r_data : '0;
 
+  // The window rows and the prior both move on with a step of sweep 0, under one gate.
+  logic step_clk;
+
+  dg_clock_gate u_step_gate (
+    .clk       (clk),
+    .enable    (step && first_sweep),
+    .scan_en   (scan_en),
+    .gated_clk (step_clk)
+  );
+
   dg_tile_loader_rows u_rows (
     .clk         (clk),
     .scan_en     (scan_en),
@@ -387,7 +392,7 @@ module dg_tile_loader
     .r_data      (beat_data),
     .luma_write  (luma_write),
     .depth_write (depth_write),
-    .step        (step),
+    .step_clk    (step_clk),
     .load        (load),
     .hold        (!moving),
     .word        (word),
@@ -417,6 +422,7 @@ module dg_tile_loader
     .template_read_data (template_read_data),
     .points_ready       (points_ready),
     .step               (step && first_sweep),
+    .step_clk           (step_clk),
     .word               (word),
     .live               (first_sweep && moving && (state == ROWS || prime == 2'd1)),
     .prior              (prior)

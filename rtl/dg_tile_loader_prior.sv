@@ -22,6 +22,7 @@ module dg_tile_loader_prior
 
   // ROWS
   input  logic        step,
+  input  logic        step_clk,               // clk gated by step
   input  logic [3:0]  word,
   input  logic        live,                   // this row prepares the next frame row
   output logic [10:0] prior [SAMPLES_PER_WORD]
@@ -37,18 +38,11 @@ module dg_tile_loader_prior
   logic [3:0] grid_row;
   logic [5:0] phase;                          // frame row modulo 36 of the row being prepared
   logic       wrap;
-  logic       grid_clk;
+  logic       point_clk;                      // grid row, point reads and arriving points
 
   assign wrap = live && step && word == LAST_WORD;
 
-  dg_clock_gate u_grid_gate (
-    .clk       (clk),
-    .enable    (start || dividing || wrap),
-    .scan_en   (scan_en),
-    .gated_clk (grid_clk)
-  );
-
-  always_ff @(posedge grid_clk or negedge rst_n) begin
+  always_ff @(posedge point_clk or negedge rst_n) begin
     if (!rst_n) begin
       dividing <= 1'b0;
       rest <= '0;
@@ -66,7 +60,7 @@ module dg_tile_loader_prior
         dividing <= 1'b0;
         phase <= rest[5:0];
       end
-    end else begin
+    end else if (wrap) begin
       phase <= phase == 6'(GRID_DY - 1) ? '0 : phase + 6'd1;
     end
   end
@@ -79,14 +73,13 @@ module dg_tile_loader_prior
   logic [1:0]        ask_column;
   logic [4:0]        row_sum;
   logic signed [5:0] column_sum;
-  logic              read_clk;
 
   assign row_sum = 5'(grid_row) + 5'(ask_row);
   assign column_sum = first_column + 6'(ask_column);
   assign template_point = {row_sum > 5'd15 ? 4'd15 : row_sum[3:0],
                            column_sum < 0 ? 4'd0 : column_sum > 6'sd15 ? 4'd15 : column_sum[3:0]};
 
-  always_ff @(posedge read_clk or negedge rst_n) begin
+  always_ff @(posedge point_clk or negedge rst_n) begin
     if (!rst_n) begin
       first_column <= '0;
       ask_row <= '0;
@@ -125,15 +118,16 @@ module dg_tile_loader_prior
   assign shift_points = shift_due || (wrap && phase == 6'(GRID_DY - 1));
   assign points_ready = got_all && !shift_due;
 
-  // The point requests and arrivals share one gate.
-  dg_clock_gate u_read_gate (
+  // The grid row, the point reads and the arriving points share one gate. Each is busy for a
+  // few cycles a row at most, and separate gates slow the simulation for little power.
+  dg_clock_gate u_point_gate (
     .clk       (clk),
-    .enable    (start || dividing || template_request || template_valid || shift_due),
+    .enable    (start || dividing || wrap || template_request || template_valid || shift_due),
     .scan_en   (scan_en),
-    .gated_clk (read_clk)
+    .gated_clk (point_clk)
   );
 
-  always_ff @(posedge read_clk or negedge rst_n) begin
+  always_ff @(posedge point_clk or negedge rst_n) begin
     if (!rst_n) begin
       got_row <= '0;
       got_column <= '0;
@@ -177,20 +171,14 @@ module dg_tile_loader_prior
   end
 
   for (genvar k = 0; k < 3; k++) begin : g_arrive
-    logic        arrive_clk;
     logic [15:0] entry;
 
     assign arrive[k] = template_valid && !got_all && got_column == 2'(k);
 
-    dg_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (arrive[k]),
-      .scan_en   (scan_en),
-      .gated_clk (arrive_clk)
-    );
-
-    always_ff @(posedge arrive_clk) begin
-      entry <= template_read_data[63:48];
+    always_ff @(posedge point_clk) begin
+      if (arrive[k]) begin
+        entry <= template_read_data[63:48];
+      end
     end
 
     assign points[9 + k] = entry;
@@ -203,8 +191,6 @@ module dg_tile_loader_prior
   // column 2 starts the next row. The slope a and the start are written after word 9,
   // when the row no longer needs a, and b at the row end.
   logic                    prepare_clk;
-  logic                    first_slope_clk;
-  logic                    second_slope_clk;
   logic [1:0]              column;
   logic [5:0]              fraction;
   logic signed [16:0]      difference;
@@ -230,20 +216,6 @@ module dg_tile_loader_prior
     .gated_clk (prepare_clk)
   );
 
-  dg_clock_gate u_first_slope_gate (
-    .clk       (clk),
-    .enable    (live && step && word == LAST_WORD - 4'd1),
-    .scan_en   (scan_en),
-    .gated_clk (first_slope_clk)
-  );
-
-  dg_clock_gate u_second_slope_gate (
-    .clk       (clk),
-    .enable    (live && step && word == LAST_WORD),
-    .scan_en   (scan_en),
-    .gated_clk (second_slope_clk)
-  );
-
   always_ff @(posedge prepare_clk) begin
     case (column)
       2'd0: begin
@@ -263,20 +235,20 @@ module dg_tile_loader_prior
     value_before <= value;
   end
 
-  always_ff @(posedge first_slope_clk) begin
-    slope_a <= slope;
-    pair <= (V_W + 1)'(value) + (even ? (V_W + 1)'(value) : (V_W + 1)'(value_before));
-  end
-
-  always_ff @(posedge second_slope_clk) begin
-    slope_b <= slope;
+  always_ff @(posedge prepare_clk) begin
+    if (word == LAST_WORD - 4'd1) begin
+      slope_a <= slope;
+      pair <= (V_W + 1)'(value) + (even ? (V_W + 1)'(value) : (V_W + 1)'(value_before));
+    end
+    if (word == LAST_WORD) begin
+      slope_b <= slope;
+    end
   end
 
   // SAMPLE VALUES
   // The value at lane 2 of the word is kept, and the other lanes differ from it by one or
   // two slopes. The slope changes only between lanes 1 and 2, at word 1 of even tiles and
   // at word 9 of odd ones.
-  logic                  sample_clk;
   logic signed [H_W-1:0] middle;
   logic signed [H_W-1:0] row_start;
   logic signed [H_W-1:0] lane [SAMPLES_PER_WORD];
@@ -289,14 +261,7 @@ module dg_tile_loader_prior
   assign slope_high = H_W'(word < edge_word ? slope_a : slope_b);
   assign row_start = (H_W'(pair) <<< 5) - (H_W'(slope_a) <<< 2);
 
-  dg_clock_gate u_sample_gate (
-    .clk       (clk),
-    .enable    (step),
-    .scan_en   (scan_en),
-    .gated_clk (sample_clk)
-  );
-
-  always_ff @(posedge sample_clk) begin
+  always_ff @(posedge step_clk) begin
     middle <= word == LAST_WORD ? row_start : middle + (slope_high <<< 2);
   end
 

@@ -14,7 +14,7 @@ module dg_tile_loader_rows
   input  logic [5:0]            depth_write,   // depth slots taking this beat
 
   // ROW MOVES
-  input  logic                  step,          // the word being sent moves on
+  input  logic                  step_clk,      // clk gated by a step of sweep 0
   input  logic                  load,          // the incoming rows take the place of the current ones
   input  logic                  hold,          // the row is sent again
   input  logic [3:0]            word,
@@ -171,24 +171,7 @@ module dg_tile_loader_rows
   // WINDOW ROWS
   // Sweep 0 shifts the row below into the centre row and that into the row above, one word
   // a step. A row that is sent again rotates in place instead.
-  logic shift_clk;
-  logic tail_clk;
-
-  dg_clock_gate u_shift_gate (
-    .clk       (clk),
-    .enable    (step && first_sweep),
-    .scan_en   (scan_en),
-    .gated_clk (shift_clk)
-  );
-
-  dg_clock_gate u_tail_gate (
-    .clk       (clk),
-    .enable    (load && first_sweep),
-    .scan_en   (scan_en),
-    .gated_clk (tail_clk)
-  );
-
-  always_ff @(posedge shift_clk) begin
+  always_ff @(posedge step_clk) begin
     for (int i = 0; i < SPAN - STEP; i++) begin
       centre_row[i] <= centre_row[i + STEP];
       above_row[i] <= above_row[i + STEP];
@@ -199,10 +182,13 @@ module dg_tile_loader_rows
     end
   end
 
-  always_ff @(posedge tail_clk) begin
-    for (int j = 0; j < 2; j++) begin
-      centre_tail[j] <= below_row[SPAN + j];
-      above_tail[j] <= centre_tail[j];
+  // The tail shares the gate of the row below.
+  always_ff @(posedge below_clk) begin
+    if (first_sweep) begin
+      for (int j = 0; j < 2; j++) begin
+        centre_tail[j] <= below_row[SPAN + j];
+        above_tail[j] <= centre_tail[j];
+      end
     end
   end
 
