@@ -84,20 +84,13 @@ module dg_tile_writer
   logic       blending;
   logic       dispatch_taken;
   logic       tile_end;
-  logic       clk_queue;
+  logic       clk_queue;                    // also the D[prev] requests and the write address
 
   assign dispatch_taken = dispatch_valid && dispatch_ready;
   assign queue_push_index = queue_count - 3'(tile_end);
 
   // Sweeps are separated by a barrier on writes_idle, so every queued tile has the same sweep.
   assign blending = sweep == 2'd2 && !tile_scene_change;
-
-  dg_clock_gate u_queue_gate (
-    .clk       (clk),
-    .enable    (dispatch_taken || tile_end),
-    .scan_en   (scan_en),
-    .gated_clk (clk_queue)
-  );
 
   always_ff @(posedge clk_queue or negedge rst_n) begin
     if (!rst_n) begin
@@ -353,7 +346,6 @@ module dg_tile_writer
   logic       fetch_skip;
   logic       fetch;
   logic       fetch_next_tile;
-  logic       clk_prev;
 
   always_comb begin
     fetch_x = '0;
@@ -372,15 +364,7 @@ module dg_tile_writer
   assign fetch = fetch_pending && !fetch_skip && reserved != 3'(PREV_ROWS) && (!ar_valid || ar_ready);
   assign fetch_next_tile = fetch_skip || (fetch && fetch_row == 5'(CORE - 1));
 
-  // Requests and the row slots share one gate.
-  dg_clock_gate u_prev_gate (
-    .clk       (clk),
-    .enable    (fetch || fetch_skip || tile_end || fill_end || row_used),
-    .scan_en   (scan_en),
-    .gated_clk (clk_prev)
-  );
-
-  always_ff @(posedge clk_prev or negedge rst_n) begin
+  always_ff @(posedge clk_queue or negedge rst_n) begin
     if (!rst_n) begin
       fetch_index <= '0;
       fetch_row <= '0;
@@ -400,7 +384,7 @@ module dg_tile_writer
     end
   end
 
-  always_ff @(posedge clk_prev or negedge rst_n) begin
+  always_ff @(posedge clk_queue or negedge rst_n) begin
     if (!rst_n) begin
       fill_slot <= '0;
       read_slot <= '0;
@@ -526,23 +510,26 @@ module dg_tile_writer
     assign buffer[e] = data;
   end
 
-  for (genvar h = 0; h < 2; h++) begin : g_top
-    logic [HALF_W-1:0] samples;
-    logic              clk_half;
+  // The halves of a beat shift into the top entry one after another, behind one gate. A first
+  // half is written only while the top entry is free or moves down at the same edge, so the
+  // entry is whole once its second half is in.
+  logic [HALF_W-1:0] top_low;
+  logic [HALF_W-1:0] top_high;
+  logic              clk_top;
 
-    dg_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (stage_valid && stage_half == 1'(h)),
-      .scan_en   (scan_en),
-      .gated_clk (clk_half)
-    );
+  dg_clock_gate u_top_gate (
+    .clk       (clk),
+    .enable    (stage_valid),
+    .scan_en   (scan_en),
+    .gated_clk (clk_top)
+  );
 
-    always_ff @(posedge clk_half) begin
-      samples <= blended;
-    end
+  always_ff @(posedge clk_top) begin
+    top_high <= blended;
+    top_low <= top_high;
   end
 
-  assign buffer[BUFFER-1] = {g_top[1].samples, g_top[0].samples};
+  assign buffer[BUFFER-1] = {top_high, top_low};
   assign w_data = buffer[0];
 
   // Room is claimed with the first half of a beat, so the top entry is free or moves down
@@ -582,7 +569,6 @@ module dg_tile_writer
   logic [1:0]  write_beat;
   logic [7:0]  responses;                  // bursts awaiting their write response
   logic [19:0] write_base;
-  logic        clk_address;
 
   assign issue = !sending && buffer_valid[BEATS-1:0] == '1;
   assign send = w_valid && w_ready;
@@ -597,17 +583,19 @@ module dg_tile_writer
     endcase
   end
 
-  dg_clock_gate u_address_gate (
+  // The tile queue, the D[prev] requests and row slots, and aw_addr share one gate. Each
+  // changes a few times a row at most, and separate gates slow the simulation for little power.
+  dg_clock_gate u_queue_gate (
     .clk       (clk),
-    .enable    (issue),
+    .enable    (dispatch_taken || tile_end || fetch || fetch_skip || fill_end || row_used || issue),
     .scan_en   (scan_en),
-    .gated_clk (clk_address)
+    .gated_clk (clk_queue)
   );
 
-  always_ff @(posedge clk_address or negedge rst_n) begin
+  always_ff @(posedge clk_queue or negedge rst_n) begin
     if (!rst_n) begin
       aw_addr <= '0;
-    end else begin
+    end else if (issue) begin
       aw_addr <= {{write_base, 1'b0} + 21'(row_line), row_x, 6'd0};
     end
   end
