@@ -74,6 +74,7 @@ module dg_tile_loader
   state_t state;
   logic   accept;
   logic   advance;                            // the pipeline moves on at this edge
+  logic   request;                            // a row burst is requested at this edge
 
   // TILE SPACING
   // A sweep 2 tile starts at least 950 cycles after the one before. Back to back, the first
@@ -121,23 +122,26 @@ module dg_tile_loader
   assign row_last_next = bottom < 10'(LAST_ROW) ? bottom[5:0] : LAST_ROW;
   assign line_first_next = dispatch_tile_y == '0 ? '0 : {dispatch_tile_y, 5'd0} - 10'(HALO);
 
+  // The tile registers share a gate with the read requests below.
   dg_clock_gate u_tile_gate (
     .clk       (clk),
-    .enable    (accept),
+    .enable    (accept || request),
     .scan_en   (scan_en),
     .gated_clk (tile_clk)
   );
 
   always_ff @(posedge tile_clk) begin
-    part <= dispatch_part;
-    sweep <= dispatch_sweep;
-    first_sweep <= dispatch_sweep == 2'd0;
-    tile_x <= dispatch_tile_x;
-    tile_y <= dispatch_tile_y;
-    left <= dispatch_tile_x == '0;
-    right <= dispatch_tile_x == columns - 5'd1;
-    row_first <= row_first_next;
-    row_last <= row_last_next;
+    if (accept) begin
+      part <= dispatch_part;
+      sweep <= dispatch_sweep;
+      first_sweep <= dispatch_sweep == 2'd0;
+      tile_x <= dispatch_tile_x;
+      tile_y <= dispatch_tile_y;
+      left <= dispatch_tile_x == '0;
+      right <= dispatch_tile_x == columns - 5'd1;
+      row_first <= row_first_next;
+      row_last <= row_last_next;
+    end
   end
 
   // ROW FETCH
@@ -148,7 +152,6 @@ module dg_tile_loader
   logic signed [10:0] fetch_line;
   logic               fetch_depth;            // the luma burst of this row is out
   logic [4:0]         outstanding;
-  logic               request;
   logic               burst_done;
   logic [9:0]         line;
   logic [19:0]        work_base;
@@ -168,13 +171,11 @@ module dg_tile_loader
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge tile_clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_left <= '0;
       fetch_line <= '0;
       fetch_depth <= 1'b0;
-      outstanding <= '0;
-      ar_valid <= 1'b0;
       ar_addr <= '0;
       ar_len <= '0;
     end else begin
@@ -187,8 +188,7 @@ module dg_tile_loader
           fetch_line <= $signed({1'b0, line_first_next});
         end
         fetch_depth <= 1'b0;
-      end else if (request) begin
-        ar_valid <= 1'b1;
+      end else begin
         if (fetch_depth) begin
           ar_addr <= {{work_base, 1'b0} + 21'(line), left ? 11'd0 : {tile_x, 6'd0} - 11'd16};
           ar_len <= 8'd5;
@@ -205,7 +205,18 @@ module dg_tile_loader
             fetch_depth <= 1'b1;
           end
         end
-      end else if (ar_ready) begin
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      outstanding <= '0;
+      ar_valid <= 1'b0;
+    end else begin
+      if (request) begin
+        ar_valid <= 1'b1;
+      end else if (ar_ready && !accept) begin
         ar_valid <= 1'b0;
       end
       outstanding <= outstanding + 5'(request) - 5'(burst_done);
@@ -356,16 +367,32 @@ module dg_tile_loader
 
   assign left_word = left && word == '0;
 
+  // The read bus also carries the writer's beats and changes in idle cycles. It is held at zero
+  // outside this unit's beats, so that the inputs of the row store stay still.
+  logic [AXI_DATA_W-1:0] beat_data;
+
+  assign beat_data = r_valid ? r_data : '0;
+
+  // The window rows and the prior both move on with a step of sweep 0, under one gate.
+  logic step_clk;
+
+  dg_clock_gate u_step_gate (
+    .clk       (clk),
+    .enable    (step && first_sweep),
+    .scan_en   (scan_en),
+    .gated_clk (step_clk)
+  );
+
   dg_tile_loader_rows u_rows (
     .clk         (clk),
     .scan_en     (scan_en),
     .first_sweep (first_sweep),
     .left        (left),
     .right       (right),
-    .r_data      (r_data),
+    .r_data      (beat_data),
     .luma_write  (luma_write),
     .depth_write (depth_write),
-    .step        (step),
+    .step_clk    (step_clk),
     .load        (load),
     .hold        (!moving),
     .word        (word),
@@ -377,6 +404,7 @@ module dg_tile_loader
   );
 
   // PRIOR
+  // Only sweep 0 uses the prior, so it steps in sweep 0 alone.
   logic [10:0] prior [SAMPLES_PER_WORD];
 
   dg_tile_loader_prior u_prior (
@@ -393,25 +421,33 @@ module dg_tile_loader
     .template_valid     (template_valid),
     .template_read_data (template_read_data),
     .points_ready       (points_ready),
-    .step               (step),
+    .step               (step && first_sweep),
+    .step_clk           (step_clk),
     .word               (word),
     .live               (first_sweep && moving && (state == ROWS || prime == 2'd1)),
     .prior              (prior)
   );
 
   // PIPELINE
-  // Every stage moves together and holds while the word at the end waits for its link.
-  logic                  pipe_clk;
+  // A stage loads only when a word enters it, and every stage holds while the word at the end
+  // waits for its link.
+  logic [2:1]            stage_clk;
+  logic [2:1]            stage_load;
   logic [PART_COUNT-1:0] ready_seen;
   logic                  launch;
   logic                  valid [1:2];
-  send_t                 send [1:2];
-  logic [1:0]            target [1:2];
-  logic                  cues [1:2];         // the word carries the local cues of sweep 0
+  send_t                 sum_send;           // stage 1, beside the column sums
+  logic [1:0]            sum_target;
+  logic                  sum_cues;
+  send_t                 send;               // stage 2
+  logic [1:0]            target;
+  logic                  cues;               // the word carries the local cues of sweep 0
   send_t                 send_next;
 
-  assign launch = valid[2] && ready_seen[target[2]];
-  assign advance = !valid[2] || ready_seen[target[2]];
+  assign launch = valid[2] && ready_seen[target];
+  assign advance = !valid[2] || ready_seen[target];
+  assign stage_load[1] = issue_word || issue_header;
+  assign stage_load[2] = advance && valid[1];
 
   always_comb begin
     send_next = SEND_WORD;
@@ -433,25 +469,35 @@ module dg_tile_loader
       valid[1] <= 1'b0;
       valid[2] <= 1'b0;
     end else if (advance) begin
-      valid[1] <= issue_word || issue_header;
+      valid[1] <= stage_load[1];
       valid[2] <= valid[1];
     end
   end
 
-  dg_clock_gate u_pipe_gate (
+  dg_clock_gate u_stage1_gate (
     .clk       (clk),
-    .enable    (advance),
+    .enable    (stage_load[1]),
     .scan_en   (scan_en),
-    .gated_clk (pipe_clk)
+    .gated_clk (stage_clk[1])
   );
 
-  always_ff @(posedge pipe_clk) begin
-    send[1] <= send_next;
-    target[1] <= part;
-    cues[1] <= first_sweep;
-    send[2] <= send[1];
-    target[2] <= target[1];
-    cues[2] <= cues[1];
+  dg_clock_gate u_stage2_gate (
+    .clk       (clk),
+    .enable    (stage_load[2]),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clk[2])
+  );
+
+  always_ff @(posedge stage_clk[1]) begin
+    sum_send <= send_next;
+    sum_target <= part;
+    sum_cues <= first_sweep;
+  end
+
+  always_ff @(posedge stage_clk[2]) begin
+    send <= sum_send;
+    target <= sum_target;
+    cues <= sum_cues;
   end
 
   // STAGE 1: COLUMN SUMS AND PRIOR
@@ -462,7 +508,7 @@ module dg_tile_loader
   logic [7:0]        luma [SAMPLES_PER_WORD];
   logic [10:0]       base [SAMPLES_PER_WORD];
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     for (int j = 0; j < 6; j++) begin
       column_sum[j] <= 10'(above[j]) + {1'b0, centre[j], 1'b0} + 10'(below[j]);
       rise[j] <= $signed({1'b0, below[j]}) - $signed({1'b0, above[j]});
@@ -482,10 +528,10 @@ module dg_tile_loader
   logic signed [7:0]   gain_luma;
   logic signed [7:0]   gain_contrast;
 
-  assign gain_luma = cues[1] ? $signed(tile_gain_luma) : '0;
-  assign gain_contrast = cues[2] ? $signed(tile_gain_contrast) : '0;
+  assign gain_luma = sum_cues ? $signed(tile_gain_luma) : '0;
+  assign gain_contrast = cues ? $signed(tile_gain_contrast) : '0;
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     for (int k = 0; k < SAMPLES_PER_WORD; k++) begin
       logic signed [10:0] gradient_x;
       logic signed [10:0] gradient_y;
@@ -543,7 +589,7 @@ module dg_tile_loader
       sent[k] = link_word[SAMPLE_W*k +: SAMPLE_W];
     end
 
-    case (send[2])
+    case (send)
       SEND_LUT: word_out = tile_lut;
       SEND_WINDOW: word_out = header;
       SEND_LEFT_FIRST: word_out = {4{sample[2]}};
@@ -579,8 +625,8 @@ module dg_tile_loader
     end else begin
       ready_seen <= tin_ready;
       for (int p = 0; p < PART_COUNT; p++) begin
-        tin_valid[p] <= launch && target[2] == 2'(p);
-        load_started[p] <= launch && target[2] == 2'(p) && send[2] == SEND_LUT;
+        tin_valid[p] <= launch && target == 2'(p);
+        load_started[p] <= launch && target == 2'(p) && send == SEND_LUT;
       end
     end
   end
