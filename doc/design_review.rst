@@ -234,3 +234,33 @@ column says so.
      - low
      - Corrected in the plan.
      - sign-off size check
+
+A second change, that the passes skip the tile-buffer accesses outside the cone that the drained
+core depends on, was reviewed the same way. The reviewer's own model of the passes confirmed
+that the core stays exact and that 470 of 2,904 pass reads and 666 of 2,904 pass writes per
+residency go. The change was not built in release 1.3, because of Q1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 7 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The ports hardly show an error in the skipped window: with the last pass's write window one row short, core row 6 keeps pass 3's value, which differed in 0 to 4 of 1,024 core samples on a noisy ramp. Widening the window changes nothing at the ports.
+     - medium
+     - A testbench outside the locked one that counts the reads and writes of each pass and checks every enabled address against its window.
+     - not built; the change waits for that testbench
+   * - Q2
+     - After reset, buffer B's read-data register is unknown until its first read, and pass 1 skips row 0, so unknowns enter the window (but reach no buffer or port).
+     - low
+     - Reset the read-data registers, or repeat the window's newest word on a skipped read.
+     - not built
+   * - Q3
+     - "A skipped write leaves the word from two passes before" is false for many words, which keep an older pass's or the load's value. No later pass reads them either way.
+     - low
+     - Reworded in the plan draft.
+     - not built

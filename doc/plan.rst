@@ -379,8 +379,8 @@ Release 1.2 draws 131.5 mW at the typical corner on the testbench's workload run
 breakdown of release 1.2") puts most of the power into registers clocked while their data
 holds: 5,949 of the top's 6,477 register clock edges per cycle, and in each partition the
 window's shift of 1,472 flip-flops per step. We therefore gate the clock of every register
-group that holds for most of the run, change the storage of the row window, and skip the
-partition's SRAM accesses whose data the drained core does not need.
+group that holds for most of the run, and change the storage of the row window. The SRAMs' use
+is unchanged, apart from the tile buffers' read-data registers.
 
 Clock gating follows these rules at both levels:
 
@@ -429,12 +429,21 @@ The groups per unit:
        on their valid
    * - ``dg_tin_rx``, ``dg_pass_seq``, ``dg_tout_tx``, ``dg_lane``
      - header, skid, token and address registers on their loads
-   * - SRAM wrappers
+   * - ``dg_sram_512x64`` (tile buffers)
      - the read-data register, on the cycle after a read
 
-The read-data register of each SRAM wrapper loads only in the cycle after a read and holds
-otherwise. Every consumer takes the read data in that cycle or keeps its own copy, so none
-depends on the register following the macro's output between reads.
+The read-data register of the tile buffers' wrapper loads only in the cycle after a read and
+holds otherwise. The macro's output changes only on a read, so the register held the same value
+between reads before, and no consumer can tell the two apart. The top's SRAM wrappers keep their
+free-running registers, since they hold 32 or 64 flip-flops each and each gate costs the
+simulator as much as a larger one.
+
+The partition passes still read and write every word of the tile. In the workload run 16% of
+the pass reads and 23% of the pass writes fall outside the cone that the drained core depends
+on, about 1 mW in each partition by access count. We reviewed skipping them (design review,
+Q1 to Q3) and did not build it: the gates reach the goal without it, and an error in the
+skipped window would hardly show at the ports, so it needs a testbench that watches the buffer
+accesses first.
 
 The row window keeps the same 23-word history of the read stream, but only the words that the
 lanes read shift: words 1 to 3, 11 to 14 and 22 to 23 of the stream's past. The two untapped
@@ -445,17 +454,6 @@ therefore presents the same words to the lanes in every step, and clocks 704 his
 flip-flops per step instead of 1,472. The window's clock already has one edge per step at every
 lane count, so at two or three lanes, where a step lasts two cycles, the figure is the same per
 step. The pointer is reset, so that no unknown reaches the lanes after a reset.
-
-The passes also skip the SRAM accesses that the drained core does not depend on. Pass p (0 to
-5) computes samples that later passes read only within 5 - p samples of the 32 x 32 core,
-because each pass reaches one sample further. A pass therefore reads only the words that
-overlap rows and columns p to 43 - p, and writes only those that overlap rows and columns
-p + 1 to 42 - p. The sequence, its step count and its timing stay as they are: outside these
-windows the buffer's enable is low, the window takes the last word read in place of the skipped
-one, and the lanes' results for those samples are not written. A skipped write leaves the word
-from two passes before, which no later pass reads. The last pass writes exactly the core's rows
-6 to 37 in words 1 to 9, which the drain reads. In the workload run this removes 16% of the pass
-reads and 23% of the pass writes, about 1 mW in each partition.
 
 Gates that only save power change nothing at the ports: a mutant that holds such an enable
 high passes every testbench run. The sign-off mutant draw can pick one, and we answer a
