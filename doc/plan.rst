@@ -441,7 +441,7 @@ simulator as much as a larger one.
 The partition passes still read and write every word of the tile. In the workload run 16% of
 the pass reads and 23% of the pass writes fall outside the cone that the drained core depends
 on, about 1 mW in each partition by access count. We reviewed skipping them (design review,
-Q1 to Q3) and did not build it: the gates reach the goal without it, and an error in the
+Q1 to Q3) and did not build it: the gates are estimated to reach the goal without it, and an error in the
 skipped window would hardly show at the ports, so it needs a testbench that watches the buffer
 accesses first.
 
