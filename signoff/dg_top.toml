@@ -36,6 +36,12 @@ lef = "build/dg_diffuse/views/dg_diffuse.lef"
 gds = "build/dg_diffuse/final.gds"
 lib = { slow = "build/dg_diffuse/views/dg_diffuse_slow.lib", typical = "build/dg_diffuse/views/dg_diffuse_typ.lib", fast = "build/dg_diffuse/views/dg_diffuse_fast.lib" }
 
+# POWER
+# Release 1.3: 20% under release 1.2's 131.5 mW, at the typical corner on the workload run.
+[[goal]]
+figure = "power_mw"
+max = 105.2
+
 # DECKS
 # The extra rules run on one core and would take over an hour on this die.
 [decks]
