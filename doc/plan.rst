@@ -402,35 +402,62 @@ Clock gating follows these rules at both levels:
 - The pass-through stages move on every edge and are not gated. The histogram owners stay
   clocked while the scene analyser or a clear uses their SRAMs.
 
-The groups per unit:
+Every gate costs the simulator about the same in every cycle, whether it opens or not (about
+0.4% of the workload run's instructions for each gate instance). A unit therefore has one gate
+for all registers that are written rarely and at different times, with each group's own load
+condition kept behind it, and more gates only where they stop many edges. A gate whose
+registers have an asynchronous reset is also open while the core reset is asserted, so that a
+simulation that starts in reset clears them on the clock as well.
+
+The gates per unit:
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Gated groups
+     - Gates and what they enable
    * - ``dg_regs``
-     - each host register, or the registers of one write, on its write strobe; the frame and
-       tile-phase copies on their copy pulses; status and counters on their updates
+     - one gate for 861 of 864 registers: host accesses, returning template reads, status
+       events, scene updates and the frame and tile-phase copies
    * - ``dg_scene``
-     - the analysis state, sums, divider, signatures and prior blend on the frame-end activity
+     - one gate on all but its pulse registers, open while the sequencer runs and on a frame's
+       completion or error
+   * - ``dg_template_store``
+     - one gate on the SRAM input and read-return registers, open on a request or a returning read
+   * - ``dg_reg_bridge``
+     - one gate on the request and response fields
    * - ``dg_luma_writer``
-     - each beat of each burst slot on its own write, so that only the beat being written is
-       clocked
+     - one gate for each of the eight beats of the burst buffer, open when that beat is written
    * - ``dg_axi_master``
-     - each table entry and spare entry on its own write, port registers when empty or on their
-       handshakes
-   * - ``dg_video_in``, ``dg_downscale``, ``dg_edge_hist``, ``dg_color_hist``
-     - geometry and counters on their updates, pipeline stages on their valid
-   * - ``dg_template_store``, ``dg_tile_sched``, ``dg_reg_bridge``
-     - request, address and data registers on their loads
+     - five gates: addresses, write data, read capture and skid registers, each open when its
+       register is empty or its transfer completes
+   * - ``dg_video_in``, ``dg_downscale``
+     - one gate each on the data registers, open while a pair or sample is in flight
+   * - ``dg_edge_hist``, ``dg_color_hist``
+     - a gate on the bin update registers; the Sobel line registers move onto the Sobel gate
    * - ``dg_tile_loader``, ``dg_tile_writer``
-     - the existing gates with enables narrowed to the data's changes, and the pipeline stages
-       on their valid
-   * - ``dg_tin_rx``, ``dg_pass_seq``, ``dg_tout_tx``, ``dg_lane``
-     - header, skid, token and address registers on their loads
+     - the pipeline gate opens only when a word enters a stage (it was open in every cycle);
+       read requests, the prior's grid and point reads, the tile queue, D[prev] requests, write
+       address and beat counters behind gates; one gate per tile-out link on the pin data,
+       open while that link's tile is at the head of the queue; small gates merged, 40 in all
+       as before
+   * - ``dg_tin_rx``
+     - two gates: the header fields, and the pin data and counts while a beat can arrive
+   * - ``dg_pass_seq``
+     - one gate on the tile state, counters and window flags, open outside the load state
+   * - ``dg_tout_tx``
+     - one gate on the word index, realignment and beat count during the drain
+   * - ``dg_row_window``
+     - seven slot gates for the two circular stretches (below)
    * - ``dg_sram_512x64`` (tile buffers)
      - the read-data register, on the cycle after a read
+   * - ``dg_tile_sched``, ``dg_ahb_slave``, lanes
+     - not gated: the scheduler's residency counters count in every cycle of a residency, the
+       AHB slave is on ``hclk``, and the lanes take new data in every cycle of a pass behind
+       the lane gate
+
+The loader's row store and the writer's D[prev] rows see their shared read bus held at zero
+outside their own beats, because gated registers still draw power when their inputs toggle.
 
 The read-data register of the tile buffers' wrapper loads only in the cycle after a read and
 holds otherwise. The macro's output changes only on a read, so the register held the same value
@@ -441,9 +468,9 @@ simulator as much as a larger one.
 The partition passes still read and write every word of the tile. In the workload run 16% of
 the pass reads and 23% of the pass writes fall outside the cone that the drained core depends
 on, about 1 mW in each partition by access count. We reviewed skipping them (design review,
-Q1 to Q3) and did not build it: the gates are estimated to reach the goal without it, and an error in the
-skipped window would hardly show at the ports, so it needs a testbench that watches the buffer
-accesses first.
+Q1 to Q3) and did not build it: the gates are estimated to reach the goal without it, and an
+error in the skipped window would hardly show at the ports, so it needs a testbench that
+watches the buffer accesses first.
 
 The row window keeps the same 23-word history of the read stream, but only the words that the
 lanes read shift: words 1 to 3, 11 to 14 and 22 to 23 of the stream's past. The two untapped
