@@ -195,7 +195,7 @@ module dg_diffuse
   // CLOCK GATES
   dg_clock_gate u_window_gate (
     .clk       (clk),
-    .enable    (window_shift),
+    .enable    (window_shift || !part_rst_n),
     .scan_en   (scan_en),
     .gated_clk (clk_window)
   );

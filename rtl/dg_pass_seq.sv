@@ -126,10 +126,11 @@ module dg_pass_seq
   // STEP GATE
   // The tile state and the step, centre, drain and write counters move only at a load's end,
   // in a pass or in the drain. The window flags of the tokens below are used by the lanes only
-  // in a pass, and in every pass they are as fresh as before from its third cycle on.
+  // in a pass, and in every pass they are as fresh as before from its third cycle on. The gate
+  // is also open in reset, since a simulation that starts in reset has no reset edge to use.
   dg_clock_gate u_step_gate (
     .clk       (clk),
-    .enable    (state != LOAD || load_done),
+    .enable    (state != LOAD || load_done || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (clk_step)
   );
@@ -143,12 +144,11 @@ module dg_pass_seq
       drain_reading <= 1'b0;
     end else begin
       case (state)
+        // In the load state the step gate opens only with load_done.
         LOAD: begin
-          if (load_done) begin
-            state <= PASS;
-            pass_index <= '0;
-            stepping <= 1'b1;
-          end
+          state <= PASS;
+          pass_index <= '0;
+          stepping <= 1'b1;
         end
         PASS: begin
           if (active && last_phase && step == 9'(LAST_STEP)) begin

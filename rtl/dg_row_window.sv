@@ -41,8 +41,8 @@ module dg_row_window
   logic [63:0]                  recent [1:3];
   logic [63:0]                  middle [WORDS_PER_ROW:WORDS_PER_ROW+3];
   logic [63:0]                  oldest [LINE-1:LINE];
-  logic [63:0]                  early_stretch [STRETCH];   // words 4 to 10
-  logic [63:0]                  late_stretch [STRETCH];    // words 15 to 21
+  logic [STRETCH-1:0][63:0]     early_stretch;             // words 4 to 10
+  logic [STRETCH-1:0][63:0]     late_stretch;              // words 15 to 21
   logic [2:0]                   slot;
   logic [STRETCH-1:0]           slot_write;
   logic [63:0]                  early_exit;
@@ -115,8 +115,12 @@ module dg_row_window
     end
   end
 
+  // Each slot is a register of its own, not an array element, so that no memory is inferred
+  // from writes on seven clocks.
   for (genvar i = 0; i < STRETCH; i++) begin : g_slot
-    logic clk_slot;
+    logic        clk_slot;
+    logic [63:0] early_word;
+    logic [63:0] late_word;
 
     dg_clock_gate u_gate (
       .clk       (core_clk),
@@ -126,9 +130,12 @@ module dg_row_window
     );
 
     always_ff @(posedge clk_slot) begin
-      early_stretch[i] <= recent[3];
-      late_stretch[i] <= middle[WORDS_PER_ROW + 3];
+      early_word <= recent[3];
+      late_word <= middle[WORDS_PER_ROW + 3];
     end
+
+    assign early_stretch[i] = early_word;
+    assign late_stretch[i] = late_word;
   end
 
   // STRIPS

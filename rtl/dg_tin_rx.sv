@@ -67,7 +67,7 @@ module dg_tin_rx
 
   dg_clock_gate u_link_gate (
     .clk       (clk),
-    .enable    (ready_past[2] || pin_valid || replay[3] || skid_read),
+    .enable    (ready_past[2] || pin_valid || replay[3] || skid_read || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (clk_link)
   );

@@ -66,7 +66,7 @@ module dg_tout_tx
   // Realignment and beat count move only with an arrival or a beat sent from the buffer.
   dg_clock_gate u_drain_gate (
     .clk       (clk),
-    .enable    (arrival || (ready && count != 2'd0)),
+    .enable    (arrival || (ready && count != 2'd0) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (clk_drain)
   );
