@@ -27,8 +27,8 @@ module dg_luma_writer
 
   // The buffer is two burst slots of four beats. A slot fills in place, one
   // sample shifted into its current beat per cycle, and is sent as one burst.
-  logic [AXI_DATA_W-1:0] beat [8];
-  logic [25:0]           slot_address [2];   // burst address [31:6]
+  logic [7:0][AXI_DATA_W-1:0] beat;
+  logic [1:0][25:0]      slot_address;       // burst address [31:6]
   logic [1:0]            slot_full;
   logic                  fill_slot;
   logic                  send_slot;
@@ -47,9 +47,12 @@ module dg_luma_writer
   assign burst_end = take & (down_x[5:0] == 6'd63);
   assign no_room = burst_start & slot_full[fill_slot];
 
-  // A slot's address is written with its first sample, under the gate of its first beat
+  // A slot's address is written with its first sample, under the gate of its first beat. Each
+  // beat is a register of its own, not an array element, so that no memory is inferred from
+  // writes on eight clocks.
   for (genvar index = 0; index < 8; index++) begin : g_beat
-    logic beat_clk;
+    logic                  beat_clk;
+    logic [AXI_DATA_W-1:0] data;
 
     dg_clock_gate u_gate (
       .clk       (clk),
@@ -59,15 +62,21 @@ module dg_luma_writer
     );
 
     always_ff @(posedge beat_clk) begin
-      beat[index] <= {down_luma, beat[index][AXI_DATA_W-1:8]};
+      data <= {down_luma, data[AXI_DATA_W-1:8]};
     end
 
+    assign beat[index] = data;
+
     if (index % 4 == 0) begin : g_address
+      logic [25:0] address;
+
       always_ff @(posedge beat_clk) begin
         if (down_x[3:0] == 4'd0) begin
-          slot_address[index/4] <= {frame_luma_base + 20'(down_y[9:2]), down_y[1:0], down_x[9:6]};
+          address <= {frame_luma_base + 20'(down_y[9:2]), down_y[1:0], down_x[9:6]};
         end
       end
+
+      assign slot_address[index/4] = address;
     end
   end
 
