@@ -42,15 +42,10 @@ export SCAN_CHAINS = clk:12:19 hclk:31:1
 export SCAN_GATED_OUTPUTS = 1
 
 # CLOCK TREE
-# The top SRAMs get the partition's early branch, for the same input hold. The tree builder
-# balances each partition pin against max_clock_tree_path in the slow view, and the pins are then
-# built later by PARTITION_CLOCK_LAG.
+# The top SRAMs get the partition's early branch, for the same input hold. The partitions' own
+# latency comes from max_clock_tree_path in their views, which the tree builder balances.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/sram_clock.tcl
 export SRAM_CLOCK_LEAD = 0.6
-# Release 1.2's flat timing had the partitions' registers 0.165 ns ahead of the top's at slow:
-# 0.046 left by the tree step, 0.078 from the flow's extraction against sign-off's, and 0.042
-# from the view's latest register against the mean.
-export PARTITION_CLOCK_LAG = 0.165
 export KEEP_PORT_NETS = 1
 
 # ROUTING
