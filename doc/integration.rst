@@ -67,6 +67,56 @@ Clocks and resets
 - In scan shift both clocks run at 25 MHz from their own ports, with
   ``test_mode`` and ``scan_en`` high.
 
+Clock insertion
+~~~~~~~~~~~~~~~
+
+Each partition copy has its own clock tree below its ``clk`` pin, which the
+top's tree drives. Its insertion delay, from that pin to the partition's 2,422
+flip-flops, from the release build (both levels at sign-off's extraction,
+flat, without derate), over the four copies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - min
+     - mean
+     - max
+     - tile-buffer SRAM clock pins
+   * - slow (1.08 V, 125 C)
+     - 1.258 to 1.274 ns
+     - 1.299 to 1.315 ns
+     - 1.330 to 1.347 ns
+     - 0.688 to 0.704 ns
+   * - fast (1.32 V, -40 C)
+     - 0.544 to 0.548 ns
+     - 0.575 to 0.579 ns
+     - 0.600 to 0.604 ns
+     - 0.308 to 0.312 ns
+
+The near pair (``u_part0``, ``u_part1``) sees a slower clock edge at its pin
+(0.11 ns against 0.08 ns at slow), which makes its tree up to 16 ps longer.
+
+The top's tree builder balances each partition pin against the latest
+flip-flop in the partition's slow view (``max_clock_tree_path``), on the
+views' own extraction, while the port budgets and flat timing count from the
+mean flip-flop at sign-off's extraction. The partitions' registers therefore
+arrive ahead of the top's. In release 1.2 they led by 0.165 ns at slow and
+0.068 ns at fast: 0.042 ns (0.031 ns) from the latest flip-flop against the
+mean, 0.078 ns (0.038 ns) from the flow's extraction against sign-off's, and
+0.046 ns (none) left by the tree step. The views carry no derate in their
+clock-tree figures, and the top's timer does not derate them twice.
+
+We tried to make up the difference by building the partition pins 0.165 ns
+late. The far pair then arrived within 4 ps of the top's registers at slow,
+but the tree builder put the near pair's pins 0.105 ns later still, and drove
+every partition pin from a weaker leaf buffer (sg13g2_buf_8 for buf_16), and
+the partition views became 12 ps optimistic against flat timing (bound
+10 ps). We therefore left the balance to the tree builder. In release 1.3 the
+partitions' registers lead the top's by 0.038 ns (``u_part0``) to 0.078 ns
+(``u_part3``) at slow, and by 0.021 to 0.032 ns at fast, and flat timing
+confirms every budget with these arrivals.
+
 The four-state reset run passes in the release build in both orders of
 release. From just after power-up it holds both resets low for the minimum of
 80 ns and releases each just after an edge of its own clock, ``rst_n`` first

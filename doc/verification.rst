@@ -397,6 +397,41 @@ at 0 in the loader's prior row sum (16,128 of 34,560 W0 samples of frame 0
 differ), and the ``TILE_CYCLES`` limit with the tile-out read credit of one
 partition miscounted (5,273 cycles).
 
+Release 1.3 clock gates
+-----------------------
+
+Release 1.3 gates the clocks of most registers and changes the row window's
+storage (plan, section Power). The testbench was not changed for it. On the
+release 1.3 RTL:
+
+- All twelve runs pass bit-exact against the model, with the same ``FIGURE
+  cycles`` and ``TILE_CYCLES`` as before (81,594 and 3,950 in the workload
+  run). Every gate's registers feed data that the runs compare, so a gate that
+  missed a load cycle would show there.
+- ``make frame-cycles`` passes both 1080p frames against the model, with the
+  same 5,298,289 cycles as release 1.2.
+- The four-state reset run passes in both orders of release.
+- The unit testbenches pass, among them ``tests/partition/dg_row_window_tb.sv``,
+  which compares every output of the new window with a plain shift history in
+  every cycle, at two, three and four lanes. It fails when the slot pointer
+  wraps one slot early. It was written with the RTL, by the same author.
+
+The runs simulate more slowly, which the change should have avoided. Counted
+with callgrind on the sign-off bench's own build, the workload run takes 7.83 G
+instructions against 6.22 G for release 1.2 (26% more). A gated clock costs
+the simulator about the same in every cycle whether it opens or not, about
+0.3% of the run for each gate instance: the partition adds 13 gates in each of
+its four copies and the top 21. The units were first built with more gates and
+merged to fewer for this reason, and the tile loader and writer kept their
+count. Seven of the partition's gates are the window's slot gates, which save
+about 1.9 mW in each copy. On this machine the twelve runs take 25.6 s together
+under load, against 17.6 s for release 1.2 on an idle machine, and the
+testbench allows 40 s.
+
+Gates that only save power leave mutants that no port shows. Sign-off replaces
+a mutant when it can prove that nothing changes, and the rest are listed under
+Mutants below.
+
 Mutants
 -------
 
@@ -483,10 +518,10 @@ RTL it passes all twelve runs. On patched copies of the RTL it fails:
 The monitor cannot count in sign-off. The design check fails a bench that
 binds into the design (``bench/inside``), and the top's mutant runs simulate a
 flattened copy of ``dg_top`` in which no ``dg_diffuse`` module or partition
-port is left. It therefore runs as a check of its own, on the RTL only, and the
-top's figure stays at 25 of 30. The row in ``signoff/pending`` names this as a
-limit of the sign-off command. Survivors 6 and 16 change no behaviour that the
-specification states.
+port is left. It therefore runs as a check of its own, on the RTL only, and in
+release 1.2 the top's figure stayed at 25 of 30, under a row in
+``signoff/pending`` that named this as a limit of the sign-off command.
+Survivors 6 and 16 change no behaviour that the specification states.
 
 The monitor leaves some tile-in data unchecked against the model. Sweep 0
 loads (``d0`` and the guide) are checked only for edge repeats and agreement
@@ -498,3 +533,33 @@ added one survivor: the spacing wait skipped, which only lengthens residencies
 in full-size frames. ``WEIGHTS`` loaded in every cycle and a read flag of the
 AXI master without reset also survive. We have not analysed these two, since
 the control bar is met.
+
+Release 1.3 changed the RTL of most units, and with it the draw. In the
+trial build of the release 1.3 RTL the top catches 28 of 30 and 16 of 20, and
+the partition 28 of 30 (two more set aside by sign-off's own proof) and 16 of
+20, so both bars are met and the pending row is gone. The survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Survivor
+     - Why no run fails
+   * - top
+     - first flop of ``u_part0``'s reset synchronizer held at 1
+     - as in release 1.2 (survivor 18 then); the link monitor catches it
+   * - top
+     - the register bridge's ``busy`` held at 1 in its abandon condition
+     - not analysed
+   * - partition
+     - the reset term of the window gate's enable held at 0
+     - the window's slot pointer then starts wherever the simulator leaves
+       it, and any start gives the same delay; it only saves power
+   * - partition
+     - bit 0 of ``y_first`` held at 0 in the row flags of ``dg_pass_seq``
+     - not analysed
+
+The control draws leave 4 survivors at each level (the tile-in skid replay
+and ``load_done`` conditions of ``dg_tin_rx``, a pass index bit, the loader's
+spacing wait, the weight register's load condition, two registers without
+reset). We have not analysed them, since the control bars are met.
