@@ -109,13 +109,14 @@ clock-tree figures, and the top's timer does not derate them twice.
 
 We tried to make up the difference by building the partition pins 0.165 ns
 late. The far pair then arrived within 4 ps of the top's registers at slow,
-but the tree builder put the near pair's pins 0.105 ns later still, and drove
-every partition pin from a weaker leaf buffer (sg13g2_buf_8 for buf_16), and
-the partition views became 12 ps optimistic against flat timing (bound
-10 ps). We therefore left the balance to the tree builder. In release 1.3 the
-partitions' registers lead the top's by 0.038 ns (``u_part0``) to 0.078 ns
-(``u_part3``) at slow, and by 0.021 to 0.032 ns at fast, and flat timing
-confirms every budget with these arrivals.
+but the tree builder put the near pair's pins 0.105 ns later still, so the
+worst offset only moved to the other side (0.111 ns). We therefore left the
+balance to the tree builder. In release 1.3 the partitions' registers lead
+the top's by 0.038 ns (``u_part0``) to 0.078 ns (``u_part3``) at slow, and by
+0.021 to 0.032 ns at fast. Flat timing meets every budget with these
+arrivals, but the partition views now differ from flat timing by up to 11 ps
+(optimistic) at slow, against a bound of 10 ps, with or without the late
+pins; see the verification notes.
 
 The four-state reset run passes in the release build in both orders of
 release. From just after power-up it holds both resets low for the minimum of

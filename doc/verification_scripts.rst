@@ -350,7 +350,12 @@ optimistic on the setup arcs of inputs whose port nets ran up to 900 um
 inside the partition (release 1.1 record, section Partition views), because a
 view models such a net as driven from an ideal source. With every port buffer
 at its pin and the link registers beside them, the views agree with flat
-timing within 2 ps on every arc (release 1.2 record). ``rst_n`` is left out:
+timing within 2 ps on every arc (release 1.2 record). With the release 1.3
+clock gates the trial build's views are up to 11 ps optimistic at slow on two
+arcs (early clock to output at ``u_part0/scan_out[2]``, setup at
+``u_part1/tout_ready``) and up to 15 ps pessimistic, and within 4 ps at fast,
+so the check fails and ``signoff/pending`` lists it. Building the partition
+clock pins 0.165 ns late gave 12 ps. We have not found the cause. ``rst_n`` is left out:
 both levels bound it by ``set_max_delay`` with clock latency ignored, which a
 view's check against its clock pin cannot carry, so its paths are judged in
 the flat sessions alone. The table gives the worst optimistic and pessimistic
