@@ -182,8 +182,7 @@ Power change of release 1.3
 
 The plan's Power section (clock gating, the SRAM wrappers' read-data registers and the row
 window's storage) had the same kind of review: one reviewer with only the requirements and the
-changed plan, who worked failing cases through it. Where a row's test is still to run, its last
-column says so.
+changed plan, who worked failing cases through it.
 
 .. list-table::
    :header-rows: 1
@@ -213,12 +212,12 @@ column says so.
      - A gate that only saves power gives mutants that no port shows: with the read-data register's enable held high the wrapper behaves as in release 1.2.
      - medium
      - A survivor of this kind gets a test that watches the enable, outside the locked testbench.
-     - sign-off mutant runs of both levels (to run)
+     - sign-off mutant runs of both levels: 28 of 30 at each, with one such survivor in the partition (the window gate's reset term), release 1.3 record
    * - P5
      - An enable taken straight from an input port (``vid_valid``, AXI ready) has less time than the plan's rule assumes.
      - low
      - Such an enable is registered first, or its budget is in the timing reports.
-     - sign-off setup at slow, flat timing (to run)
+     - sign-off setup at slow (top +1.05 ns, partition +1.09 ns) and flat timing, release 1.3
    * - P6
      - The window's 704 flip-flops per step would hold only at four lanes if the shifted words were clocked in every cycle of a two-cycle step.
      - low
@@ -228,7 +227,7 @@ column says so.
      - Gating each burst slot of the luma writer clocks 512 flip-flops per beat, not the 128 of the beat written.
      - low
      - One gate per beat of each slot.
-     - register clock edges of ``u_luma_writer`` in the power breakdown (to run)
+     - ``u_luma_writer``'s registers take 26 clock edges per cycle, against 1,085 (power breakdown, release 1.3)
    * - P8
      - The top's cell headroom is stated as 3,903; with 41,193 cells it is 3,807.
      - low

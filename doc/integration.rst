@@ -19,7 +19,7 @@ The block's signals stay on TopMetal1 and below.
 The specification allows a static IR drop of 3% per rail. Because the drops
 of the two levels add, we give 1.5% to the top and 1.5% to the partition. The
 figures below come from the release sign-off runs (``make signoff`` in a
-clean clone of commit dbe96f2, release 1.2), static, with every supply pin shape held at
+clean clone of commit c4f61ce, release 1.3), static, with every supply pin shape held at
 the ideal supply.
 
 .. list-table::
@@ -31,16 +31,16 @@ the ideal supply.
      - ``dg_diffuse``
    * - static IR drop, VDD
      - 1.5%
-     - 0.12% (1.46 mV)
-     - 0.02% (0.26 mV)
+     - 0.12% (1.44 mV)
+     - 0.03% (0.34 mV)
    * - static IR drop, VSS
      - 1.5%
-     - 0.08% (0.90 mV)
-     - 0.02% (0.24 mV)
+     - 0.09% (1.07 mV)
+     - 0.02% (0.26 mV)
    * - power at the typical corner, bench workload
      -
-     - 131.5 mW, each partition counted at 17.9 mW
-     - 17.9 mW
+     - 87.9 mW, each partition counted at 14.8 mW
+     - 14.8 mW
 
 The drop in the chip's own grid up to the TopMetal2 straps is not in these
 figures. Nor is glitch power, since the activity comes from a run without cell

@@ -382,6 +382,8 @@ window's shift of 1,472 flip-flops per step. We therefore gate the clock of ever
 group that holds for most of the run, and change the storage of the row window. The SRAMs' use
 is unchanged, apart from the tile buffers' read-data registers.
 
+Release 1.3 draws 87.9 mW on that run (run record "Release 1.3: power recovery").
+
 Clock gating follows these rules at both levels:
 
 - Every gate is a ``dg_clock_gate`` on ``clk``, with its test enable on ``scan_en``, so that

@@ -83,7 +83,7 @@ or script that gave it (the run table is `runs/README.rst`).
 | `constraints/` | SDC by level and mode (`func`, `shift`, the flow's and the partition's views) |
 | `flow/` | OpenROAD-flow-scripts configurations, hooks and the floorplan script |
 | `tools/` | synthesis, place and route, simulation and equivalence tool settings (see `tools/README.rst`) |
-| `scripts/` | the project's own checks: flat timing, four-state reset run, pass-through stages, sustained frames, scan shift, clock trees, strict antenna run, partition link monitor, floorplan, unit tests; the hand-off collection |
+| `scripts/` | the project's own checks: flat timing, four-state reset run, pass-through stages, sustained frames, scan shift, clock trees, strict antenna run, partition link monitor, floorplan, unit tests; the power reports; the hand-off collection |
 | `signoff/` | sign-off configurations; the limits files are the specification's and are not edited |
 | `doc/` | plan, interface specification, design review, integration notes, floorplan and pin order (with generated pin tables and a floorplan picture), verification notes |
 | `runs/` | run table, run records and layout pictures |
@@ -108,6 +108,7 @@ tools named in `tools/README.rst`.
 | `make check-pin-tables` | the committed pin tables in `doc/` against the floorplan script's output |
 | `make xcheck`, `make frame-cycles` | four-state reset run; two full 1080p frames against the model |
 | `make link-monitor` | the partition link monitor on the RTL in every testbench run, and on three patched copies that it must catch |
+| `make power-breakdown`, `make sram-accesses` | power of each level by group, unit, held clock edges, gate and clock buffer, from its sign-off run; every SRAM's accesses in the workload run |
 | `make model`, `make cases` | reference-model tests; regenerate the testbench vectors |
 
 `build/` holds every result and is not committed.
