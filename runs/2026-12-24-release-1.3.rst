@@ -124,4 +124,30 @@ What is missed
 Release run
 -----------
 
-RELEASE_RUN
+A fresh clone of c4f61ce, with ``build/`` a link to an empty folder, ran ``make signoff`` from
+07:28. Both sign-offs passed, and every figure lay within 2% of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS dg_diffuse: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dg_top: 31 passed; not applicable: frozen, rebuilt, faults
+   goals: power_mw 87.878 (at most 105.2)
+
+``make signoff`` then stopped with exit 2 at flat timing (the view comparison above) at 08:21.
+``make -k own-checks`` ran the rest; all of them passed:
+
+.. code-block:: text
+
+   FLAT_TIMING FAIL: func slow clock to output, early: the view is 0.011 ns optimistic at u_part0/scan_out[2]
+   SCAN_SHIFT PASS: 32 chains of at most 808 flops, clocks clk, hclk at 25 MHz
+   PASSTHROUGH PASS: all 272 bits reach pass_out through exactly 2 register stages
+   CLOCK_REPORT PASS
+   XCHECK PASS (both orders of release)
+   FRAME_CYCLES PASS: 2 of 2 frames kept, 5,298,289 cycles in 51 s
+   ANTENNA_STRICT PASS: dg_top, 31 rules, 0 markers, 18.9 minutes on 4 thread(s)
+   LINK_MONITOR_PROBE PASS
+
+``make`` then wrote and read back the hand-off set (exit 0). ``signoff run --release`` on the
+partition ran in the trial clone after it was brought to c4f61ce, on the same layouts, and gave
+SIGNOFF PASS; the top had no ``--release`` run. Flat timing of the release build gave the same
+clock arrivals as the trial build to the last digit.

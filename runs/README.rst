@@ -487,9 +487,9 @@ The release build's counts, as sign-off counts them, are in its record.
 Pictures
 --------
 
-``dg_diffuse_place.png`` and ``dg_top_place.png`` show the placed layouts of run 15,
+``dg_diffuse_place.png`` and ``dg_top_place.png`` show the placed layouts of run 16 (release 1.3),
 cells, macros and pins without the supply grid. ``dg_diffuse_route.png`` and
-``dg_top_route.png`` show the routed partition and top of run 15, release 1.2, signal wires
+``dg_top_route.png`` show the routed partition and top of run 16, release 1.3, signal wires
 included.
 They are the flow's ``3_place.png`` and ``6_final.png``, scaled to 700 and 1,000 pixels wide with
 32 and 64 colours.
