@@ -423,6 +423,60 @@ Runs
      - 11
      - 0
      - 5,963,349
+   * - 16, release 1.3
+     - dg_diffuse
+     - placed
+     - +1.052
+     - 0.000
+     - -0.636
+     - 0.099
+     - not routed
+     - 602,330
+   * - 16, release 1.3
+     - dg_diffuse
+     - clock tree
+     - +0.982
+     - 0.000
+     - +0.100
+     - not routed
+     - not routed
+     - 614,482
+   * - 16, release 1.3
+     - dg_diffuse
+     - routed
+     - +1.123
+     - 0.000
+     - +0.061
+     - 1
+     - 0
+     - 615,823
+   * - 16, release 1.3
+     - dg_top
+     - placed
+     - +0.280
+     - 0.000
+     - -0.730
+     - 0.095
+     - not routed
+     - 5,895,688
+   * - 16, release 1.3
+     - dg_top
+     - clock tree
+     - +1.050
+     - 0.000
+     - +0.100
+     - not routed
+     - not routed
+     - 5,938,332
+   * - 16, release 1.3
+     - dg_top
+     - routed
+     - +1.184
+     - 0.000
+     - +0.080
+     - 20
+     - 0
+     - 5,953,959
 
 A checked run passed ``make LEVEL-check`` (floorplan and layout checks). From run 6 on, each
 partition placement was also proved equal to its RTL with ``make diffuse-equivalence``.
@@ -435,7 +489,9 @@ which the repair after the clock tree clears. Run 15 is the release 1.2 build, f
 of commit dbe96f2. Both levels were routed again: the partition with its link registers and
 port buffers at its pins, its tile-in pins first and one more VSS strap, and the top on the new
 partition views. Its placed top misses by 0.537 ns with ideal clocks on seven bits of
-``u_tile_writer.stage_difference[2]``, which the repair after the clock tree clears. Run 10's routed timing is sign-off's, since the flow's own final report stopped at the
+``u_tile_writer.stage_difference[2]``, which the repair after the clock tree clears. Run 16 is
+the release 1.3 build, from a clean clone of commit c4f61ce: both levels were built again from
+the RTL with the clock gates and the row window's slots, on unchanged floorplans. Run 10's routed timing is sign-off's, since the flow's own final report stopped at the
 shorts of that layout. Run 12's is the flow's final report on extracted wires. Overflow is
 the final overflow of global placement, and for routed stages the tracks over the adjusted
 capacity at the end of global routing. DRC counts the detailed router's markers. Area is the
@@ -453,6 +509,8 @@ and 82% of the top at placement). Runs that decided something have their own rec
 - *Release 1.0* (run 13)
 - *Release 1.1* (run 14)
 - *Release 1.2* (run 15)
+- *Power breakdown of release 1.2* (run 15's design)
+- *Release 1.3: power recovery* (run 16)
 
 Cell counts
 -----------
