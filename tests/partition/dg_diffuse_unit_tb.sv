@@ -3,7 +3,7 @@
 module dg_diffuse_unit_tb;
   import dg_pkg::*;
 
-  localparam int TILES = 4;
+  localparam int TILES = 5;
   localparam int IN_BEATS = TILE_WORDS + 2;
   localparam int RECEIVER_ROOM = 8;
   localparam int WATCHDOG = 100000;

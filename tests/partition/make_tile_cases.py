@@ -71,6 +71,12 @@ def make_tile(rng, kind):
         for row in range(TILE):
             depth.append([min(1023, 9 * row + 7 * column + rng.randrange(40)) for column in range(TILE)])
             guide.append([(50 if column + row > 40 else 10) + rng.randrange(4) for column in range(TILE)])
+    elif kind == "window":
+        # A window with odd first row and column and even last ones, which the top never sends
+        # (its tiles start at row and column 0 or 6) but the link format allows.
+        window = (7, 40, 9, 36)
+        depth = [[rng.randrange(1024) for _ in range(TILE)] for _ in range(TILE)]
+        guide = [[rng.randrange(64) for _ in range(TILE)] for _ in range(TILE)]
     else:
         raise ValueError(kind)
     return lut, strength, window, depth, guide
@@ -111,7 +117,7 @@ def main():
     args = parser.parse_args()
 
     rng = random.Random(args.seed)
-    kinds = ["random", "edge", "extreme", "scene"]
+    kinds = ["random", "edge", "extreme", "scene", "window"]
     tiles_in = []
     tiles_out = []
     tiles_final = []
