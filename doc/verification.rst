@@ -550,14 +550,24 @@ the partition 28 of 30 (two more set aside by sign-off's own proof) and 16 of
      - as in release 1.2 (survivor 18 then); the link monitor catches it
    * - top
      - the register bridge's ``busy`` held at 1 in its abandon condition
-     - not analysed
+     - the bridge then marks an access abandoned whenever ``hresetn`` is
+       low at the core, also in the two cycles after each core reset, and
+       runs the next access twice. The bridge's unit testbench
+       (``tests/units/dg_reg_bridge_tb.sv``) fails on it: its ``one
+       request`` check sees two register requests for the first access
+       after each reset. In the top's runs the repeated access changes
+       nothing that the runs compare; which access it is was not examined
    * - partition
      - the reset term of the window gate's enable held at 0
      - the window's slot pointer then starts wherever the simulator leaves
        it, and any start gives the same delay; it only saves power
    * - partition
      - bit 0 of ``y_first`` held at 0 in the row flags of ``dg_pass_seq``
-     - not analysed
+     - the top's tiles start at row 0 or 6, so no run of the top's bench has
+       an odd first row. The partition's unit testbench
+       (``tests/partition/dg_diffuse_unit_tb.sv``) has a fifth tile
+       whose window starts at row 9 and column 7; it fails on this mutant
+       (16 errors) and passes on the RTL
 
 The control draws leave 4 survivors at each level (the tile-in skid replay
 and ``load_done`` conditions of ``dg_tin_rx``, a pass index bit, the loader's
