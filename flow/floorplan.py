@@ -20,8 +20,10 @@ DIE_ASPECT = 1.30
 ROW_GAP = 37.80                   # between the partition rows, 10 rows, at most 40 um
 CHANNEL_USE = 0.70                # share of the channel's vertical tracks that its wires take
 # The partition is shaped for a die of the right aspect, which needs the top's area before the
-# top is synthesized. This is the synthesized top's cell area, so that the partition's outline
-# does not follow whatever top netlist a build folder holds.
+# top is synthesized. This is the synthesized top's cell area, so that neither outline follows
+# whatever top netlist a build folder holds: both levels shape the die from it, and the top's own
+# synthesized area is only reported. (Shaped from the top's synthesis itself, the die lost 9.6 um
+# of width and 7.6 um of height when a changed partition view moved the top's area by 0.06%.)
 TOP_LOGIC_ESTIMATE = 932227.34     # um2 of top cells, from the top's synthesis of run 12
 # The partition outline is held at its size at the RTL freeze, so it is shaped from the cell area of
 # that synthesis and not from the netlist in the build folder, whose utilization is only reported.
@@ -158,11 +160,11 @@ def plan(args):
     top_srams = sum(math.prod(lef_size(name)) * count for name, count in
                     (("RM_IHPSG13_1P_512x32_c2_bm_bist", 1), ("RM_IHPSG13_1P_256x32_c2_bm_bist", 4),
                      ("RM_IHPSG13_1P_256x64_c2_bm_bist", 1)))
+    result = chip_plan(PARTITION_CELLS_AT_FREEZE + part_macros, TOP_LOGIC_ESTIMATE + top_srams, top_strip_floor())
     estimate = True
     if args.level == "dg_top":
         top_cells, top_srams_found = synthesized_area(args.top_netlist, {"dg_diffuse": (0.0, 0.0)})
         top_area, top_srams, estimate = top_cells, top_srams_found, False
-    result = chip_plan(PARTITION_CELLS_AT_FREEZE + part_macros, top_area + top_srams, top_strip_floor())
     result.update({
         "partition_cells_um2": part_cells,
         "partition_macros_um2": part_macros,
