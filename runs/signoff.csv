@@ -21,11 +21,11 @@ dg_top,core_area_um2,7.22953e+06
 dg_top,die_area_um2,7.46564e+06
 dg_top,excepted_endpoints,3770
 dg_top,exceptions,10
-dg_top,hold_slack_ns,0.079013
+dg_top,hold_slack_ns,0.074891
 dg_top,max_delays_ns,65.4
 dg_top,period_ns,8.7
 dg_top,power_mw,87.8783
-dg_top,setup_slack_ns,1.05275
+dg_top,setup_slack_ns,0.641861
 dg_top,synth_cells,41180
 dg_top,timed_endpoints,59084
 dg_top,wire_length_um,4.44233e+06
