@@ -19,8 +19,8 @@ The block's signals stay on TopMetal1 and below.
 The specification allows a static IR drop of 3% per rail. Because the drops
 of the two levels add, we give 1.5% to the top and 1.5% to the partition. The
 figures below come from the release sign-off runs (``make signoff`` in a
-clean clone of commit c4f61ce, release 1.3), static, with every supply pin shape held at
-the ideal supply.
+clean clone of commit 00df99c, release 1.3, run 17), static, with every supply pin shape
+held at the ideal supply.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,7 @@ the ideal supply.
      - ``dg_diffuse``
    * - static IR drop, VDD
      - 1.5%
-     - 0.12% (1.44 mV)
+     - 0.11% (1.35 mV)
      - 0.03% (0.34 mV)
    * - static IR drop, VSS
      - 1.5%
@@ -39,7 +39,7 @@ the ideal supply.
      - 0.02% (0.26 mV)
    * - power at the typical corner, bench workload
      -
-     - 87.9 mW, each partition counted at 14.8 mW
+     - 87.0 mW, each partition counted at 14.8 mW
      - 14.8 mW
 
 The drop in the chip's own grid up to the TopMetal2 straps is not in these
@@ -71,9 +71,11 @@ Clock insertion
 ~~~~~~~~~~~~~~~
 
 Each partition copy has its own clock tree below its ``clk`` pin, which the
-top's tree drives. Its insertion delay, from that pin to the partition's 2,422
-flip-flops, from the release build (both levels at sign-off's extraction,
-flat, without derate), over the four copies:
+top's tree drives. The tree's root buffer stands beside the pin. Its
+insertion delay, from the pin to the partition's 2,422 flip-flops and to its
+two tile-buffer SRAMs, from the release 1.3 build (both levels at sign-off's
+extraction, flat, each arrival the mean of its early and late figure, so
+without the 5% derate), over the four copies:
 
 .. list-table::
    :header-rows: 1
@@ -84,23 +86,26 @@ flat, without derate), over the four copies:
      - max
      - tile-buffer SRAM clock pins
    * - slow (1.08 V, 125 C)
-     - 1.258 to 1.274 ns
-     - 1.299 to 1.315 ns
-     - 1.330 to 1.347 ns
-     - 0.688 to 0.704 ns
+     - 1.277 to 1.301 ns
+     - 1.323 to 1.347 ns
+     - 1.359 to 1.383 ns
+     - 0.709 to 0.734 ns
    * - fast (1.32 V, -40 C)
-     - 0.544 to 0.548 ns
-     - 0.575 to 0.579 ns
-     - 0.600 to 0.604 ns
-     - 0.308 to 0.312 ns
+     - 0.562 to 0.569 ns
+     - 0.599 to 0.606 ns
+     - 0.624 to 0.631 ns
+     - 0.333 to 0.339 ns
 
-The near pair (``u_part0``, ``u_part1``) sees a slower clock edge at its pin
-(0.11 ns against 0.08 ns at slow), which makes its tree up to 16 ps longer.
+The upper figure of each range is ``u_part3``'s, whose pin sees a slower
+clock edge from the top. The partition's timing views give the same tree as
+``min_clock_tree_path`` (the SRAM branch) and ``max_clock_tree_path`` (the
+latest flip-flop) against the pin's slew: 0.687 and 1.337 ns at slow, 0.456
+and 0.876 ns at typical (1.20 V, 25 C, which has no flat run), 0.326 and
+0.618 ns at fast, at the smallest slew of their tables.
 
 The top's tree builder balances each partition pin against the latest
-flip-flop in the partition's slow view (``max_clock_tree_path``), on the
-views' own extraction, while the port budgets and flat timing count from the
-mean flip-flop at sign-off's extraction. The partitions' registers therefore
+flip-flop of the partition's slow view, while the port budgets and flat
+timing count from the mean flip-flop. The partitions' registers therefore
 arrive ahead of the top's. In release 1.2 they led by 0.165 ns at slow and
 0.068 ns at fast: 0.042 ns (0.031 ns) from the latest flip-flop against the
 mean, 0.078 ns (0.038 ns) from the flow's extraction against sign-off's, and
@@ -111,12 +116,57 @@ We tried to make up the difference by building the partition pins 0.165 ns
 late. The far pair then arrived within 4 ps of the top's registers at slow,
 but the tree builder put the near pair's pins 0.105 ns later still, so the
 worst offset only moved to the other side (0.111 ns). We therefore left the
-balance to the tree builder. In release 1.3 the partitions' registers lead
-the top's by 0.038 ns (``u_part0``) to 0.078 ns (``u_part3``) at slow, and by
-0.021 to 0.032 ns at fast. Flat timing meets every budget with these
-arrivals, but the partition views now differ from flat timing by up to 11 ps
-(optimistic) at slow, against a bound of 10 ps, with or without the late
-pins; see the verification notes.
+balance to the tree builder. In the release 1.3 build the top's mean register
+arrival is 2.333 ns at slow and 1.009 ns at fast, and each copy's is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - ``clk`` pin, slow
+     - registers, slow
+     - lead, slow
+     - ``clk`` pin, fast
+     - registers, fast
+     - lead, fast
+   * - ``u_part0``
+     - 0.945 ns
+     - 2.268 ns
+     - 0.065 ns
+     - 0.402 ns
+     - 1.001 ns
+     - 0.008 ns
+   * - ``u_part1``
+     - 0.952 ns
+     - 2.275 ns
+     - 0.058 ns
+     - 0.399 ns
+     - 0.998 ns
+     - 0.011 ns
+   * - ``u_part2``
+     - 0.919 ns
+     - 2.242 ns
+     - 0.091 ns
+     - 0.369 ns
+     - 0.968 ns
+     - 0.041 ns
+   * - ``u_part3``
+     - 0.788 ns
+     - 2.135 ns
+     - 0.198 ns
+     - 0.320 ns
+     - 0.927 ns
+     - 0.083 ns
+
+The four copies' trees are equal within 24 ps, so the spread of the leads
+comes from the top's tree: it brings the clock to ``u_part3``'s pin 0.16 ns
+before the near pair's at slow. The top's tree is built with a skew bound of
+0.15 ns, which the tree builder may spend on timing (Tools, section
+Place and route), and the pins' spread is about that; we have not found
+which paths it spent it on. Flat timing meets every budget with these arrivals; the least margin of a link input is
+0.935 ns at ``u_part3`` (4.565 of 5.5 ns at slow), whose inputs come from a
+top register clocked later than its own. Flat timing's comparison of the
+partition views agrees within 3 ps on every arc (verification notes).
 
 The four-state reset run passes in the release build in both orders of
 release. From just after power-up it holds both resets low for the minimum of

@@ -382,7 +382,8 @@ window's shift of 1,472 flip-flops per step. We therefore gate the clock of ever
 group that holds for most of the run, and change the storage of the row window. The SRAMs' use
 is unchanged, apart from the tile buffers' read-data registers.
 
-Release 1.3 draws 87.9 mW on that run (run record "Release 1.3: power recovery").
+Release 1.3 draws 87.0 mW on that run in its release build, run 17 (run record "Release 1.3:
+power recovery").
 
 Clock gating follows these rules at both levels:
 

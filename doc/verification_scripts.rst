@@ -350,12 +350,18 @@ optimistic on the setup arcs of inputs whose port nets ran up to 900 um
 inside the partition (release 1.1 record, section Partition views), because a
 view models such a net as driven from an ideal source. With every port buffer
 at its pin and the link registers beside them, the views agree with flat
-timing within 2 ps on every arc (release 1.2 record). With the release 1.3
-clock gates the trial build's views are up to 11 ps optimistic at slow on two
-arcs (early clock to output at ``u_part0/scan_out[2]``, setup at
-``u_part1/tout_ready``) and up to 15 ps pessimistic, and within 4 ps at fast,
-so the check fails and ``signoff/pending`` lists it. Building the partition
-clock pins 0.165 ns late gave 12 ps. We have not found the cause. ``rst_n`` is left out:
+timing within 2 ps on every arc (release 1.2 record). The first release 1.3
+build's views were up to 11 ps optimistic at slow on two arcs (early clock to
+output at ``u_part0/scan_out[2]``, setup at ``u_part1/tout_ready``) and up to
+15 ps pessimistic: the clock reached every arc of the view 6 to 15 ps late, since the
+partition's clock tree had put its root buffer 0.53 mm from the ``clk`` port.
+The view holds that wire's 0.06 pF as the pin's own capacitance, lumped, where
+flat timing sees it behind the wire's resistance, so the top's driver of the
+pin was 8 ps slower against the view. The flow now moves a clock port's root
+buffer beside the port after the tree is built (``flow/post_cts.tcl``), which
+takes the pin's capacitance from 0.083 to 0.018 pF. In the release 1.3
+build (run 17) every arc of both views then agreed with flat timing within
+1 ps optimistic and 3 ps pessimistic. ``rst_n`` is left out:
 both levels bound it by ``set_max_delay`` with clock latency ignored, which a
 view's check against its clock pin cannot carry, so its paths are judged in
 the flat sessions alone. The table gives the worst optimistic and pessimistic
@@ -741,12 +747,12 @@ cycles in frame 2, the first with D[prev] reads, which is over the 4,000-cycle
 limit per tile. The SRAM models are functional with no timing, so these
 figures are cycle counts only.
 
-Flat timing of the release 1.2 build (``make signoff`` in a clean clone of
-commit dbe96f2), with sign-off's extraction of each level at each corner, gave
-these figures. Every slack and every partition budget was met in both modes at
-both corners, with every loaded driver annotated and every SPEF name linked.
-Each level's worst flat slack stands beside that level's sign-off figure from
-the same run. All figures are in ns.
+Flat timing of the release 1.3 build (run 17, ``make signoff`` in a clean
+clone of the release commit), with sign-off's extraction of each level at each
+corner, gave these figures. Every slack and every partition budget was met in
+both modes at both corners, with every loaded driver annotated and every SPEF
+name linked. Each level's worst flat slack stands beside that level's
+sign-off figure from the same run. All figures are in ns.
 
 .. list-table::
    :header-rows: 1
@@ -757,55 +763,59 @@ the same run. All figures are in ns.
      - Flat, ``dg_diffuse``
      - Sign-off, ``dg_diffuse``
    * - setup, func, slow
-     - 1.435
-     - 1.435
-     - 1.145
-     - 1.146
+     - 0.641
+     - 0.642
+     - 1.098
+     - 1.098
    * - setup, func, fast
-     - 3.116
-     - 3.087
-     - 5.467
-     - 2.679
+     - 3.025
+     - 3.009
+     - 5.474
+     - 2.669
    * - setup, shift, slow
-     - 2.325
-     - 2.326
-     - 29.234
-     - 2.760
+     - 5.223
+     - 5.223
+     - 28.968
+     - 4.154
    * - setup, shift, fast
-     - 6.236
-     - 6.236
-     - 30.787
-     - 6.279
+     - 7.522
+     - 7.522
+     - 30.737
+     - 6.875
    * - hold, func, slow
-     - 0.132
-     - 0.195
-     - 0.228
-     - 0.226
+     - 0.140
+     - 0.182
+     - 0.202
+     - 0.202
    * - hold, func, fast
-     - 0.064
-     - 0.064
-     - 0.078
-     - 0.064
+     - 0.075
+     - 0.075
+     - 0.046
+     - 0.046
    * - hold, shift, slow
-     - 0.132
-     - 0.197
-     - 0.377
-     - 0.226
+     - 0.140
+     - 0.182
+     - 0.345
+     - 0.207
    * - hold, shift, fast
      - 0.075
-     - 0.086
-     - 0.120
-     - 0.064
+     - 0.075
+     - 0.082
+     - 0.067
 
 Sign-off's figures are its worst setup and hold slack of each mode and
 corner, which count recovery, removal and output checks too. Where both runs
 bind on the same path, flat and sign-off agree to 1 ps. Where the partition's
 flat slack is larger, its sign-off binds at a port, against a budget or the
 reset's 8.7 ns bound, while flat timing reads the top's real arrivals. The
-top's flat hold binds on an input port (``axi_rdata[81]`` into
-``u_axi_master`` at slow, ``axi_rdata[87]`` at fast), whose delay counts from
-the SDC's mean clock arrival. Flat timing counts the partitions' registers
-into that mean (0.931 against 0.959 ns at fast), which moves the port paths. In release 1.0
+top's flat hold at slow binds on an input port (``vid_data[45]`` into
+``u_video_in``), whose delay counts from the SDC's mean clock arrival. Flat
+timing counts the partitions' registers into that mean (2.289 against
+2.333 ns at slow), which moves the port paths. The mean also counts the
+SRAMs' clock pins (6 at the top, 2 in each copy), which the script means to
+leave out but does not, since the timer gives them no macro property; they
+move the means by under 1 ps. The partition's flat hold at fast binds inside
+``u_part3``, on a write into a tile-buffer SRAM (0.046 ns in both runs). In release 1.0
 the top's functional setup at slow read 1.099 ns flat against 1.324 ns in
 sign-off, because the partition's slow view, written from the flow's nominal
 extraction, gave the clock-to-``scan_out`` arc 0.225 ns short. The views are

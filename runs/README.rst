@@ -477,6 +477,60 @@ Runs
      - 20
      - 0
      - 5,953,959
+   * - 17, release 1.3
+     - dg_diffuse
+     - placed
+     - +1.052
+     - 0.000
+     - -0.636
+     - 0.099
+     - not routed
+     - 602,330
+   * - 17, release 1.3
+     - dg_diffuse
+     - clock tree
+     - +0.982
+     - 0.000
+     - +0.100
+     - not routed
+     - not routed
+     - 615,292
+   * - 17, release 1.3
+     - dg_diffuse
+     - routed
+     - +1.146
+     - 0.000
+     - +0.057
+     - 2
+     - 0
+     - 616,633
+   * - 17, release 1.3
+     - dg_top
+     - placed
+     - +0.873
+     - 0.000
+     - -0.727
+     - 0.099
+     - not routed
+     - 5,896,015
+   * - 17, release 1.3
+     - dg_top
+     - clock tree
+     - +0.795
+     - 0.000
+     - +0.100
+     - not routed
+     - not routed
+     - 5,942,474
+   * - 17, release 1.3
+     - dg_top
+     - routed
+     - +0.868
+     - 0.000
+     - +0.069
+     - 8
+     - 0
+     - 5,954,473
 
 A checked run passed ``make LEVEL-check`` (floorplan and layout checks). From run 6 on, each
 partition placement was also proved equal to its RTL with ``make diffuse-equivalence``.
@@ -491,8 +545,13 @@ port buffers at its pins, its tile-in pins first and one more VSS strap, and the
 partition views. Its placed top misses by 0.537 ns with ideal clocks on seven bits of
 ``u_tile_writer.stage_difference[2]``, which the repair after the clock tree clears. Run 16 is
 the release 1.3 build, from a clean clone of commit c4f61ce: both levels were built again from
-the RTL with the clock gates and the row window's slots, on unchanged floorplans. Run 10's routed timing is sign-off's, since the flow's own final report stopped at the
-shorts of that layout. Run 12's is the flow's final report on extracted wires. Overflow is
+the RTL with the clock gates and the row window's slots, on unchanged floorplans. Run 17 is the
+release 1.3 build of the release commit 00df99c, also from a clean clone. The flow now moves each
+clock port's root buffer beside its port after the tree is built, and the top's die is shaped
+from the frozen top cell area, so both levels were routed again on the same outlines. The
+routed top's setup slack in the flow's report fell from +1.184 to +0.868 ns, on a path from
+``u_regs.tile_lines`` into ``u_tile_writer.stage_difference``. Run 10's routed timing is
+sign-off's, since the flow's own final report stopped at the shorts of that layout. Run 12's is the flow's final report on extracted wires. Overflow is
 the final overflow of global placement, and for routed stages the tracks over the adjusted
 capacity at the end of global routing. DRC counts the detailed router's markers. Area is the
 design area that the stage's report gives, macros and partitions included (56% of the partition
@@ -510,7 +569,7 @@ and 82% of the top at placement). Runs that decided something have their own rec
 - *Release 1.1* (run 14)
 - *Release 1.2* (run 15)
 - *Power breakdown of release 1.2* (run 15's design)
-- *Release 1.3: power recovery* (run 16)
+- *Release 1.3: power recovery* (runs 16 and 17)
 
 Cell counts
 -----------
@@ -545,9 +604,9 @@ The release build's counts, as sign-off counts them, are in its record.
 Pictures
 --------
 
-``dg_diffuse_place.png`` and ``dg_top_place.png`` show the placed layouts of run 16 (release 1.3),
+``dg_diffuse_place.png`` and ``dg_top_place.png`` show the placed layouts of run 17 (release 1.3),
 cells, macros and pins without the supply grid. ``dg_diffuse_route.png`` and
-``dg_top_route.png`` show the routed partition and top of run 16, release 1.3, signal wires
+``dg_top_route.png`` show the routed partition and top of run 17, release 1.3, signal wires
 included.
 They are the flow's ``3_place.png`` and ``6_final.png``, scaled to 700 and 1,000 pixels wide with
 32 and 64 colours.

@@ -9,30 +9,29 @@ level is `dg_top`; the partition is `dg_diffuse`, placed four times.
 
 ![Routed top level](runs/dg_top_route.png)
 
-**Status: release 1.3, not signed off.** Release 1.3 is commit c4f61ce and
-draws 87.9 mW at the typical corner on the testbench's workload run, against
+**Status: release 1.3, signed off.** Release 1.3 is commit 00df99c and
+draws 87.0 mW at the typical corner on the testbench's workload run, against
 131.5 mW in release 1.2 and a goal of 105.2 mW (`runs/2026-12-24-release-1.3.rst`).
 `make signoff` in a clean clone of that commit, with an empty build folder,
-built both levels and ran both sign-offs:
+built both levels, ran both sign-offs and every own check, and exited 0:
 
 - `dg_diffuse`: SIGNOFF PASS, 30 checks, and SIGNOFF PASS with
   `signoff run --release` on the same layouts.
-- `dg_top`: SIGNOFF PASS, 31 checks. The mutant bar is now met (28 of 30).
+- `dg_top`: SIGNOFF PASS, 31 checks, the mutant bar included (28 of 30).
 
-`make signoff` then stopped at its first own check, flat timing, whose
-comparison of the partition views fails: two boundary arcs are 11 ps
-optimistic at slow against a bound of 10 ps (release 1.2: within 2 ps).
-`signoff/pending` lists it, so the design is not signed off. Flat timing
-itself meets every budget. `make -k own-checks` ran the other own checks; the
-release record gives their results. The testbench also simulates about 26%
-more instructions than in release 1.2 because of the clock gates, against
-the aim that it should not slow down.
+`make` then wrote and read back the hand-off set. `signoff/pending` is
+empty. One aim is missed: the testbench simulates about 26% more
+instructions than in release 1.2 because of the clock gates, where it should
+not have slowed down. The top's setup slack at slow, 0.642 ns, is 0.41 ns
+smaller than in the first release 1.3 build, after the top was placed again;
+setup is met (release record). The top had no `signoff run --release`.
 
 **RTL freeze.** The RTL was frozen at commit 47e3b9f. One change followed,
 commit ded4fd2, which makes both histograms drop a sample held in the cycle
 that starts a clear. The testbench run `drops` fails without it. Release 1.3
 adds clock gates and the row window's storage change for power (plan,
-section Power). The outline
+section Power), and a flow step that moves each clock port's root buffer
+beside its port. The outline
 that 52% partition utilization and the floorplan give is held as the
 specification's goal at both levels, and the release keeps it:
 
@@ -43,17 +42,17 @@ specification's goal at both levels, and the release keeps it:
 
 ## Targets and results
 
-Each figure comes from the release run of commit c4f61ce and names the check
+Each figure comes from the release run of commit 00df99c and names the check
 or script that gave it (the run table is `runs/README.rst`).
 
 | Target | Required | Measured | From |
 |---|---|---|---|
-| Power, typical corner, bench workload | at most 105.2 mW | 87.9 mW (partition 14.8 mW, counted four times) | sign-off power |
-| Core clock 8.7 ns, setup at slow (1.08 V, 125 C), both modes, 5% OCV | met | partition +1.088 ns; top +1.053 ns | sign-off slack |
-| Hold at slow and fast, both modes | met | partition +0.048 ns; top +0.079 ns | sign-off slack |
-| Flat timing of both levels at sign-off's extraction, both modes and corners, partition budgets at all four placements | met | setup +1.052 ns (func), +3.297 ns (shift); hold +0.048 ns; link inputs 4.249 of 5.5 ns (`u_part2`); views up to 11 ps optimistic against flat at slow (bound 10 ps) **(missed)** | `make flat-timing` |
+| Power, typical corner, bench workload | at most 105.2 mW | 87.0 mW (partition 14.8 mW, counted four times) | sign-off power |
+| Core clock 8.7 ns, setup at slow (1.08 V, 125 C), both modes, 5% OCV | met | partition +1.098 ns; top +0.642 ns | sign-off slack |
+| Hold at slow and fast, both modes | met | partition +0.046 ns; top +0.075 ns | sign-off slack |
+| Flat timing of both levels at sign-off's extraction, both modes and corners, partition budgets at all four placements | met | setup +0.641 ns (func), +5.223 ns (shift); hold +0.046 ns; link inputs 4.565 of 5.5 ns (`u_part3`); views within 1 ps optimistic and 3 ps pessimistic of flat (bound 10 ps) | `make flat-timing` |
 | Partition cells | about 16,000 | 16,573 synthesized (16,000 without buffers and ties), four lanes | sign-off size |
-| Top cells | about 15,000 | 41,180 synthesized (39,667 without buffers and ties); the plan gives the size by unit | sign-off size |
+| Top cells | about 15,000 | 41,288 synthesized (39,880 without buffers and ties); the plan gives the size by unit | sign-off size |
 | Partition utilization | 52% at sizing | 52.5% of the core at synthesis, outline held | `scripts/check_floorplan.py` |
 | Outline | 1.3 : 1, held since the RTL freeze | 3,115.2 x 2,396.52 um (1.300 : 1) | sign-off goals |
 | Tile residency, bench workload | at most 4,000 cycles | 3,950 | testbench run `workload` |
@@ -65,8 +64,8 @@ or script that gave it (the run table is `runs/README.rst`).
 | Four-state reset run | no unknown control output | passes, both orders of release | `make xcheck` |
 | Pass-through register stages | exactly two on all 272 bits | two on every bit of the routed top | `make passthrough` |
 | Scan chains | at most 1,000 flops, every chain shifts | 32 top chains of at most 808 flops, 3 partition chains | `make scan-shift` |
-| Clock skew at the registers, SRAM branch lead | within 0.35 ns; 0.4 to 0.8 ns | partition 0.078 ns, 0.61 ns; top 0.134 ns, 0.57 to 0.65 ns | `make clock-report` |
-| Static IR drop | 1.5% per level | partition 0.03%; top 0.12% | sign-off ir |
+| Clock skew at the registers, SRAM branch lead | within 0.35 ns; 0.4 to 0.8 ns | partition 0.080 ns, 0.61 ns; top 0.209 ns, 0.57 to 0.66 ns | `make clock-report` |
+| Static IR drop | 1.5% per level | partition 0.03%; top 0.11% | sign-off ir |
 | DRC and LVS | clean | partition and top clean (no violation, LVS matched) | sign-off drc, lvs |
 | Antennas across the partition edge | no marker | none in 31 rules | `make antenna-strict` |
 
