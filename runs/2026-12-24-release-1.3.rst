@@ -206,10 +206,13 @@ b2d6594 build.
    LINK_MONITOR_PROBE PASS
 
 ``signoff run signoff/dg_diffuse.toml --release -j 4`` on the same layouts then gave SIGNOFF
-PASS; the top had no ``--release`` run. ``make`` found every stage up to date, and wrote and
+PASS. ``make`` found every stage up to date, and wrote and
 read back the 28-file hand-off set (``HANDOFF PASS``). ``make power-breakdown`` gave the tables
 at the top of this record. CI (``.ci/run`` with an empty home folder) passed on a clean clone of
-00df99c in 23 minutes.
+00df99c in 23 minutes. Last, ``signoff run signoff/dg_top.toml --release -j 4`` on the same
+layouts gave ``SIGNOFF PASS dg_top: 31 passed; not applicable: frozen, rebuilt, faults`` in
+56 minutes, every figure within 2% of ``runs/signoff.csv``; no earlier release of the top had
+passed with ``--release``.
 
 Run 16, commit c4f61ce
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -17,14 +17,16 @@ built both levels, ran both sign-offs and every own check, and exited 0:
 
 - `dg_diffuse`: SIGNOFF PASS, 30 checks, and SIGNOFF PASS with
   `signoff run --release` on the same layouts.
-- `dg_top`: SIGNOFF PASS, 31 checks, the mutant bar included (28 of 30).
+- `dg_top`: SIGNOFF PASS, 31 checks, the mutant bar included (28 of 30),
+  and SIGNOFF PASS with `signoff run --release`, run by hand on the same
+  layouts after `make signoff`.
 
 `make` then wrote and read back the hand-off set. `signoff/pending` is
 empty. One aim is missed: the testbench simulates about 26% more
 instructions than in release 1.2 because of the clock gates, where it should
 not have slowed down. The top's setup slack at slow, 0.642 ns, is 0.41 ns
 smaller than in the first release 1.3 build, after the top was placed again;
-setup is met (release record). The top had no `signoff run --release`.
+setup is met (release record).
 
 **RTL freeze.** The RTL was frozen at commit 47e3b9f. One change followed,
 commit ded4fd2, which makes both histograms drop a sample held in the cycle
