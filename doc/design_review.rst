@@ -263,3 +263,67 @@ residency go. The change was not built in release 1.3, because of Q1.
      - low
      - Reworded in the plan draft.
      - not built
+
+Depth limits of release 1.4
+---------------------------
+
+The programmable depth range of release 1.4 (the plan's section on depth limits)
+was reviewed in the same way, by a reviewer who had only the requirements and
+the changed plan. The cases worked through were host writes in each cycle around
+an accepted ``vid_sof`` and around the tile-phase start, a scene change with
+limits set, MIN equal to MAX, MIN above MAX, the first frame after reset and
+after a change of limits, resets in mid-frame and mid tile phase, scan, the
+limit's place in the writer and its timing, and the cost. The limit arithmetic,
+the reset value, MIN equal to MAX, the place in the writer with about 4.9 ns of
+slack on the plan's figures, the sweep-change argument, both resets and the
+chain length held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 7 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The blend's stated properties break under a limit. In a scene-change frame with x = 100 and MIN = 500, D holds 32,000, not ``x << 6``. In the first frame after MIN goes from 0 to 500, with D[prev] = 6,400 and x = 100, ``y`` is 32,000, far beyond ``x << 6``. A check written from the release 1.3 wording fails on correct hardware.
+     - medium
+     - The specification states the range properties for the blend before the limit, and that the stored state is the limited one, in the scene-change frame too.
+     - testbench run ``limits`` (scene-change frame and frames after each change of limits, bit-exact planes); model tests of the limit
+   * - D2
+     - Nothing says when a written limit first shows. A write just after an accepted ``vid_sof`` first shows in a map that completes about 2.7 frame times later, and tightening acts in one frame while relaxing converges at the blend's rate.
+     - medium
+     - The specification says that a write applies from the next accepted frame, which is the third map completed after the write at the latest, and that a relaxed limit is followed at the blend's rate unless a scene change comes with it.
+     - testbench run ``limits`` (a write while a frame is received changes only the next accepted frame)
+   * - D3
+     - The plan does not order the tile-phase start against the next accepted ``vid_sof``. If the frame copy took frame N+1's limits a cycle before frame N's tile copy was taken, frame N would use limits written after it was accepted.
+     - medium
+     - No fault in the design: the scene analysis becomes ready for the next frame in the cycle of ``tile_start``, and acceptance is registered a cycle later, so the tile copy is always taken first. The plan and the specification now state the order.
+     - the plan's section on depth limits; not tested cycle by cycle, since the top testbench cannot see ``tile_start``
+   * - D4
+     - The outcome of a host write in the same core cycle as an accepted ``vid_sof`` is unstated.
+     - low
+     - The specification gives it: the write applies to that frame only if it reaches the register before the cycle of acceptance, a transfer answered before ``vid_sof`` always does, and one still in wait states may apply to either frame.
+     - not tested at cycle level; testbench run ``limits`` covers a write well inside a frame
+   * - D5
+     - MIN above MAX has two readings (600 or 400 for MIN 600, MAX 400), and a driver that moves the window field by field passes through a crossed window.
+     - low
+     - The specification gives the order (raised to MIN, then lowered to MAX, so every sample becomes ``64 MAX + 63``) and asks for both fields in one write.
+     - testbench run ``limits`` (MIN above MAX frame); unit testbench of the tile writer
+   * - D6
+     - "Every existing test vector stays as it is" is false: ``ID`` changes and 0x048 no longer reads zero.
+     - low
+     - The plan now says that every depth, luma and histogram vector stays, and the verification notes list the two register checks that change.
+     - register access test of the testbench runs ``reset_min`` and ``run_enable``; ``make eco-check`` (every earlier case folder from the changed model, byte for byte)
+   * - D7
+     - The plan shows no cell headroom for the change under the 45,000-cell size check.
+     - low
+     - The plan gives release 1.3's 39,880 cells without buffers and ties, and says that the change is paid from that headroom.
+     - sign-off size check of the changed top
+   * - D8
+     - The ECO steps give no clock for the sixty new flip-flops on the register block's gated clock, whose tree is routed and balanced.
+     - low
+     - Each new flip-flop joins its own leaf of that clock, one with room below the fan-out limit, and is placed among that leaf's registers, so no clock cell is added.
+     - sign-off clock, slack and frozen checks of the changed top; scan flush of the changed top

@@ -772,3 +772,124 @@ The top does not repair the input links to the far pair, because the
 partition's view shows slack there. The 5.5 ns budget therefore holds only by
 measurement, and flat timing across both levels must confirm it after every
 route of the top.
+
+Depth limits (release 1.4)
+--------------------------
+
+The display engine asks for a programmable depth range, for viewing comfort.
+Release 1.3 is frozen and signed off, so the change is made as an ECO on its
+routed top. The partition does not change. The register, its field layout and
+what software sees are in the interface specification as patched for release
+1.4; this section gives where the change sits in the design and its cost.
+
+- ``DEPTH_LIMITS`` at 0x048 holds MIN [9:0] and MAX [25:16], RW, reset
+  0x03FF0000. It is a frame setting like ALPHA: ``dg_regs`` copies it into a
+  frame copy at the accepted ``vid_sof`` and into a tile copy when that frame's
+  tile phase starts. All three sit on the register block's gated clock and use
+  the load conditions of the existing settings (the address decode of a host
+  write, ``frame_accepted`` and ``tile_start``).
+- ``ID`` reads 0x44470101. Only bit 0 of the read multiplexer changes.
+- In sweep 2 every state ``y`` written to plane D is limited to
+  ``[64 MIN, 64 MAX + 63]``: first raised to ``64 MIN``, then lowered to
+  ``64 MAX + 63``. With MIN above MAX every sample is therefore ``64 MAX + 63``.
+  The limit is compared on the upper ten bits of ``y`` only, so each sample
+  needs two 10-bit comparisons and a 16-bit choice of three values. Planes W0
+  and W1 are not limited, and the scene-change frame is.
+
+At the reset value (MIN 0, MAX 1023) the limit passes every ``y``, so the block
+computes exactly what release 1.3 computes, and every depth, luma and histogram
+vector of the existing test cases stays as it is. Two register checks of the
+testbench change: ``ID`` and the offset 0x048, which release 1.3 leaves
+unlisted.
+
+A host write reaches the frame copy only if its register write lands in a cycle
+before the frame's acceptance, and the tile copy is loaded at the tile-phase
+start. The scene analysis raises its ready for the next frame in the same cycle
+as ``tile_start``, and acceptance is registered a cycle later, so a frame's tile
+copy is always taken before the next frame's settings replace the frame copy.
+A written limit therefore shows first in the map of the next accepted frame,
+which is the third map that completes after the write at the latest.
+
+Place in the writer
+~~~~~~~~~~~~~~~~~~~
+
+The writer's blend stage (``stage_depth``, ``stage_difference``) feeds the
+multiplier tree, whose result is registered in ``top_high``, the upper half of
+the write buffer's top entry. From there each half moves into ``top_low`` and
+then the whole beat into the next buffer entry. The limit is placed on
+``top_high``'s output, ahead of both of those loads, and not ahead of
+``top_high``:
+
+- The top's worst path in release 1.3 ends at ``stage_difference`` (+0.642 ns
+  at the slow corner, run 17), and the multiplier behind it fills most of the
+  next cycle. A limit in front of ``top_high`` would add about 3 ns to that
+  stage.
+- Behind ``top_high`` the path is a register output, a comparison of ten bits
+  and two levels of choice into ``top_low`` and the buffer entry. At the slow
+  corner that is about 0.4 ns clock-to-output, 2.5 ns for the comparison and
+  0.6 ns for the choice, against the 8.7 ns period less 0.26 ns uncertainty,
+  so it has about 5 ns of slack. The tile copy of the limits changes only at
+  the tile-phase start, so its paths into the comparison are as short.
+- The buffer's latency and the tile residency do not change, and ``top_high``
+  itself keeps the unlimited value that its scan chain shifts.
+
+The limit applies while the writer's sweep is 2. The sweep changes only at the
+sweep barrier, after every write of the sweep before has been answered, so no
+beat of sweep 1 is in the buffer when the limit comes on.
+
+Size of the change
+~~~~~~~~~~~~~~~~~~
+
+Estimated from the structure above, in the kit's cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+   * - ``DEPTH_LIMITS`` and its two copies: 60 scan flip-flops and 60 load
+       multiplexers
+     - 120
+   * - address decode of 0x048 and the write enable
+     - 8
+   * - read multiplexer: 20 data bits and ``ID`` bit 0
+     - 45
+   * - limit of four samples: two 10-bit comparisons and 16 bits of choice
+       each
+     - 350
+   * - MIN above MAX and the sweep-2 enable, shared by the four samples
+     - 35
+   * - total
+     - 560
+
+The ECO's own sign-off allows at most twice this, 1,120 cells, which leaves
+room for the buffers that split wide enables and for hold repair. Release 1.3's
+top has 39,880 cells without buffers and ties (run 17) against the size check's
+45,000, so the change is paid from that headroom and no saving is made for it.
+
+The sixty new flip-flops need no clock cell. The register block's gated clock
+ends in 150 leaves, and 146 of them drive fewer than the eight registers that
+the kit's fan-out limit allows. Each new flip-flop joins the nearest leaf with
+room, so the tree's cells and places stay as they are and only its sinks
+change. Scan enable and reset come from the nearest existing nets of their kind
+in the same way. The new flip-flops join a core-clock chain between two register
+block flip-flops, which keeps that chain far below 1,000.
+
+How the ECO is made
+~~~~~~~~~~~~~~~~~~~
+
+- The RTL, model, testbench and specification changes are one patch under
+  ``eco/``, which ``make`` applies to a copy of the tree. The release 1.3 tree
+  is not changed, so its databases rebuild byte for byte.
+- The changed copy is synthesized with the release 1.3 settings. Its netlist
+  is the reference for the ECO's equivalence check.
+- A Tcl script on the routed release 1.3 top adds the new cells by query,
+  names the new flip-flops as synthesis names them, scan-replaces them and
+  joins them to a core-clock chain beside ``u_regs``. Existing cells are locked
+  while the new ones are placed and legalized. Global routing is incremental,
+  the wires of every net whose pins changed are removed, and detailed routing,
+  fill and the supply connections follow. Timing is judged and repaired on the
+  sign-off extraction of each corner.
+- The ECO's sign-off configuration has the same limits as the top, a frozen
+  table whose start is the release 1.3 top, and goals on power (105.2 mW), on
+  cells added (1,120) and on cells moved (none).
