@@ -144,10 +144,10 @@ def spef_header(path, design):
     return f"C {fields['*C_UNIT']}, R {fields['*R_UNIT']}"
 
 
-def signoff_inputs(folder):
+def signoff_inputs(folder, runs, layouts):
     inputs = {}
     for design in LEVELS:
-        level = os.path.join(folder, design)
+        level = os.path.join(folder, runs[design])
         report = os.path.join(level, "report.json")
         netlist = os.path.join(level, "layout", "final.v")
         spefs = {corner: os.path.join(level, "parasitics", name + ".spef") for corner, name in EXTRACTIONS.items()}
@@ -160,7 +160,7 @@ def signoff_inputs(folder):
         inputs[design] = {"read": read, "netlist": netlist, "spef": spefs, "units": units}
 
     for design in LEVELS:
-        layout = f"build/{design}/final.def"
+        layout = layouts[design]
         if layout not in inputs[design]["read"]:
             raise RuntimeError(f"the sign-off run of {design} names no {layout}")
         if not os.path.isfile(os.path.join(ROOT, layout)):
@@ -292,6 +292,9 @@ def main():
                         help="folder of both levels' sign-off runs, each in a folder of its name")
     parser.add_argument("--budgets", default=os.path.join(ROOT, "constraints", PARTITION + ".{mode}.sdc"),
                         help="the partition's SDC of each mode, {mode} standing for its name")
+    parser.add_argument("--top-run", default=TOP, help="the top's sign-off run, a folder under --signoff")
+    parser.add_argument("--top-layout", default=f"build/{TOP}/final.def",
+                        help="the top's routed DEF that its sign-off run read, from the project's root")
     parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
     faults = []
@@ -306,7 +309,8 @@ def main():
     try:
         modes = {mode: read_budgets(arguments.budgets.format(mode=mode), arguments.build) for mode in MODES}
         libraries = {corner: liberty(corner) for corner in CORNERS}
-        inputs = signoff_inputs(arguments.signoff)
+        inputs = signoff_inputs(arguments.signoff, {PARTITION: PARTITION, TOP: arguments.top_run},
+                                {PARTITION: f"build/{PARTITION}/final.def", TOP: arguments.top_layout})
         views = partition_views(inputs)
         runs = [(mode, corner) for mode in MODES for corner in CORNERS]
         view_runs = [("func", corner) for corner in CORNERS]

@@ -87,13 +87,14 @@ foreach side {max min} {
 
 # REGISTER CLOCK ARRIVAL
 # Each register counts midway between its early and late clock arrival, as the SDC's own mean
-# does. Macros, latches and cells that drive a clock are no registers here.
+# does. Macros, memories, latches and cells that drive a clock are no registers here. The
+# SRAMs are not macros to the timer, so they are left out by their memory property.
 set clock clk
 puts $figures [join [list period $clock [get_property [get_clocks $clock] period]] \t]
 set arrivals {}
 foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
-  if {[get_property $cell is_macro]} continue
+  if {[get_property $cell is_macro] || [get_property $cell is_memory]} continue
   set outputs [get_pins -of_objects $cell -filter "direction == output"]
   if {1 in [lmap output $outputs { get_property $output is_clock }]} continue
   set early [get_property $pin arrival_min_rise]
