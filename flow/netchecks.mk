@@ -2,10 +2,11 @@
 # These read the layouts already in build/ and build nothing upstream, so a missing input fails.
 # TOP_STAGE=3_place checks the placed top, whose netlist is written here from its database.
 PYTHON ?= python3
-NETCHECKS_BUILD = $(PROJECT_ROOT)/build/netchecks
+NETCHECKS_BUILD ?= $(PROJECT_ROOT)/build/netchecks
 DIFFUSE_FINAL = $(PROJECT_ROOT)/build/dg_diffuse/results/ihp-sg13g2/dg_diffuse/base/6_final
-TOP_RESULTS = $(PROJECT_ROOT)/build/dg_top/results/ihp-sg13g2/dg_top/base
+TOP_RESULTS ?= $(PROJECT_ROOT)/build/dg_top/results/ihp-sg13g2/dg_top/base
 TOP_STAGE ?= 6_final
+TOP_GDS ?= $(PROJECT_ROOT)/build/dg_top/final.gds
 TOP_NETLIST = $(if $(filter 6_final,$(TOP_STAGE)),$(TOP_RESULTS)/6_final.v,$(NETCHECKS_BUILD)/dg_top_$(TOP_STAGE).v)
 
 .PHONY: scan-shift passthrough clock-report antenna-strict
@@ -34,5 +35,5 @@ clock-report:
 # nets across their edges are judged whole. One and four threads gave the same markers on the
 # test cases and on the routed top.
 antenna-strict:
-	$(PYTHON) $(PROJECT_ROOT)/scripts/antenna_strict.py $(PROJECT_ROOT)/build/dg_top/final.gds --topcell dg_top \
+	$(PYTHON) $(PROJECT_ROOT)/scripts/antenna_strict.py $(TOP_GDS) --topcell dg_top \
 	  --require-cell dg_diffuse --threads 4 --build $(NETCHECKS_BUILD)/antenna_strict

@@ -28,10 +28,11 @@ def fail(message):
 # The SPEF of each corner is the sign-off run's own extraction of the level, so the hand-off
 # parasitics are the ones that its slack was read with.
 
-def sources(build, level):
-    views = os.path.join(build, level, "views")
+def sources(build, level, layout=None, run=None):
+    layout = layout or os.path.join(build, level)
+    views = os.path.join(layout, "views")
     files = {
-        f"{level}.gds": os.path.join(build, level, "final.gds"),
+        f"{level}.gds": os.path.join(layout, "final.gds"),
         f"{level}.lef": os.path.join(views, f"{level}.lef"),
         f"{level}.v": os.path.join(views, f"{level}.v"),
         "floorplan.json": os.path.join(build, level, "floorplan", "floorplan.json"),
@@ -39,7 +40,7 @@ def sources(build, level):
     }
     for corner in CORNERS:
         files[f"{level}_{corner}.lib"] = os.path.join(views, f"{level}_{corner}.lib")
-        extracted = glob.glob(os.path.join(build, "signoff", level, "parasitics", f"{corner}_*.spef"))
+        extracted = glob.glob(os.path.join(build, "signoff", run or level, "parasitics", f"{corner}_*.spef"))
         if len(extracted) != 1:
             fail(f"{level}: expected one {corner} SPEF from the sign-off run, found {len(extracted)}")
         files[f"{level}_{corner}.spef"] = extracted[0]
@@ -215,7 +216,10 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--tool", required=True)
+    parser.add_argument("--top-layout", help="folder of the top's final GDS and views, if not the level's own")
+    parser.add_argument("--top-run", help="the top's sign-off run, if not named after the level")
     arguments = parser.parse_args()
+    chosen = {"dg_top": (arguments.top_layout, arguments.top_run)}
 
     shutil.rmtree(arguments.out, ignore_errors=True)
     manifest = []
@@ -225,13 +229,14 @@ def main():
     for level in LEVELS:
         folder = os.path.join(arguments.out, level)
         os.makedirs(os.path.join(folder, "constraints"))
-        for name, source in sources(arguments.build, level).items():
+        level_sources = sources(arguments.build, level, *chosen.get(level, (None, None)))
+        for name, source in level_sources.items():
             if not os.path.isfile(source):
                 fail(f"{level}: missing {source}")
             target = os.path.join(folder, name)
             shutil.copyfile(source, target)
         readback.extend(handoff_constraints(arguments.tool, folder, work, level))
-        for name in sources(arguments.build, level):
+        for name in level_sources:
             target = os.path.join(folder, name)
             digest = hashlib.sha256(open(target, "rb").read()).hexdigest()
             manifest.append(f"{level}/{name}\t{os.path.getsize(target)}\t{digest}")
