@@ -238,9 +238,27 @@ Host software
 
 After a core reset the block accepts no frame and issues no memory access
 until ``CTRL.RUN`` is set. Before setting it the host writes the six plane
-bases, the settings and all 256 template points. Settings written later apply
-from the next frame accepted. The display engine should read the depth plane
+bases, the settings (``DEPTH_LIMITS`` too, from release 1.4) and all 256
+template points. Settings written later apply from the next frame accepted. The display engine should read the depth plane
 that ``DEPTH_INDEX`` names.
+
+Release 1.4
+-----------
+
+Release 1.4 adds the ``DEPTH_LIMITS`` register at 0x048 (MIN [9:0], MAX
+[25:16], reset 0x03FF0000), which bounds the depth that the block writes to
+plane D, and ``ID`` reads 0x44470101. Software tells the two releases apart by
+``ID`` and, on release 1.4, writes both limits in one access. At the reset value
+the block computes exactly what release 1.3 computes. The interface
+specification of release 1.4 gives the field rules, when a write takes effect
+and what MIN above MAX gives.
+
+The change is an ECO on the routed release 1.3 top (the plan, section Depth
+limits). The partition, its views and its GDS are release 1.3's. The top's
+ports, pins, pin order, outline, every cell other than fill and every clock tree cell of
+release 1.3 are unchanged, so the pin tables, floorplan files and the chip's
+view of the block's edge stay as they were. The hand-off set of the top is
+written from the changed layout.
 
 Outside the block
 -----------------
@@ -277,8 +295,9 @@ other sections of the same notes.
 Hand-off views
 --------------
 
-``make`` builds both levels to GDS, runs the sign-off command at each level and
-collects the hand-off set in ``build/handoff/LEVEL``. None of it is committed,
+``make`` builds both levels to GDS, makes the ECO of release 1.4 on the top,
+runs the sign-off command at each level and on the changed top, and collects
+the hand-off set in ``build/handoff/LEVEL``, the top's from the changed layout. None of it is committed,
 because each file is rebuilt from the sources.
 
 .. list-table::

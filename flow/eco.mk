@@ -61,11 +61,13 @@ eco-route: eco-edit
 # The flow's final report, DEF and merged GDS, from the ECO's filled database
 eco-final: eco-route
 	$(STAGE) $(ECO_STAMPS)/final --env NUM_CORES --after $(ECO_STAMPS)/route \
-	  --inputs $(FLOW_DIR)/image.tcl $(dg_top_CONFIG) $(FLOW_SCRIPTS) $(TOOL_SETTINGS) \
+	  --inputs $(FLOW_DIR)/image.tcl $(PROJECT_ROOT)/eco/image.tcl $(dg_top_CONFIG) $(FLOW_SCRIPTS) $(TOOL_SETTINGS) \
 	  --outputs $(ECO_BUILD)/dg_top/final.def $(ECO_BUILD)/dg_top/final.gds -- \
 	  "$(ECO_ORFS) do-6_report NUM_CORES=8 > $(ECO_BUILD)/final_report.log && $(ECO_ORFS) do-gds > $(ECO_BUILD)/gds.log && \
 	   $(VIEWER_ENV) $(ECO_ORFS) run OPENROAD_EXE=\"$(VIEWER_EXE)\" RUN_SCRIPT=$(FLOW_DIR)/image.tcl \
 	     RUN_LOG_NAME_STEM=image_6_final EXPORT_STEM=6_final > /dev/null && \
+	   $(VIEWER_ENV) $(ECO_ORFS) run OPENROAD_EXE=\"$(VIEWER_EXE)\" RUN_SCRIPT=$(PROJECT_ROOT)/eco/image.tcl \
+	     RUN_LOG_NAME_STEM=image_eco_cells > /dev/null && \
 	   mkdir -p $(ECO_BUILD)/dg_top && cp $(ECO_RESULTS)/6_final.def $(ECO_BUILD)/dg_top/final.def && \
 	   cp $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/dg_top/final.gds"
 
