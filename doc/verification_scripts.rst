@@ -223,7 +223,10 @@ without a path. The sessions run ``scripts/flat_timing.tcl`` in the timer that
        variables are read as the timer reads them
 
 The sign-off runs are found in ``build/signoff/dg_diffuse`` and
-``build/signoff/dg_top`` (``--signoff`` names another folder). The flow's own
+``build/signoff/dg_top`` (``--signoff`` names another folder). For the top of
+release 1.4, which is an ECO on release 1.3, ``--top-run dg_top_eco`` and
+``--top-layout build/eco/dg_top/final.def`` name its sign-off run and layout
+(``make eco-flat-timing``). The flow's own
 extraction (``6_final.spef``) is a single nominal corner, and sign-off
 extracts each level again for each corner, so the flat run takes sign-off's
 extraction and times the same wires that sign-off times. The two SPEF files of
@@ -258,8 +261,8 @@ Partition port budgets
 
 Each budget is judged at each copy against the mean clock arrival of that
 copy's registers, taken midway between early and late arrival as the SDC's
-own mean is. Macros, latches and cells that drive a clock are left out of the
-mean.
+own mean is. Macros, SRAMs, latches and cells that drive a clock are left out
+of the mean.
 
 .. list-table::
    :header-rows: 1
@@ -811,10 +814,11 @@ reset's 8.7 ns bound, while flat timing reads the top's real arrivals. The
 top's flat hold at slow binds on an input port (``vid_data[45]`` into
 ``u_video_in``), whose delay counts from the SDC's mean clock arrival. Flat
 timing counts the partitions' registers into that mean (2.289 against
-2.333 ns at slow), which moves the port paths. The mean also counts the
-SRAMs' clock pins (6 at the top, 2 in each copy), which the script means to
-leave out but does not, since the timer gives them no macro property; they
-move the means by under 1 ps. The partition's flat hold at fast binds inside
+2.333 ns at slow), which moves the port paths. Up to release 1.3 the mean also
+counted the SRAMs' clock pins (6 at the top, 2 in each copy), which the script
+meant to leave out, since the timer gives them no macro property; they moved
+the means by under 1 ps. From release 1.4 the script leaves them out by their
+memory property. The partition's flat hold at fast binds inside
 ``u_part3``, on a write into a tile-buffer SRAM (0.046 ns in both runs). In release 1.0
 the top's functional setup at slow read 1.099 ns flat against 1.324 ns in
 sign-off, because the partition's slow view, written from the flow's nominal
