@@ -38,6 +38,8 @@ module dg_diffuse_unit_tb;
   int                     first_beat [TILES];
   int                     residency;
   int                     longest = 0;
+  int                     release_edges = 0;
+  int                     releases = 0;
 
   dg_diffuse dut (
     .clk        (clk),
@@ -87,6 +89,38 @@ module dg_diffuse_unit_tb;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+  end
+
+  // RESET RELEASE
+  // The partition's own synchronizer releases it two edges after rst_n rises, so tin_ready
+  // rises at the third edge. Sampled at the falling edge, after the rising edge settles.
+  localparam int READY_EDGE = 3;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_edges <= 0;
+    end else if (release_edges <= READY_EDGE) begin
+      release_edges <= release_edges + 1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (!rst_n && (tin_ready || tout_valid)) begin
+      $display("BENCH FAIL: tin_ready %0b and tout_valid %0b while rst_n is low", tin_ready, tout_valid);
+      errors <= errors + 1;
+    end
+    if (rst_n && release_edges < READY_EDGE && tin_ready) begin
+      $display("BENCH FAIL: tin_ready high after clk edge %0d from the rst_n rise, expected low until edge %0d",
+               release_edges, READY_EDGE);
+      errors <= errors + 1;
+    end
+    if (rst_n && release_edges == READY_EDGE) begin
+      if (!tin_ready) begin
+        $display("BENCH FAIL: tin_ready low after clk edge %0d from the rst_n rise", READY_EDGE);
+        errors <= errors + 1;
+      end
+      releases <= releases + 1;
+    end
   end
 
   // TILE-IN SENDER
@@ -176,8 +210,28 @@ module dg_diffuse_unit_tb;
   initial begin
     wait (received == TILES * CORE_BEATS);
     repeat (50) @(posedge clk);
-    $display("tile-in beats %0d, tile-out beats %0d, longest residency %0d cycles", sent, received, longest);
-    if (errors == 0 && received == TILES * CORE_BEATS && sent == TILES * IN_BEATS) begin
+
+    // Second reset from the idle state, with tin_ready high, asserted and released between edges
+    if (!tin_ready) begin
+      $display("BENCH FAIL: tin_ready low after the last tile");
+      errors = errors + 1;
+    end
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    #(period_ns / 8.0);
+    if (tin_ready || tout_valid) begin
+      $display("BENCH FAIL: tin_ready %0b and tout_valid %0b just after rst_n fell", tin_ready, tout_valid);
+      errors = errors + 1;
+    end
+    repeat (8) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (READY_EDGE + 2) @(posedge clk);
+    @(negedge clk);
+
+    $display("tile-in beats %0d, tile-out beats %0d, longest residency %0d cycles, reset releases checked %0d",
+             sent, received, longest, releases);
+    if (errors == 0 && received == TILES * CORE_BEATS && sent == TILES * IN_BEATS && releases == 2) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL: %0d errors", errors);
