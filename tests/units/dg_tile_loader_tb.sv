@@ -319,6 +319,32 @@ module dg_tile_loader_tb;
     end
   end
 
+  // SWEEP 2 SPACING
+  // Tile starts are taken at the dispatch handshake, since the first beat of a load follows
+  // it by a read latency that varies from tile to tile.
+  localparam int SPACING = 950;
+
+  int last_start = 0;
+  int last_sweep = -1;
+  int spaced_starts = 0;
+  int closest_start = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && dispatch_valid && dispatch_ready) begin
+      if (dispatch_sweep == 2'd2 && last_sweep == 2) begin
+        if (cycle - last_start < SPACING) begin
+          $display("ERROR sweep 2 tile (%0d,%0d) started %0d cycles after the one before, expected %0d or more",
+                   dispatch_tile_x, dispatch_tile_y, cycle - last_start, SPACING);
+          errors++;
+        end
+        if (spaced_starts == 0 || cycle - last_start < closest_start) closest_start = cycle - last_start;
+        spaced_starts++;
+      end
+      last_start = cycle;
+      last_sweep = int'(dispatch_sweep);
+    end
+  end
+
   // DISPATCH
   task automatic send_tile(int sweep, int tx, int ty, inout int p);
     @(negedge clk);
@@ -427,6 +453,11 @@ module dg_tile_loader_tb;
       errors++;
     end
     if (reads_peak > MAX_READS) errors++;
+    $display("sweep 2 starts after another: %0d, closest %0d cycles apart", spaced_starts, closest_start);
+    if (spaced_starts == 0) begin
+      $display("ERROR no sweep 2 start followed another");
+      errors++;
+    end
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish;
