@@ -217,6 +217,27 @@ module dg_scene_tb;
     end
   end
 
+  // RESET
+  // The pulses to the register block stay low while rst_n is low and until the first edge after
+  // it rises, so that the register block counts no drop or result across a core reset.
+  logic released = 1'b0;
+  int   reset_checks = 0;
+
+  always @(posedge clk or negedge rst_n) begin
+    released <= rst_n;
+  end
+
+  always @(negedge clk) begin
+    if (!rst_n || !released) begin
+      reset_checks++;
+      if (drop_geometry || drop_overrun || drop_luma || scene_update || tile_start) begin
+        $display("ERROR cycle %0d: drop_geometry %b, drop_overrun %b, drop_luma %b, scene_update %b, tile_start %b in reset",
+                 cycle, drop_geometry, drop_overrun, drop_luma, scene_update, tile_start);
+        errors++;
+      end
+    end
+  end
+
   // HOST ACCESS TO THE TEMPLATES
   logic [47:0] templates [256];
   logic [15:0] priors [256];
@@ -453,6 +474,35 @@ module dg_scene_tb;
     kept_frame(500, 0, 20'h8000, change_seen);
     if (tile_starts != starts_before + 1 || updates != tile_starts) begin
       $display("ERROR: %0d tile starts", tile_starts);
+      errors++;
+    end
+
+    // Core reset in the cycle of a geometry drop pulse, then a kept frame counts as the first
+    while (!front_ready) @(posedge clk) #1;
+    frame_accepted <= 1'b1;
+    @(posedge clk) #1;
+    frame_accepted <= 1'b0;
+    repeat (10) @(posedge clk) #1;
+    frame_error <= 1'b1;
+    @(posedge clk) #1;
+    frame_error <= 1'b0;
+    if (!drop_geometry) begin
+      $display("ERROR: no drop pulse to reset in");
+      errors++;
+    end
+    rst_n <= 1'b0;
+    #1;
+    if (drop_geometry) begin
+      $display("ERROR: drop_geometry still high after rst_n fell");
+      errors++;
+    end
+    repeat (8) @(posedge clk) #1;
+    rst_n <= 1'b1;
+    expect_drops(1, 4, 2, 7);
+    first_kept = 1;
+    kept_frame(300, 1, 20'hFFFFF, change_seen);
+    if (reset_checks < 10) begin
+      $display("ERROR: only %0d cycles checked in reset", reset_checks);
       errors++;
     end
 
