@@ -149,6 +149,7 @@ module dg_axi_master_tb;
   int          loader_length[$];
   logic [31:0] prev_asked[$];
   int          loader_bursts = 0;
+  int          loader_limit = BURSTS;
   int          prev_bursts = 0;
   int          loader_beat = 0;
   int          prev_beat = 0;
@@ -158,7 +159,7 @@ module dg_axi_master_tb;
   always @(posedge clk) begin
     if (rst_n) begin
       if (loader_ar_valid && loader_ar_ready) loader_ar_valid <= 1'b0;
-      if ((!loader_ar_valid || loader_ar_ready) && loader_bursts < BURSTS && $urandom_range(0, 9) < 4) begin
+      if ((!loader_ar_valid || loader_ar_ready) && loader_bursts < loader_limit && $urandom_range(0, 9) < 4) begin
         loader_ar_valid <= 1'b1;
         loader_ar_addr <= {12'h003, 14'($urandom), 6'd0};
         loader_ar_len <= $urandom_range(0, 1) ? 8'd3 : 8'd5;
@@ -329,6 +330,27 @@ module dg_axi_master_tb;
     end
   end
 
+  // RESET
+  // Every valid, ready and pulse output of the master holds its reset value while rst_n is low.
+  // read_last comes straight from the read capture register while the skid buffer is empty.
+  int reset_checks = 0;
+
+  task automatic check_reset_values(input string when);
+    logic [10:0] outputs;
+    outputs = {axi_awvalid, axi_wvalid, axi_wlast, axi_bready, axi_arvalid, axi_rready, loader_r_valid,
+               prev_r_valid, read_last, tile_b_done, bus_error};
+    reset_checks++;
+    if (outputs != '0) begin
+      $display("ERROR %s: awvalid wvalid wlast bready arvalid rready loader_r_valid prev_r_valid read_last tile_b_done bus_error = %b",
+               when, outputs);
+      errors++;
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (!rst_n) check_reset_values($sformatf("cycle %0d in reset", cycle));
+  end
+
   initial begin
     read_beat[0] = 0;
     read_beat[1] = 0;
@@ -341,6 +363,24 @@ module dg_axi_master_tb;
              loader_done, prev_done, tile_done_seen, errors_sent, errors_seen);
     if (write_order.size() != 0 || tile_done_seen != tile_responses || tile_responses != BURSTS) errors++;
     if (errors_seen == 0 || errors_seen > errors_sent) errors++;
+
+    // Reset in mid-traffic, in the cycle after the master took the last beat of a read burst
+    loader_limit = BURSTS + 20;
+    do @(negedge clk); while (!(axi_rvalid && axi_rready && axi_rlast));
+    @(posedge clk);
+    #1;
+    if (!dut.r_last) begin
+      $display("ERROR no captured last beat to reset in");
+      errors++;
+    end
+    rst_n = 1'b0;
+    #1;
+    check_reset_values("just after rst_n fell");
+    repeat (8) @(negedge clk);
+    @(posedge clk);
+    $display("reset values checked %0d times", reset_checks);
+    if (reset_checks < 10) errors++;
+
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish;
