@@ -573,3 +573,22 @@ The control draws leave 4 survivors at each level (the tile-in skid replay
 and ``load_done`` conditions of ``dg_tin_rx``, a pass index bit, the loader's
 spacing wait, the weight register's load condition, two registers without
 reset). We have not analysed them, since the control bars are met.
+
+The draw of release 1.4's changed copy (the ECO's sign-off, run 18) leaves six
+survivors at the top, and both bars are met. One is the register bridge's
+``busy`` above, which its unit testbench catches. The other five now fail unit
+testbenches and pass on the RTL of both releases. The partition testbench checks
+that ``tin_ready`` rises exactly at the third ``clk`` edge after ``rst_n``
+rises, at the first release and after a second reset (``u_part0``'s reset
+synchronizer held at 1). The tile loader testbench checks that sweep-2
+dispatches are at least 950 cycles apart (the spacing wait skipped). A new
+register testbench (``tests/units/dg_regs_scene_tb.sv``) checks that
+``WEIGHTS`` and ``STATUS.SCENE_CHANGE`` hold the last scene result while the
+analyser's outputs change every cycle (``WEIGHTS`` loaded in every cycle). The
+scene and AXI master testbenches check their pulses and valid outputs,
+``read_last`` included, in a reset asserted during a drop pulse and in
+mid-traffic (``drop_geometry`` and the AXI master's ``r_last`` without reset).
+These checks run in the unit tests, not in the sign-off command's mutant runs,
+so the top's mutant figure is unchanged. The AXI master's unit testbench fails
+at seeds 3 and 7, which the unit tests do not use: its bus model takes the
+write address before the data, which AXI4 does not require.
