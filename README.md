@@ -76,7 +76,8 @@ or script that gave it (the run table is `runs/README.rst`).
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; sizes in `rtl/dg_pkg.sv` |
-| `tb/` | self-checking top-level testbench (twelve runs) |
+| `tb/` | self-checking top-level testbench (twelve runs) of release 1.3 |
+| `eco/` | release 1.4: the change to the RTL, model, testbench and specification as a patch, and the ECO scripts on the routed top |
 | `model/` | frame-level reference model and the generator of the testbench vectors |
 | `tests/` | vectors in `tests/cases/`, unit testbenches in `tests/units/` and `tests/partition/` |
 | `constraints/` | SDC by level and mode (`func`, `shift`, the flow's and the partition's views) |
@@ -96,12 +97,13 @@ tools named in `tools/README.rst`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, vectors up to date, unit testbenches, sign-off of design, testbench, mutants and coverage at both levels, partition through placement with its floorplan check and equivalence proof, early constraint checks at both levels, pin tables up to date |
-| `make` | both levels to GDS and through sign-off, and their hand-off views in `build/handoff` (`make handoff`) |
-| `make signoff` | both levels to GDS, the whole sign-off of each, and the project's own checks |
+| `make ci` | the test command: model tests, vectors up to date, the release 1.4 patch applied with its model tests and vectors, unit testbenches, sign-off of design, testbench, mutants and coverage at both levels, partition through placement with its floorplan check and equivalence proof, early constraint checks at both levels, pin tables up to date |
+| `make` | both levels to GDS and through sign-off, the release 1.4 ECO on the top and its sign-off, and the hand-off views of the partition and the changed top in `build/handoff` (`make handoff`) |
+| `make signoff` | both levels of release 1.3 to GDS and the whole sign-off of each, then the release 1.4 ECO on the routed top, its whole sign-off and the project's own checks on the changed top |
+| `make eco-final`, `make eco-signoff`, `make eco-own-checks` | the ECO alone: the patch in `eco/` applied to a copy of the tree and synthesized, `eco/depth_limits.tcl` on the routed release 1.3 top, routing, views and GDS; its sign-off (`signoff/dg_top_eco.toml`); flat timing, scan flush, pass-through, clock report, strict antenna run, four-state reset, 1080p frames and link monitor on the changed top |
 | `make function` | `signoff run --only lock,design,bench,mutants,coverage` at both levels |
 | `make diffuse-final`, `make top-final` | a level to GDS (also `-place`, `-cts`, `-grt`, `-route`, `-views`, `-check`) |
-| `make flat-timing` | flat timing of both routed levels |
+| `make flat-timing` | flat timing of both routed levels of release 1.3 (`make own-checks` runs all the own checks there) |
 | `make scan-shift`, `make passthrough`, `make clock-report` | scan flush, pass-through stages and clock trees on the routed levels |
 | `make antenna-strict` | the kit's antenna rules over the merged top GDS, with diode credit only from a diode on the net itself; it stands in for the part of sign-off's antenna check that does not see nets across a partition's edge |
 | `make check-pin-tables` | the committed pin tables in `doc/` against the floorplan script's output |
