@@ -512,8 +512,9 @@ $scan_in disconnect
 $scan_in connect $from
 puts "eco: [llength $order] registers joined the chain ahead of [$link getName]"
 
-# Chain length, counted back to its scan input and on to its scan output through any
-# buffers that hold repair put on the scan path
+# Chain length, counted back to its scan input and on to its scan output through the
+# buffers that hold repair put on the scan path, and the inverter behind each register that
+# holds its complement
 proc chain_input {inst} {
   foreach pin {SCD D A} {
     set term [$inst findITerm $pin]
@@ -546,8 +547,8 @@ while {[llength $queue]} {
     if {[[$pin getMTerm] getName] eq "SCD"} {
       incr length
       lappend queue [q $sink]
-    } elseif {[[$pin getMTerm] getName] eq "A" && [regexp {^sg13g2_(buf|dlygate)} [[$sink getMaster] getName]]} {
-      lappend queue [[$sink findITerm X] getNet]
+    } elseif {[[$pin getMTerm] getName] eq "A" && [regexp {^sg13g2_(buf|inv|dlygate)} [[$sink getMaster] getName]]} {
+      lappend queue [q_or_output $sink]
     }
   }
 }

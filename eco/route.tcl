@@ -22,4 +22,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# The change adds no port or clock, so the constraints are release 1.3's.
 file copy -force $::env(RESULTS_DIR)/../base/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/../base/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc

@@ -55,7 +55,7 @@ eco-edit: top-final
 eco-route: eco-edit
 	$(STAGE) $(ECO_STAMPS)/route --env NUM_CORES --after $(ECO_STAMPS)/edit \
 	  --inputs $(PROJECT_ROOT)/eco/route.tcl $(dg_top_CONFIG) $(FLOW_SCRIPTS) $(TOOL_SETTINGS) \
-	  --outputs $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc -- \
+	  --outputs $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc -- \
 	  "$(ECO_ORFS) run NUM_CORES=8 RUN_SCRIPT=$(PROJECT_ROOT)/eco/route.tcl RUN_LOG_NAME_STEM=eco_2_route > /dev/null"
 
 # The flow's final report, DEF and merged GDS, from the ECO's filled database
