@@ -531,6 +531,15 @@ Runs
      - 8
      - 0
      - 5,954,473
+   * - 18, release 1.4
+     - dg_top
+     - ECO routed
+     - +0.575
+     - 0.000
+     - +0.075
+     - 7
+     - 0
+     - 5,965,025
 
 A checked run passed ``make LEVEL-check`` (floorplan and layout checks). From run 6 on, each
 partition placement was also proved equal to its RTL with ``make diffuse-equivalence``.
@@ -550,7 +559,12 @@ release 1.3 build of the release commit 00df99c, also from a clean clone. The fl
 clock port's root buffer beside its port after the tree is built, and the top's die is shaped
 from the frozen top cell area, so both levels were routed again on the same outlines. The
 routed top's setup slack in the flow's report fell from +1.184 to +0.868 ns, on a path from
-``u_regs.tile_lines`` into ``u_tile_writer.stage_difference``. Run 10's routed timing is
+``u_regs.tile_lines`` into ``u_tile_writer.stage_difference``. Run 18 is the release 1.4 ECO
+(``eco/depth_limits.tcl``) on run 17's routed top; its timing is read on sign-off's extraction
+(``make eco-timing``), and its overflow is that of the incremental global route before the
+router's own passes around the congestion, after which the detailed router found nothing.
+The release run of release 1.4 (run 19) rebuilt both levels and the ECO byte for byte, so it has
+no rows of its own. Run 10's routed timing is
 sign-off's, since the flow's own final report stopped at the shorts of that layout. Run 12's is the flow's final report on extracted wires. Overflow is
 the final overflow of global placement, and for routed stages the tracks over the adjusted
 capacity at the end of global routing. DRC counts the detailed router's markers. Area is the
@@ -570,6 +584,7 @@ and 82% of the top at placement). Runs that decided something have their own rec
 - *Release 1.2* (run 15)
 - *Power breakdown of release 1.2* (run 15's design)
 - *Release 1.3: power recovery* (runs 16 and 17)
+- *Release 1.4: depth limits as an ECO on release 1.3* (runs 18 and 19)
 
 Cell counts
 -----------
@@ -605,8 +620,10 @@ Pictures
 --------
 
 ``dg_diffuse_place.png`` and ``dg_top_place.png`` show the placed layouts of run 17 (release 1.3),
-cells, macros and pins without the supply grid. ``dg_diffuse_route.png`` and
-``dg_top_route.png`` show the routed partition and top of run 17, release 1.3, signal wires
-included.
+cells, macros and pins without the supply grid. ``dg_diffuse_route.png`` shows the
+routed partition of run 17, release 1.3, and ``dg_top_route.png`` the routed top of run 18,
+release 1.4 after the ECO, signal wires included.
 They are the flow's ``3_place.png`` and ``6_final.png``, scaled to 700 and 1,000 pixels wide with
-32 and 64 colours.
+32 and 64 colours. ``dg_top_eco_cells.png`` shows the top of run 18 after the release 1.4
+ECO, with the 629 cells that it added highlighted (``eco/image.tcl``), scaled to 1,000 pixels wide
+with 64 colours.
