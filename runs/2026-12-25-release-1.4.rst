@@ -62,6 +62,54 @@ Timing is then read on sign-off's extraction of each corner (``read_spef
 -corner``, ``make eco-timing``): setup +0.575 ns at slow, hold +0.075 ns at
 fast, the same as sign-off to 1 ps. Nothing missed, so no repair round ran.
 
+Testbench changes
+-----------------
+
+The patch changes the top's testbench only where the release 1.4
+specification asks for it. Each change, with the line of the interface
+specification behind it (the patched verification notes, section Depth limits,
+quote each line):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Specification
+   * - The limits run plays the settings case, resets the core and plays the
+       new limits case (six 64 x 64 frames), with plane D compared bit for bit.
+     - Registers: DEPTH_LIMITS is among the settings copied when a frame is
+       accepted at its ``vid_sof``.
+   * - ``+test=limits`` replaces ``+test=settings`` in the changed copy's run
+       list.
+     - none; the sign-off command takes twelve runs at most, and the bench had
+       twelve
+   * - The case loader reads ``limits.hex``; the bench writes DEPTH_LIMITS with
+       each frame's registers and reads it back.
+     - Registers, table: 0x048, RW, 0x03FF0000, MIN [9:0], MAX [25:16], other
+       bits read as zero.
+   * - A write of the next frame's limits while each frame is received, which
+       must not change that frame.
+     - Registers: a host write never changes a frame in flight, and changes
+       the first frame accepted after it.
+   * - Every D plane of the limits run is checked to lie from MIN to MAX (MAX
+       everywhere when MIN is above MAX).
+     - Temporal blend: the limit places ``y`` in ``[64 MIN, 64 MAX + 63]``;
+       with MIN above MAX every ``y`` is ``64 MAX + 63``.
+   * - The reset value after a core reset, all ones read as 0x03FF03FF, all
+       zeros.
+     - Resets: every register of the register block returns to its reset
+       value; the register table.
+   * - ``ID`` read against 0x44470101.
+     - Registers, table: ``ID`` reads 0x44470101.
+   * - The register access test writes two patterns to DEPTH_LIMITS, and its
+       unlisted address 0x048 becomes 0x04C.
+     - Registers: addresses that are not listed read as zero and ignore
+       writes; 0x048 is now listed.
+
+No other run reads or writes DEPTH_LIMITS, so each keeps release 1.3's
+stimulus and cycle counts (the workload run's 81,594 cycles and 3,950 cycles
+per tile).
+
 Before and after
 ----------------
 
