@@ -869,11 +869,13 @@ top has 39,880 cells without buffers and ties (run 17) against the size check's
 
 The sixty new flip-flops need no clock cell. The register block's gated clock
 ends in 150 leaves, and 146 of them drive fewer than the eight registers that
-the kit's fan-out limit allows. Each new flip-flop joins the nearest leaf with
-room, so the tree's cells and places stay as they are and only its sinks
-change. Scan enable and reset come from the nearest existing nets of their kind
-in the same way. The new flip-flops join a core-clock chain between two register
-block flip-flops, which keeps that chain far below 1,000.
+the kit's fan-out limit allows. Each new flip-flop takes a leaf of its own
+with room and is placed among that leaf's registers, so the tree's cells and
+places stay as they are, only its sinks change, and no leaf carries a long new
+wire that would delay its existing registers. Scan enable and reset come from
+the nearest existing nets of their kind with room. The new flip-flops join a
+core-clock chain between two register block flip-flops, which keeps that chain
+below 1,000 (760 in release 1.4).
 
 How the ECO is made
 ~~~~~~~~~~~~~~~~~~~

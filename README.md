@@ -93,7 +93,7 @@ that gave it; the top's figures are those of the changed top (`dg_top_eco`), wit
 | `flow/` | OpenROAD-flow-scripts configurations, hooks and the floorplan script |
 | `tools/` | synthesis, place and route, simulation and equivalence tool settings (see `tools/README.rst`) |
 | `scripts/` | the project's own checks: flat timing, four-state reset run, pass-through stages, sustained frames, scan shift, clock trees, strict antenna run, partition link monitor, floorplan, unit tests; the power reports; the hand-off collection |
-| `signoff/` | sign-off configurations; the limits files are the specification's and are not edited |
+| `signoff/` | sign-off configurations, `dg_top_eco.toml` for the top after the release 1.4 ECO; the limits files are the specification's and are not edited |
 | `doc/` | plan, interface specification, design review, integration notes, floorplan and pin order (with generated pin tables and a floorplan picture), verification notes |
 | `runs/` | run table, run records and layout pictures |
 
