@@ -8,7 +8,6 @@ BUILD := $(PROJECT_ROOT)/build
 include $(PROJECT_ROOT)/flow/flow.mk
 include $(PROJECT_ROOT)/flow/checks.mk
 include $(PROJECT_ROOT)/flow/netchecks.mk
-include $(PROJECT_ROOT)/flow/eco.mk
 
 .PHONY: all ci ci-flow model cases check-cases units function early signoff own-checks xcheck frame-cycles link-monitor power-breakdown sram-accesses handoff clean
 
@@ -46,19 +45,17 @@ early: diffuse-place top-synth
 # and the early checks of both levels.
 ci-flow: diffuse-check diffuse-equivalence early
 
-ci: model check-cases eco-check units function ci-flow check-pin-tables
+ci: model check-cases units function ci-flow check-pin-tables
 
 # SIGN-OFF
-# Both levels of release 1.3 to GDS and views and the sign-off command at each, one at a time;
-# then the ECO of release 1.4 on the routed top, its own sign-off and the project's own checks
-# on the changed top. The checks that do not read the ECO's sign-off run beside it, and flat
-# timing, which does, after it. own-checks runs the same checks on release 1.3's top.
+# Both levels to GDS and views, and the sign-off command on each level's one layout at both
+# grades, the two grades side by side; then the project's own checks. Flat timing runs at
+# both grades.
 signoff:
-	$(MAKE) --no-print-directory diffuse-signoff top-signoff
-	$(MAKE) --no-print-directory -j 3 eco-signoff eco-netchecks eco-rtl-checks
-	$(MAKE) --no-print-directory eco-flat-timing
+	$(MAKE) --no-print-directory -j 3 diffuse-signoff top-signoff
+	$(MAKE) --no-print-directory -j 4 own-checks
 
-own-checks: flat-timing scan-shift passthrough clock-report xcheck frame-cycles antenna-strict link-monitor
+own-checks: flat-timing flat-timing-125 scan-shift passthrough clock-report xcheck frame-cycles antenna-strict link-monitor
 
 # The four-state reset run, once in each order of release
 xcheck:
@@ -90,13 +87,12 @@ sram-accesses:
 	$(PYTHON) scripts/sram_accesses.py --build $(BUILD)/sram_accesses
 
 # HAND-OFF
-# GDS, LEF, Liberty and SPEF at each corner, netlist, floorplan and constraints of the partition
-# and of the top after the ECO, read back by the timer. The SPEF is each level's sign-off
-# extraction, so the sign-off runs come first.
+# GDS, LEF, Liberty and SPEF at each corner, netlist, floorplan and constraints of both levels,
+# read back by the timer. The SPEF is each level's sign-off extraction, so the sign-off runs
+# come first.
 HANDOFF = $(BUILD)/handoff
-handoff: diffuse-signoff eco-signoff
-	$(PYTHON) scripts/handoff.py --build $(BUILD) --out $(HANDOFF) --tool "$(OPENROAD_EXE)" \
-	  --top-layout $(BUILD)/eco/dg_top --top-run dg_top_eco
+handoff: diffuse-signoff top-signoff
+	$(PYTHON) scripts/handoff.py --build $(BUILD) --out $(HANDOFF) --tool "$(OPENROAD_EXE)"
 
 clean:
 	rm -rf $(BUILD)/*

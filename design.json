@@ -79,7 +79,7 @@
       "+test=blend",
       "+test=histogram +seed=3",
       "+test=scene",
-      "+test=settings",
+      "+test=limits",
       "+test=drops",
       "+test=reset_core",
       "+test=reset_fabric",

@@ -41,9 +41,13 @@ set_output_delay {*}$outside -min -0.1 $link_outputs
 # CORE RESET
 # rst_n is the chip reset, released through the partition's own synchronizer and bypassing
 # it in test mode. Its paths are bounded by one core period from the port, not timed against
-# a clock edge, and have no hold check. The zero delay only gives its paths a start.
+# a clock edge, and have no hold check. The zero delay only gives its paths a start. The shift
+# mode keeps the functional bound of the 115 MHz grade.
+if {![info exists functional_period]} {
+  set functional_period $core_period
+}
 set_input_delay {*}$outside 0.0 [get_ports rst_n]
-set_max_delay 8.7 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $functional_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # SCAN PORTS

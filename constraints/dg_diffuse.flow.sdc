@@ -1,4 +1,5 @@
-set core_period 8.7
+# One layout serves both grades, so the flow closes at the 125 MHz grade's period.
+set core_period 8.0
 
 # The flow's hold margin of 0.1 ns on top of this bound gives the scan outputs the 0.2 ns that
 # sign-off asks.

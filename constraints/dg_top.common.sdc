@@ -30,9 +30,13 @@ set_timing_derate -late 1.05 -net_delay
 # The register port crosses by a four-phase handshake over two-flop synchronizers, with address
 # and data held stable until the far side has taken them, and the interrupt and the resets cross
 # through synchronizers alone. Every path between the clocks is therefore bounded by one core
-# period instead of being timed against a clock edge, and has no hold check.
-set_max_delay 8.7 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 8.7 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# period instead of being timed against a clock edge, and has no hold check. The shift mode
+# keeps the functional bound of the 115 MHz grade.
+if {![info exists functional_period]} {
+  set functional_period $core_period
+}
+set_max_delay $functional_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $functional_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
@@ -78,7 +82,7 @@ set_output_delay {*}$fabric -min 0.0 $ahb_outputs
 # FABRIC RESET INTO THE CORE
 # hresetn also reaches the core through a synchronizer. Its bound is one core period from the
 # port, on top of the 8 ns that it spends outside, in place of the crossing's plain core period.
-set_max_delay [expr {8.0 + 8.7}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
+set_max_delay [expr {8.0 + $functional_period}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
 
 # SOUTH: SCAN
 # Each chain's ports are timed against the clock of its flops, and the last chain is on hclk.

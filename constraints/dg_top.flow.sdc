@@ -1,4 +1,5 @@
-set core_period 8.7
+# One layout serves both grades, so the flow closes at the 125 MHz grade's period.
+set core_period 8.0
 set fabric_period 20.0
 
 # The flow times the free scan enable and the chains at the functional periods, where sign-off

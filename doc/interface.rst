@@ -263,11 +263,27 @@ unsigned 8-bit fraction of 256. For each sample of sweep 2's result ``x``:
 
 - ``diff = (x << 6) - y_prev``, 17 bits signed (one guard bit)
 - ``product = ALPHA * diff``, 25 bits signed, 14 fraction bits
-- ``y = y_prev + ((product + 128) >> 8)``
+- ``b = y_prev + ((product + 128) >> 8)``
+- ``y = min(max(b, 64 MIN), 64 MAX + 63)``
 
-``y`` never leaves ``[0, 65535]`` and never passes ``x << 6``. For a frame with
-the scene-change flag, ``y = x << 6``, and D[prev] is not read. The display
-engine reads the upper 10 bits of ``y``.
+For a frame with the scene-change flag, ``b = x << 6``, and D[prev] is not
+read. MIN and MAX come from ``DEPTH_LIMITS``. The limit applies to every sample
+that sweep 2 writes to plane D, in the scene-change frame as in any other.
+Sweeps 0 and 1 and planes W0 and W1 are not limited.
+
+``b`` never leaves ``[0, 65535]`` and never passes ``x << 6``. The limit then
+places ``y`` in ``[64 MIN, 64 MAX + 63]``, so the display engine, which reads
+the upper 10 bits of ``y``, sees a depth from MIN to MAX in every frame. This
+includes the first frame after a change of the limits. ``y`` can therefore lie
+beyond ``x << 6`` on the side of the limit that moved it.
+
+A sample is raised to ``64 MIN`` first and lowered to ``64 MAX + 63`` second.
+With MIN above MAX every ``y`` of the frame is therefore ``64 MAX + 63``. At
+the reset value (MIN 0, MAX 1023) the limit leaves every ``y`` as the blend
+gives it.
+
+``y`` is written to plane D as it is, and D[prev] is read back as written, so
+the next frame's blend starts from the limited state.
 
 Frame buffer layout
 -------------------
@@ -454,7 +470,7 @@ to read-only fields are ignored.
    * - 0x000
      - ``ID``
      - RO
-     - 0x44470100
+     - 0x44470101
      -
    * - 0x004
      - ``CTRL``
@@ -521,6 +537,11 @@ to read-only fields are ignored.
      - RW
      - 0
      - base [31:12]
+   * - 0x048
+     - ``DEPTH_LIMITS``
+     - RW
+     - 0x03FF0000
+     - MIN [9:0], MAX [25:16]; other bits read as zero
    * - 0x050
      - ``WEIGHTS``
      - RO
@@ -555,6 +576,9 @@ to read-only fields are ignored.
 ``GEOMETRY`` takes PAIRS as a multiple of 64 from 64 to 960 and LINES as an
 even number from 8 to 1,080. The reset value is 960 pairs by 1,080 lines.
 
+``DEPTH_LIMITS`` bounds the depth of plane D (see `Temporal blend`_). Every
+pair of values is accepted, MIN above MAX included.
+
 ``irq`` is high while any bit of ``STATUS [4:0]`` is set together with its
 enable. It is synchronized into ``hclk`` and registered, so it follows a status
 change by two to three ``hclk`` cycles.
@@ -569,10 +593,25 @@ next frame's prior, not the prior in use.
 
 Settings that shape a frame's processing are copied when the frame is accepted
 at its ``vid_sof``: GEOMETRY, LAMBDA, RANGE_LO, RANGE_HI, ALPHA, CUES,
-SCENE_THRESHOLD and the six bases. That copy is used by the video input, the
-luma writer and the scene analysis of that frame, and is copied again when that
-frame's tile phase starts, for the loader and the writer. A host write therefore
-never changes a frame in flight, and changes the first frame accepted after it.
+SCENE_THRESHOLD, DEPTH_LIMITS and the six bases. That copy is used by the video
+input, the luma writer and the scene analysis of that frame, and is copied
+again when that frame's tile phase starts, for the loader and the writer. A
+host write therefore never changes a frame in flight, and changes the first
+frame accepted after it.
+
+A write takes part in a frame's copy only if it reaches the register block
+before the ``clk`` cycle in which that frame is accepted. A write whose AHB
+transfer has completed before ``vid_sof`` therefore always applies to that
+frame, and one still in wait states at ``vid_sof`` may apply to that frame or
+to the next. A frame's tile phase always takes that frame's copy, since the
+next frame can be accepted only from the cycle in which the tile phase starts.
+A written DEPTH_LIMITS thus shows first in the map of the next accepted frame,
+which is at the latest the third map that completes after the write
+(FRAMES.DONE). A tightened limit acts in that map. A relaxed one lets the
+filter move towards ``x << 6`` at the blend's own rate, unless the frame is a
+scene change. MIN and MAX should be written together, in one access, since a
+frame accepted between two writes takes the window in between.
+
 CTRL.RUN is sampled at each ``vid_sof``: clearing it lets the frame in flight
 and its tile phase finish, and accepts no new frame. With RUN at 0 after a reset
 the block issues no AXI access.

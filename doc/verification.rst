@@ -21,7 +21,7 @@ Bench units
      - Function
    * - ``tb/dg_top_tb.sv``
      - ``dg_top_tb``
-     - clocks and resets, the design as ``dut``, case loading, frame flow, checks and the twelve tests
+     - clocks and resets, the design as ``dut``, case loading, frame flow, checks and the tests
    * - ``tb/dg_axi_memory.sv``
      - ``dg_axi_memory``
      - 8 MB AXI4 slave memory with random latency and stalls, and the AXI4 and plane checks
@@ -112,7 +112,8 @@ Runs
 ----
 
 Every run resets both domains, checks the reset value of each register, and
-uses the case named in the table. Read latency is 20 to 64 cycles in all runs.
+uses the case named in the table. Only the limits run and the register access
+test read ``DEPTH_LIMITS`` (see `Depth limits (release 1.4)`_). Read latency is 20 to 64 cycles in all runs.
 Unless the table says otherwise, a run has short address and data stalls (3%
 of cycles, up to 8 cycles), 5% idle cycles on the read data channel and six
 blanking cycles after each line.
@@ -145,10 +146,10 @@ blanking cycles after each line.
      - scene, tall
      - a scene change at frame 1, a new template set written while running and ``TEMPLATE_LOCK`` at frame 2, then a core reset and two 64 x 1,080 frames
      - filter reset, prior kept under the lock, template writes never refused and read back (R7), then every template grid row, every histogram band and the cut at the bottom of the frame
-   * - ``+test=settings``
-     - settings
-     - LAMBDA, ALPHA, the LUT and the plane bases changed in the tile phase of frame 0
-     - settings copied per frame, D[prev] read from the plane where it was written (R7)
+   * - ``+test=limits``
+     - settings, limits
+     - LAMBDA, ALPHA, the LUT and the plane bases changed in the tile phase of frame 0, then a core reset and six frames with ``DEPTH_LIMITS`` changed at each, and written again while each frame is received
+     - settings copied per frame, D[prev] read from the plane where it was written (R7), then ``DEPTH_LIMITS`` read back, copied at ``vid_sof`` and at the tile-phase start, plane D bit-exact and every depth within the limits
    * - ``+test=drops``
      - drops
      - frames 1 and 4 with line 32 cut to five pairs, frame 4 started on the other ``clk`` cycle parity, then two added frames: a ``vid_sof`` 14 cycles after the end of frame 2, and a 64 x 8 frame completed in its tile phase
@@ -175,7 +176,8 @@ blanking cycles after each line.
      - no AXI access and no event while ``RUN`` is 0, acceptance from the next ``vid_sof``, the frame in flight finishing, nothing accepted after
 
 The register access test of ``reset_min`` and ``run_enable`` writes two
-patterns to every RW register, writes ones to the read-only and unlisted
+patterns to every RW register (``DEPTH_LIMITS`` included, which it then sets
+back to its reset value), writes ones to the read-only and unlisted
 addresses, refuses byte and halfword accesses with ERROR and no effect, and
 checks that a template low word takes effect only with its high word.
 
@@ -246,6 +248,202 @@ holds 8 MB:
      - 1,080 KB each
 
 The two frames add about 317,000 ``clk`` cycles to the scene run.
+
+Depth limits (release 1.4)
+--------------------------
+
+Release 1.4 adds ``DEPTH_LIMITS`` and the limit of every state that sweep 2
+writes to plane D (interface specification, sections Temporal blend and
+Registers). The model applies the limit after the blend and stores the limited
+state as D[prev]. At the reset value it changes nothing, and every release 1.3
+case folder comes out of the generator byte for byte. The frame record of
+``frames.hex`` keeps its sixteen words, and a case with limits carries them in
+its own ``limits.hex``, two words for each frame. The first is the value at the
+frame's ``vid_sof``, and the second a value that the host writes while the
+frame is received.
+
+The limits case has six 64 x 64 frames at ``SCENE_THRESHOLD`` 300. The
+generator refuses it unless each limited frame has samples that its limits
+raise and samples that they lower.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Image
+     - MIN, MAX
+     - Covers
+   * - 0
+     - outdoor
+     - 325, 350
+     - scene-change frame (first after reset), 387 samples raised, 549 lowered
+   * - 1
+     - outdoor
+     - 324, 335
+     - blend from the limited D[prev], limits changed
+   * - 2
+     - outdoor
+     - 325, 325
+     - MIN equal to MAX
+   * - 3
+     - outdoor
+     - 335, 320
+     - MIN above MAX, every state 64 x 320 + 63
+   * - 4
+     - indoor
+     - 340, 400
+     - scene change with a D[prev] in memory, which is not read
+   * - 5
+     - indoor
+     - reset value
+     - reset value again, blend from the limited state of frame 4
+
+The sign-off command takes twelve runs at most, and the bench had twelve. The
+limits run therefore plays the settings case first and replaces the settings
+run in the design's run list. ``+test=settings`` still runs the settings case
+alone.
+
+Bench changes for this release, each with the line of the interface
+specification that asks for it:
+
+- The limits run (``+test=limits``) plays the settings case, resets the core
+  and plays the limits case, with plane D compared bit for bit. "Settings that shape a frame's
+  processing are copied when the frame is accepted at its ``vid_sof``:
+  GEOMETRY, LAMBDA, RANGE_LO, RANGE_HI, ALPHA, CUES, SCENE_THRESHOLD,
+  DEPTH_LIMITS and the six bases." (Registers)
+- ``+test=limits`` in place of ``+test=settings`` in the design's run list. No
+  line of the specification asks for this. The limit of twelve runs is the
+  sign-off command's.
+- The case loader reads ``limits.hex`` where a case has it. The bench then
+  writes ``DEPTH_LIMITS`` with the other registers of each frame and reads it
+  back before frame 0. "0x048, ``DEPTH_LIMITS``, RW, 0x03FF0000, MIN [9:0], MAX
+  [25:16]; other bits read as zero" (Registers, register table)
+- While each frame of the limits case is received, after its ``vid_sof``, the
+  host writes the next frame's limits with ones in the unused bits, checks that
+  ``TILE_BUSY`` is still clear and reads the value back without them. The
+  frame must still come out with its own limits. "A host write therefore never
+  changes a frame in flight, and changes the first frame accepted after it."
+  (Registers)
+- In the limits run every check of a D plane also checks, with its own failure
+  message, that the upper 10 bits of every sample lie from MIN to MAX, or equal
+  MAX when MIN is above MAX. "The limit then places ``y`` in ``[64 MIN, 64 MAX
+  + 63]``, so the display engine, which reads the upper 10 bits of ``y``, sees a
+  depth from MIN to MAX in every frame." and "With MIN above MAX every ``y`` of
+  the frame is therefore ``64 MAX + 63``." (Temporal blend)
+- Before the limits case the run writes ``DEPTH_LIMITS``, resets the core and
+  reads the reset value, then writes all ones (read as 0x03FF03FF) and all
+  zeros. "``rst_n`` resets the core: every register in ``dg_regs`` returns to
+  its reset value" (Resets) and the register table row above.
+- The limits run reads ``ID`` against 0x44470101 and checks that ``dg_pkg``
+  gives 0x048 and 0x44470101, since every other check takes the offset and
+  ``ID`` from the package. "0x000, ``ID``, RO, 0x44470101" (Registers,
+  register table)
+- The register access test writes two patterns to ``DEPTH_LIMITS``, reads them
+  back with the unused bits at zero and sets the reset value again. Its
+  unlisted addresses are now 0x02C, 0x04C, 0x060 and 0x7FC, and ``ID`` is still
+  compared with the package's ``ID_VALUE``. "Addresses that are not listed read
+  as zero and ignore writes." (Registers)
+- No other run reads or writes ``DEPTH_LIMITS``. They keep the stimulus and the
+  timing of release 1.3 cycle for cycle (the workload run's ``FIGURE cycles``
+  81,594 and ``TILE_CYCLES`` 3,950), so a change in the release figures comes
+  from the RTL. No line of the specification asks for this.
+
+The unit testbenches of ``dg_regs`` and ``dg_tile_writer`` connect the new
+ports. The first checks the reset value, the field mask, the frame copy at
+``frame_accepted``, the tile copy at ``tile_start`` (also when both come in one
+cycle) and the reset of both copies. The second runs sweeps 0 and 1 and four
+sweeps 2 with limits of 300 to 700 (scene change and blend), MIN equal to MAX
+and MIN above MAX, and requires samples both raised and lowered in each.
+
+Results on the RTL of commit e685f35, from ``signoff run signoff/dg_top.toml
+--only design,bench -j 4``, whose bench check took 80 s with its build. Times
+are Verilator's for each run, four runs at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``FIGURE cycles``
+     - Time
+   * - workload
+     - 81,594
+     - 1.9 s
+   * - backpressure
+     - 107,832
+     - 2.0 s
+   * - blend
+     - 59,357
+     - 1.0 s
+   * - histogram
+     - 60,978
+     - 1.7 s
+   * - scene
+     - 70,187
+     - 6.7 s
+   * - limits
+     - 41,210
+     - 2.5 s
+   * - drops
+     - 89,925
+     - 1.4 s
+   * - reset_core
+     - 41,194
+     - 1.6 s
+   * - reset_fabric
+     - 41,233
+     - 1.4 s
+   * - reset_min
+     - 41,212
+     - 0.9 s
+   * - luma_stall
+     - 42,269
+     - 1.6 s
+   * - run_enable
+     - 41,249
+     - 1.0 s
+
+All twelve runs pass, together in 23.6 s of simulation. A second run of the
+same command on the shared machine took 32.0 s, with 4.5 s for the limits run,
+against the 40 s that the testbench allows. ``FIGURE cycles`` of
+the limits run covers the settings case alone, and equals the settings run's
+before. The limits case ends at ``clk`` cycle 182,259 of the run. The runs
+without the register access test give the figures of release 1.3. Those with
+it (``reset_min``, 41,180 before, and ``run_enable``, 41,154 before) differ by
+the extra accesses.
+
+The limits run was seen to fail on each of these patched copies of the RTL,
+and the writer's unit testbench on each patch of the writer, the register
+block's on each patch of the register block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - First failing line of the limits run
+   * - limit never applied
+     - ``BENCH FAIL frame 0: 936 of 2048 samples of plane depth differ from the model``
+   * - limit never applied, with D vectors made by the model without the limit
+     - ``BENCH FAIL frame 0: 936 D samples lie outside DEPTH_LIMITS 0x015e0145``
+   * - limit off in scene-change frames
+     - ``BENCH FAIL frame 0: 936 of 2048 samples of plane depth differ from the model``
+   * - limit in every sweep
+     - ``BENCH FAIL frame 0: 2048 of 2048 samples of plane work0 differ from the model``
+   * - MIN above MAX not treated apart (raised after lowering)
+     - ``BENCH FAIL frame 3: 14 of 2048 samples of plane depth differ from the model``
+   * - tile copy of MIN taken from the register instead of the frame copy
+     - ``BENCH FAIL frame 0: 387 of 2048 samples of plane depth differ from the model``
+   * - upper half of each beat not limited
+     - ``BENCH FAIL frame 0: 443 of 2048 samples of plane depth differ from the model``
+   * - fraction bits of a lowered sample 0 instead of 63
+     - ``BENCH FAIL frame 0: 549 of 2048 samples of plane depth differ from the model``
+   * - bit 10 of the ``DEPTH_LIMITS`` read set
+     - ``BENCH FAIL register DEPTH_LIMITS at reset reads 0x03ff0400, expected 0x03ff0000 under mask 0xffffffff``
+
+Only the write while a frame is received catches the tile copy patch, since
+every other write of the limits comes after the tile-phase start. The MIN above
+MAX patch shows in 14 samples alone, those of frame 3 whose blend lies at or
+below 64 MAX + 63. Coverage, mutants and the netlist runs were not repeated for
+this change.
 
 Long write stalls
 -----------------

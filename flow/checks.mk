@@ -7,12 +7,20 @@ FLAT_BUILD = $(PROJECT_ROOT)/build/flat
 FLAT_INPUTS = $(foreach level,dg_diffuse dg_top,$(PROJECT_ROOT)/build/$(level)/final.def \
 	$(addprefix $(FLAT_SIGNOFF)/$(level)/,report.json layout/final.v parasitics/slow_1p08V_125C.spef parasitics/fast_1p32V_m40C.spef))
 
-.PHONY: flat-timing
+FLAT_INPUTS_125 = $(foreach level,dg_diffuse_125 dg_top_125,\
+	$(addprefix $(FLAT_SIGNOFF)/$(level)/,report.json layout/final.v parasitics/slow_1p08V_125C.spef parasitics/fast_1p32V_m40C.spef))
+
+.PHONY: flat-timing flat-timing-125
 flat-timing: $(FLAT_INPUTS)
 	python3 $(PROJECT_ROOT)/scripts/flat_timing.py --tool "$(OPENROAD_EXE)" --signoff $(FLAT_SIGNOFF) \
 	  --build $(FLAT_BUILD)
 
-$(FLAT_INPUTS):
+# The 125 MHz grade, from the same layouts' sign-off runs at that grade
+flat-timing-125: $(FLAT_INPUTS) $(FLAT_INPUTS_125)
+	python3 $(PROJECT_ROOT)/scripts/flat_timing.py --tool "$(OPENROAD_EXE)" --signoff $(FLAT_SIGNOFF) \
+	  --grade 125 --top-run dg_top_125 --partition-run dg_diffuse_125 --build $(FLAT_BUILD)_125
+
+$(FLAT_INPUTS) $(FLAT_INPUTS_125):
 	@echo "missing $@: run the sign-off of its level first (make diffuse-signoff or top-signoff)" >&2; exit 1
 
 # PIN TABLES

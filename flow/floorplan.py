@@ -14,20 +14,16 @@ KIT_SRAM = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/s
 CELL_LIBERTY = PLATFORM / "lib/sg13g2_stdcell_slow_1p08V_125C.lib"
 
 # TARGETS
-PARTITION_UTILIZATION = 0.52      # cells and macros over the partition core
-STRIP_UTILIZATION = 0.60          # top cells and SRAMs over the top strip
-DIE_ASPECT = 1.30
+PARTITION_UTILIZATION = 0.52      # cells and macros over the partition core, at the RTL freeze
 ROW_GAP = 37.80                   # between the partition rows, 10 rows, at most 40 um
 CHANNEL_USE = 0.70                # share of the channel's vertical tracks that its wires take
-# The partition is shaped for a die of the right aspect, which needs the top's area before the
-# top is synthesized. This is the synthesized top's cell area, so that neither outline follows
-# whatever top netlist a build folder holds: both levels shape the die from it, and the top's own
-# synthesized area is only reported. (Shaped from the top's synthesis itself, the die lost 9.6 um
-# of width and 7.6 um of height when a changed partition view moved the top's area by 0.06%.)
-TOP_LOGIC_ESTIMATE = 932227.34     # um2 of top cells, from the top's synthesis of run 12
-# The partition outline is held at its size at the RTL freeze, so it is shaped from the cell area of
-# that synthesis and not from the netlist in the build folder, whose utilization is only reported.
-PARTITION_CELLS_AT_FREEZE = 244381.914   # um2, partition cells of release 1.2's synthesis
+
+# OUTLINES
+# Both outlines are held as they were at the RTL freeze, where 52% partition utilization and a
+# 1.30 : 1 die set them. They are stated here, so that a respin whose synthesis changes the
+# area keeps them, and the utilization that follows is only reported.
+PARTITION_OUTLINE = (1358.40, 801.36)    # um
+DIE_OUTLINE = (3115.20, 2396.52)         # um
 
 # GRID
 SITE = 0.48
@@ -120,34 +116,6 @@ def channel_width():
     return wires, snap(wires / (CHANNEL_TRACKS * CHANNEL_USE), 10 * SITE)
 
 
-def chip_plan(part_area, top_area, strip_floor):
-    """Partition core (w, h) and strip height so that the die is DIE_ASPECT wide."""
-    wires, channel = channel_width()
-    core_area = part_area / PARTITION_UTILIZATION
-    width = 3000.0
-    for _ in range(50):
-        strip = max(top_area / (STRIP_UTILIZATION * (width - 2 * TOP_MARGIN_X)), strip_floor)
-        # 2 (wc + 2 mx) + C + 2 ex = a (S + 2 (A / wc + 2 my) + G + 2 ey), solved for the core width wc
-        k = (4 * PART_MARGIN_X + channel + 2 * TOP_MARGIN_X
-             - DIE_ASPECT * (strip + ROW_GAP + 2 * TOP_MARGIN_Y + 4 * PART_MARGIN_Y))
-        core_w = (-k + math.sqrt(k * k + 16 * DIE_ASPECT * core_area)) / 4
-        width = 2 * (core_w + 2 * PART_MARGIN_X) + channel + 2 * TOP_MARGIN_X
-    part_w = snap(core_w + 2 * PART_MARGIN_X, 10 * SITE)
-    part_h = snap(core_area / core_w + 2 * PART_MARGIN_Y, 2 * ROW)
-    die_w = snap(2 * part_w + channel + 2 * TOP_MARGIN_X, 10 * SITE)
-    strip = snap(strip, 2 * ROW)
-    die_h = snap(strip + 2 * part_h + ROW_GAP + 2 * TOP_MARGIN_Y, 2 * ROW)
-    return {
-        "partition": [part_w, part_h],
-        "partition_core_area": core_area,
-        "channel": channel,
-        "channel_wires": wires,
-        "strip": strip,
-        "die": [die_w, die_h],
-        "aspect": die_w / die_h,
-    }
-
-
 def top_strip_floor():
     luma = lef_size("RM_IHPSG13_1P_512x32_c2_bm_bist")
     line = lef_size("RM_IHPSG13_1P_256x32_c2_bm_bist")
@@ -156,22 +124,19 @@ def top_strip_floor():
 
 def plan(args):
     part_cells, part_macros = synthesized_area(args.partition_netlist, {})
-    top_area = TOP_LOGIC_ESTIMATE
-    top_srams = sum(math.prod(lef_size(name)) * count for name, count in
-                    (("RM_IHPSG13_1P_512x32_c2_bm_bist", 1), ("RM_IHPSG13_1P_256x32_c2_bm_bist", 4),
-                     ("RM_IHPSG13_1P_256x64_c2_bm_bist", 1)))
-    result = chip_plan(PARTITION_CELLS_AT_FREEZE + part_macros, TOP_LOGIC_ESTIMATE + top_srams, top_strip_floor())
-    estimate = True
-    if args.level == "dg_top":
-        top_cells, top_srams_found = synthesized_area(args.top_netlist, {"dg_diffuse": (0.0, 0.0)})
-        top_area, top_srams, estimate = top_cells, top_srams_found, False
-    result.update({
+    wires, channel = channel_width()
+    result = {
+        "partition": list(PARTITION_OUTLINE),
+        "die": list(DIE_OUTLINE),
+        "aspect": DIE_OUTLINE[0] / DIE_OUTLINE[1],
+        "channel_wires": wires,
+        "channel_needed": channel,
         "partition_cells_um2": part_cells,
         "partition_macros_um2": part_macros,
-        "top_cells_um2": top_area,
-        "top_srams_um2": top_srams,
-        "top_cells_estimated": estimate,
-    })
+    }
+    if args.level == "dg_top":
+        top_cells, top_srams = synthesized_area(args.top_netlist, {"dg_diffuse": (0.0, 0.0)})
+        result.update({"top_cells_um2": top_cells, "top_srams_um2": top_srams})
     return result
 
 
@@ -225,20 +190,19 @@ def partition_files(chip, out, ports):
 
 # TOP
 def top_files(chip, out, ports):
-    # The partition's own outline counts, as its views give it; the strip takes up the rest of the
-    # height that the die's aspect asks for.
+    # The partition's own outline counts, as its views give it. The channel takes the width that
+    # the partitions leave, and the strip the height above them.
     part_w, part_h = partition_size()
-    channel = chip["channel"]
-    die_w = snap(2 * part_w + channel + 2 * TOP_MARGIN_X, 10 * SITE)
-    stack = 2 * part_h + ROW_GAP + 2 * TOP_MARGIN_Y
-    strip_needed = chip["strip"]
-    die_h = snap(max(strip_needed + stack, die_w / DIE_ASPECT), 2 * ROW)
-    # Where the strip sets the height, the die widens to its aspect, and the channel takes the
-    # width that the partitions leave, so no sliver of rows is left at the east edge.
-    die_w = max(die_w, round(DIE_ASPECT * die_h / (10 * SITE)) * 10 * SITE)
+    if abs(part_w - PARTITION_OUTLINE[0]) > 0.005 or abs(part_h - PARTITION_OUTLINE[1]) > 0.005:
+        raise SystemExit(f"floorplan: the partition view is {part_w} x {part_h} um, not the frozen outline")
+    die_w, die_h = DIE_OUTLINE
     channel = die_w - 2 * TOP_MARGIN_X - 2 * part_w
-    chip = dict(chip, partition=[part_w, part_h], die=[die_w, die_h], strip=die_h - stack, aspect=die_w / die_h,
-                channel=channel)
+    stack = 2 * part_h + ROW_GAP + 2 * TOP_MARGIN_Y
+    if channel < chip["channel_needed"]:
+        raise SystemExit(f"floorplan: a channel of {channel:.2f} um is narrower than its wires need")
+    if die_h - stack < top_strip_floor():
+        raise SystemExit(f"floorplan: a strip of {die_h - stack:.2f} um cannot hold the SRAM columns")
+    chip = dict(chip, strip=die_h - stack, channel=channel)
     core = [TOP_MARGIN_X, TOP_MARGIN_Y, die_w - TOP_MARGIN_X, die_h - TOP_MARGIN_Y]
     write_mk(out, [0, 0, die_w, die_h], core)
 

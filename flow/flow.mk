@@ -15,6 +15,10 @@ EXPORT = $($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/export.tcl RUN_LOG_NAME_STEM=ex
 	$(VIEWER_ENV) $($(1)_ORFS) run OPENROAD_EXE="$(VIEWER_EXE)" RUN_SCRIPT=$(FLOW_DIR)/image.tcl \
 	  RUN_LOG_NAME_STEM=image_$(2) EXPORT_STEM=$(2) > /dev/null
 
+# Each grade's sign-off configuration, after the level's name
+GRADE_NAME_115 =
+GRADE_NAME_125 = _125
+
 # Sign-off's extraction of each corner
 EXTRACTION_slow = slow_1p08V_125C
 EXTRACTION_fast = fast_1p32V_m40C
@@ -32,7 +36,8 @@ $(2)_STAMPS = $$($(2)_BUILD)/stamps
 $(2)_PLACE_CORES ?= $(NUM_CORES)
 $(2)_ROUTE_CORES ?= $(NUM_CORES)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-views $(1)-signoff $(1)-check $(1)-clean
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-views $(1)-signoff \
+  $(1)-signoff-115 $(1)-signoff-125 $(1)-check $(1)-clean
 $(1)-synth:
 	$(STAGE) $$($(2)_STAMPS)/synth --env NUM_CORES \
 	  --inputs $$(shell python3 $(FLOW_DIR)/rtl_files.py $(2) $(4)) $$(wildcard $(PROJECT_ROOT)/constraints/$(2).*.sdc) \
@@ -93,19 +98,22 @@ $(1)-final: $(1)-route
 $(1)-views: $(1)-final
 	$(STAGE) $$($(2)_STAMPS)/views --after $$($(2)_STAMPS)/final \
 	  --inputs $(FLOW_DIR)/views.tcl $(PROJECT_ROOT)/constraints/$(2).views.sdc $(PROJECT_ROOT)/constraints/$(2).common.sdc \
-	    $(PROJECT_ROOT)/signoff/$(2).toml $(PROJECT_ROOT)/signoff/$(2).limits.toml \
+	    $(PROJECT_ROOT)/signoff/$(2).toml $(PROJECT_ROOT)/signoff/$(2).common.toml $(PROJECT_ROOT)/signoff/$(2).limits.toml \
 	  --outputs $$($(2)_BUILD)/views/$(2).lef $$($(2)_BUILD)/views/$(2).v $$(foreach corner,slow fast typ,$$($(2)_BUILD)/views/$(2)_$$(corner).lib) -- \
 	  "cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/$(2).toml --only parasitics -j 4 --out $$($(2)_BUILD)/extraction > /dev/null && \
 	   $$(foreach corner,slow fast typ,$$($(2)_ORFS) run CORNERS=$$(corner) VIEWS_SOURCE=6_final RUN_SCRIPT=$(FLOW_DIR)/views.tcl \
 	     VIEWS_SPEF=$$($(2)_BUILD)/extraction/parasitics/$$(EXTRACTION_$$(corner)).spef \
 	     RUN_LOG_NAME_STEM=views_$$(corner) PROJECT_ROOT=$(PROJECT_ROOT) > /dev/null &&) true"
 
-# A whole sign-off run of the level, on six threads.
-$(1)-signoff: $(1)-views
-	$(STAGE) $$($(2)_STAMPS)/signoff --after $$($(2)_STAMPS)/views \
+# A whole sign-off run of the level's layout at each grade. The 115 MHz grade keeps the level's
+# name and the 125 MHz grade adds _125. make -j 2 runs them side by side.
+$(1)-signoff: $(1)-signoff-115 $(1)-signoff-125
+
+$(1)-signoff-115 $(1)-signoff-125: $(1)-signoff-%: $(1)-views
+	$(STAGE) $$($(2)_STAMPS)/signoff_$$* --after $$($(2)_STAMPS)/views \
 	  --inputs $$(wildcard $(PROJECT_ROOT)/signoff/* $(PROJECT_ROOT)/tb/* $(PROJECT_ROOT)/rtl/*.sv $(PROJECT_ROOT)/constraints/$(2).*.sdc) \
 	    $(PROJECT_ROOT)/design.json $(PROJECT_ROOT)/designs/$(2).json -- \
-	  "cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/$(2).toml -j 6 --out build/signoff/$(2)"
+	  "cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/$(2)$$(GRADE_NAME_$$*).toml -j $$($(2)_SIGNOFF_JOBS) --out build/signoff/$(2)$$(GRADE_NAME_$$*)"
 
 $(1)-check: $(1)-place
 	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py $(2)
@@ -116,9 +124,12 @@ $(1)-clean:
 	rm -rf $$($(2)_BUILD)
 endef
 
-# The top's layout steps run on 8 threads.
+# The top's layout steps run on 8 threads, and its sign-off runs on 6. The partition's sign-off
+# runs take 3 each, so that both grades run beside the top's layout steps.
 dg_top_PLACE_CORES = 8
 dg_top_ROUTE_CORES = 8
+dg_top_SIGNOFF_JOBS = 6
+dg_diffuse_SIGNOFF_JOBS = 3
 PARTITION_VIEWS = $(addprefix $(PROJECT_ROOT)/build/dg_diffuse/views/dg_diffuse,.lef _slow.lib _fast.lib)
 
 $(eval $(call LEVEL_RULES,diffuse,dg_diffuse,,))

@@ -23,7 +23,7 @@ NEIGHBOURS = (
 # REGISTERS
 
 REGISTER_DEFAULTS = {
-    "ID": 0x44470100,
+    "ID": 0x44470101,
     "CTRL": 0,
     "STATUS": 0,
     "IRQ_ENABLE": 0,
@@ -40,6 +40,7 @@ REGISTER_DEFAULTS = {
     "WORK_BASE1": 0,
     "DEPTH_BASE0": 0,
     "DEPTH_BASE1": 0,
+    "DEPTH_LIMITS": 0x03FF0000,
     "WEIGHTS": 0,
     "FRAMES": 0,
     "DEPTH_INDEX": 0,
@@ -50,6 +51,7 @@ REGISTER_DEFAULTS = {
 FRAME_SETTINGS = (
     "GEOMETRY", "LAMBDA", "RANGE_LO", "RANGE_HI", "ALPHA", "CUES", "SCENE_THRESHOLD",
     "LUMA_BASE0", "LUMA_BASE1", "WORK_BASE0", "WORK_BASE1", "DEPTH_BASE0", "DEPTH_BASE1",
+    "DEPTH_LIMITS",
 )
 
 
@@ -71,6 +73,10 @@ def cues_word(gain_luma, gain_contrast):
     return (gain_contrast & 0xFF) << 8 | (gain_luma & 0xFF)
 
 
+def limits_word(low, high):
+    return (high & 0x3FF) << 16 | (low & 0x3FF)
+
+
 @dataclass(frozen=True)
 class Settings:
     pairs: int
@@ -84,6 +90,8 @@ class Settings:
     luma_base: tuple
     work_base: tuple
     depth_base: tuple
+    depth_min: int
+    depth_max: int
 
     @property
     def width(self):
@@ -115,6 +123,8 @@ class Settings:
             luma_base=(base("LUMA_BASE0"), base("LUMA_BASE1")),
             work_base=(base("WORK_BASE0"), base("WORK_BASE1")),
             depth_base=(base("DEPTH_BASE0"), base("DEPTH_BASE1")),
+            depth_min=value["DEPTH_LIMITS"] & 0x3FF,
+            depth_max=(value["DEPTH_LIMITS"] >> 16) & 0x3FF,
         )
 
 
@@ -294,6 +304,11 @@ def temporal_blend(x, previous, alpha, change):
     return previous + ((product + 128) >> 8)
 
 
+# Raised first and lowered second, so MIN above MAX gives 64 MAX + 63 everywhere
+def depth_limit(state, low, high):
+    return np.minimum(np.maximum(state, low << 6), (high << 6) + 63)
+
+
 # TILE PHASE
 
 def tile_counts(width, height):
@@ -463,6 +478,7 @@ class FrameResult:
     work0: np.ndarray = None
     work1: np.ndarray = None
     depth: np.ndarray = None
+    blend: np.ndarray = None
     prior: np.ndarray = None
     colour: np.ndarray = None
     edge: np.ndarray = None
@@ -538,13 +554,14 @@ class DepthGenerator:
         previous = None
         if not change:
             previous = self.depth_planes.read(self.previous_base, settings.width, settings.height)
-        state = temporal_blend(work[2], previous, settings.alpha, change)
+        blend = temporal_blend(work[2], previous, settings.alpha, change)
+        state = depth_limit(blend, settings.depth_min, settings.depth_max)
         depth_index = self.depth_index
         base = settings.depth_base[depth_index]
         self.depth_planes.write(base, state)
         result = FrameResult(
             kept=True, scene_change=change, luma_index=luma_index, depth_index=depth_index,
-            weights=weights, luma=lum, work0=work[0], work1=work[1], depth=state,
+            weights=weights, luma=lum, work0=work[0], work1=work[1], depth=state, blend=blend,
             prior=self.prior.copy(), colour=colour, edge=edge,
             depth_base=base, previous_base=None if change else self.previous_base)
         self.previous_base = base

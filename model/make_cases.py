@@ -38,7 +38,11 @@ TALL_PLANES = {
     "DEPTH_BASE1": 0x560000,
 }
 
-FRAME_WORDS = model.FRAME_SETTINGS + ("CTRL",)
+# Record of release 1.3, which every case keeps. DEPTH_LIMITS goes to limits.hex.
+FRAME_WORDS = (
+    "GEOMETRY", "LAMBDA", "RANGE_LO", "RANGE_HI", "ALPHA", "CUES", "SCENE_THRESHOLD",
+    "LUMA_BASE0", "LUMA_BASE1", "WORK_BASE0", "WORK_BASE1", "DEPTH_BASE0", "DEPTH_BASE1", "CTRL",
+)
 
 
 # TEMPLATES
@@ -192,6 +196,30 @@ def tall():
     }
 
 
+def limits():
+    regs = registers(64, 64, SCENE_THRESHOLD=300, CUES=model.cues_word(36, 28))
+    ranges = [(325, 350), (324, 335), (325, 325), (335, 320), (340, 400), (0, 1023)]
+    images = [("outdoor", 71), ("outdoor", 72), ("outdoor", 73), ("outdoor", 73), ("indoor", 74), ("indoor", 75)]
+    scenes = [True, False, False, False, True, False]
+    words = [model.limits_word(low, high) for low, high in ranges]
+    frames = []
+    for index, (image, scene_change) in enumerate(zip(images, scenes)):
+        frame_case = frame(image, dict(regs, DEPTH_LIMITS=words[index]), scene=scene_change)
+        last = index + 1 == len(words)
+        frame_case["limits_write"] = model.limits_word(1023, 0) if last else words[index + 1]
+        frames.append(frame_case)
+    return {
+        "summary": "DEPTH_LIMITS changes at every frame: limits that raise and lower samples in the "
+                   "scene-change frame 0 and in frames 1 and 4, MIN equal to MAX in frame 2, MIN above "
+                   "MAX in frame 3 and the reset value in frame 5. Frame 4 is a new scene. limits.hex "
+                   "holds two words per frame: DEPTH_LIMITS at its vid_sof, and a value that the host "
+                   "writes while the frame is received, which must not reach that frame.",
+        "templates": make_templates(20),
+        "frames": frames,
+        "limits": True,
+    }
+
+
 CASES = {
     "workload": workload,
     "blend": blend,
@@ -201,6 +229,7 @@ CASES = {
     "drops": drops,
     "reset": reset,
     "tall": tall,
+    "limits": limits,
 }
 
 
@@ -255,6 +284,21 @@ def check_bin_three(name, frames, results):
         after_drop = False
 
 
+# Each limited frame must have samples that the limit raises and samples that it lowers. With MIN
+# above MAX, the samples up to 64 MAX + 63 count as raised.
+def check_limits(name, frames, results):
+    for index, (frame_case, result) in enumerate(zip(frames, results)):
+        settings = model.Settings.from_registers(frame_case["registers"])
+        low, high = settings.depth_min, settings.depth_max
+        if (low, high) == (0, 1023):
+            continue
+        raised = int((result.blend < min(low, high + 1) << 6).sum())
+        lowered = int((result.blend > (high << 6) + 63).sum())
+        if raised == 0 or lowered == 0:
+            raise ValueError(f"{name} frame {index}: limits [{low}, {high}] raise {raised} "
+                             f"and lower {lowered} samples")
+
+
 def check_planes(regs, lines):
     height = lines // 2
     sizes = {"LUMA": height * 1024, "WORK": height * 2048, "DEPTH": height * 2048}
@@ -285,6 +329,8 @@ def write_case(folder, name, case):
     frames = case["frames"]
     results = model.run_case(case["templates"], frames)
     check_bin_three(name, frames, results)
+    if case.get("limits"):
+        check_limits(name, frames, results)
     video = []
     records = []
     pairs_max = 0
@@ -317,6 +363,11 @@ def write_case(folder, name, case):
         write_hex(folder / f"expect_{index}_colour.hex", result.colour.ravel(), 8)
         write_hex(folder / f"expect_{index}_edge.hex", result.edge.ravel(), 8)
 
+    if case.get("limits"):
+        words = []
+        for frame_case in frames:
+            words += [frame_case["registers"]["DEPTH_LIMITS"], frame_case["limits_write"]]
+        write_hex(folder / "limits.hex", words, 8)
     write_hex(folder / "video.hex", np.concatenate(video), 12)
     write_hex(folder / "frames.hex", records, 8)
     write_hex(folder / "templates.hex", model.template_words(case["templates"]), 16)

@@ -29,7 +29,9 @@ def templates(seed=3):
 
 def test_register_defaults():
     settings = model.Settings.from_registers(model.REGISTER_DEFAULTS)
-    assert model.REGISTER_DEFAULTS["ID"] == 0x44470100
+    assert model.REGISTER_DEFAULTS["ID"] == 0x44470101
+    assert (settings.depth_min, settings.depth_max) == (0, 1023)
+    assert "DEPTH_LIMITS" in model.FRAME_SETTINGS
     assert (settings.pairs, settings.lines, settings.width, settings.height) == (960, 1080, 960, 540)
     assert settings.lam == 8 and settings.alpha == 64 and settings.threshold == 0x8000
     assert settings.lut == (15, 13, 11, 9, 7, 5, 3, 1, 0, 0, 0, 0, 0, 0, 0, 0)
@@ -42,6 +44,9 @@ def test_settings_fields():
     assert (settings.gain_luma, settings.gain_contrast) == (-1, -128)
     assert settings.luma_base[1] == 0x12345000
     assert settings.lut[8:] == (8, 9, 10, 11, 12, 13, 14, 15)
+    limited = model.Settings.from_registers(dict(registers, DEPTH_LIMITS=0xFDFE_FC05))
+    assert (limited.depth_min, limited.depth_max) == (0x005, 0x1FE)
+    assert model.limits_word(1023, 7) == 0x0007_03FF
     with pytest.raises(ValueError):
         model.Settings.from_registers(dict(registers, GEOMETRY=model.geometry_word(100, 64)))
 
@@ -319,6 +324,67 @@ def test_blend_settles_in_its_dead_band(alpha, band, ten_bit_error):
     assert 0 <= from_above - (600 << 6) <= band + 1
 
 
+# DEPTH LIMITS
+
+def test_limit_by_hand():
+    state = np.array([0, 64 * 300 - 1, 64 * 300, 64 * 400 + 63, 64 * 400 + 64, 65535])
+    assert model.depth_limit(state, 300, 400).tolist() == [19200, 19200, 19200, 25663, 25663, 25663]
+    assert model.depth_limit(state, 0, 1023).tolist() == state.tolist()
+    assert model.depth_limit(np.arange(65536), 0, 1023).tolist() == list(range(65536))
+
+
+def test_limit_with_min_equal_to_max():
+    state = np.arange(0, 65536, 7)
+    limited = model.depth_limit(state, 512, 512)
+    assert (limited >> 6 == 512).all()
+    inside = (state >= 512 * 64) & (state <= 512 * 64 + 63)
+    assert (limited[inside] == state[inside]).all()
+    assert set(limited[~inside].tolist()) == {512 * 64, 512 * 64 + 63}
+
+
+@pytest.mark.parametrize("low,high", [(1, 0), (600, 200), (1023, 0)])
+def test_limit_with_min_above_max(low, high):
+    state = np.arange(0, 65536, 5)
+    assert (model.depth_limit(state, low, high) == 64 * high + 63).all()
+
+
+def limits_frames(limits, images=(("outdoor", 1), ("outdoor", 2), ("indoor", 3))):
+    regs = case_registers(SCENE_THRESHOLD=300, CUES=model.cues_word(36, 28))
+    return [{"image": image, "registers": dict(regs, DEPTH_LIMITS=model.limits_word(*pair))}
+            for image, pair in zip(images, limits)]
+
+
+def test_limits_apply_to_plane_d_alone():
+    limits = [(500, 560), (520, 550), (480, 600)]
+    free = model.run_case(templates(), limits_frames([(0, 1023)] * 3))
+    limited = model.run_case(templates(), limits_frames(limits))
+    assert [r.scene_change for r in limited] == [True, False, True]
+    for index, (low, high) in enumerate(limits):
+        result = limited[index]
+        assert ((result.depth >= 64 * low) & (result.depth <= 64 * high + 63)).all()
+        assert (result.depth == model.depth_limit(result.blend, low, high)).all()
+        assert (result.blend != result.depth).any()
+    assert (free[0].blend == limited[0].blend).all()
+    for before, after in zip(free, limited):
+        assert (before.work0 == after.work0).all() and (before.work1 == after.work1).all()
+        assert (before.luma == after.luma).all() and (before.prior == after.prior).all()
+
+
+def test_next_blend_starts_from_the_limited_state():
+    results = model.run_case(templates(), limits_frames([(500, 560), (0, 1023)]))
+    x = model.sweep(results[1].work1, model.guide(results[1].luma), DEFAULT_LUT, 8)
+    assert (results[1].blend == model.temporal_blend(x, results[0].depth, 64, False)).all()
+    assert not (results[1].blend == model.temporal_blend(x, results[0].blend, 64, False)).all()
+
+
+def test_limited_state_may_pass_the_target():
+    results = model.run_case(templates(), limits_frames([(500, 560), (540, 545)]))
+    x = model.sweep(results[1].work1, model.guide(results[1].luma), DEFAULT_LUT, 8) << 6
+    depth = results[1].depth
+    assert (depth[depth > x] == 64 * 540).any()
+    assert (depth[depth < x] == 64 * 545 + 63).any()
+
+
 # FRAME PROCESSING
 
 def test_first_frame_after_reset_is_a_scene_change():
@@ -412,6 +478,32 @@ def test_cases_are_deterministic(tmp_path):
     luma = [int(v, 16) for v in (scene / "expect_0_luma.hex").read_text().split()]
     assert model.downscale(image).ravel().tolist() == luma
     assert not (tmp_path / "one" / "drops" / "expect_1_depth.hex").exists()
+
+
+def test_limits_case(tmp_path):
+    import make_cases
+
+    subprocess.run([sys.executable, str(HERE / "make_cases.py"), "--out", str(tmp_path), "--case", "limits"],
+                   check=True)
+    words = [int(v, 16) for v in (tmp_path / "limits" / "limits.hex").read_text().split()]
+    case = make_cases.limits()
+    frames = case["frames"]
+    assert len(words) == 2 * len(frames)
+    assert words[0::2] == [frame["registers"]["DEPTH_LIMITS"] for frame in frames]
+    assert words[1:-1:2] == words[2::2]
+    assert words[-2] == 0x03FF0000 and words[-1] != words[-2]
+
+    results = model.run_case(case["templates"], frames)
+    ranges = [((word & 0x3FF), (word >> 16) & 0x3FF) for word in words[0::2]]
+    assert any(low == high for low, high in ranges) and any(low > high for low, high in ranges)
+    assert [r.scene_change for r in results] == [frame["scene"] for frame in frames]
+    for (low, high), result in zip(ranges, results):
+        depth = result.depth >> 6
+        if low <= high:
+            assert ((depth >= low) & (depth <= high)).all()
+        else:
+            assert (result.depth == 64 * high + 63).all()
+    assert not (tmp_path / "workload").exists()
 
 
 def test_tall_case_fills_every_band():

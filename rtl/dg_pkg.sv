@@ -88,12 +88,13 @@ package dg_pkg;
   localparam logic [11:0] REG_WORK_BASE1 = 12'h03C;
   localparam logic [11:0] REG_DEPTH_BASE0 = 12'h040;
   localparam logic [11:0] REG_DEPTH_BASE1 = 12'h044;
+  localparam logic [11:0] REG_DEPTH_LIMITS = 12'h048;
   localparam logic [11:0] REG_WEIGHTS = 12'h050;
   localparam logic [11:0] REG_FRAMES = 12'h054;
   localparam logic [11:0] REG_DEPTH_INDEX = 12'h058;
   localparam logic [11:0] REG_TILE_CYCLES = 12'h05C;
   localparam logic [11:0] REG_TEMPLATE = 12'h800;     // 256 points, 8 bytes each
 
-  localparam logic [31:0] ID_VALUE = 32'h4447_0100;
+  localparam logic [31:0] ID_VALUE = 32'h4447_0101;
 
 endpackage

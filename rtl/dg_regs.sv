@@ -64,6 +64,8 @@ module dg_regs
   output logic [19:0]         tile_work_base1,
   output logic [19:0]         tile_depth_base,
   output logic [19:0]         tile_prev_base,
+  output logic [9:0]          tile_depth_min,
+  output logic [9:0]          tile_depth_max,
   input  logic                scan_en
 );
 
@@ -86,6 +88,8 @@ module dg_regs
   logic [19:0]         work_base1;
   logic [19:0]         depth_base0;
   logic [19:0]         depth_base1;
+  logic [9:0]          depth_min;
+  logic [9:0]          depth_max;
   logic [26:0]         weights;               // {ww, wg, ws}
   logic [15:0]         frames_done;
   logic [15:0]         frames_dropped;
@@ -103,6 +107,8 @@ module dg_regs
   logic [19:0]         frame_work_base1;
   logic [19:0]         frame_depth_base0;
   logic [19:0]         frame_depth_base1;
+  logic [9:0]          frame_depth_min;
+  logic [9:0]          frame_depth_max;
 
   // TEMPLATE ACCESS
   logic [31:0]         template_holding;      // {ground, sky} of the last low-word write
@@ -166,6 +172,8 @@ module dg_regs
       work_base1 <= '0;
       depth_base0 <= '0;
       depth_base1 <= '0;
+      depth_min <= 10'd0;
+      depth_max <= 10'd1023;
     end else if (write_strobe) begin
       case (reg_address)
         REG_CTRL: begin
@@ -212,6 +220,10 @@ module dg_regs
         end
         REG_DEPTH_BASE1: begin
           depth_base1 <= reg_write_data[31:12];
+        end
+        REG_DEPTH_LIMITS: begin
+          depth_min <= reg_write_data[9:0];
+          depth_max <= reg_write_data[25:16];
         end
         default: begin
         end
@@ -300,6 +312,8 @@ module dg_regs
       frame_work_base1 <= '0;
       frame_depth_base0 <= '0;
       frame_depth_base1 <= '0;
+      frame_depth_min <= 10'd0;
+      frame_depth_max <= 10'd1023;
     end else if (frame_accepted) begin
       frame_pairs <= pairs;
       frame_lines <= lines;
@@ -314,6 +328,8 @@ module dg_regs
       frame_work_base1 <= work_base1;
       frame_depth_base0 <= depth_base0;
       frame_depth_base1 <= depth_base1;
+      frame_depth_min <= depth_min;
+      frame_depth_max <= depth_max;
     end
   end
 
@@ -331,6 +347,8 @@ module dg_regs
       tile_work_base0 <= '0;
       tile_work_base1 <= '0;
       tile_depth_base <= '0;
+      tile_depth_min <= 10'd0;
+      tile_depth_max <= 10'd1023;
     end else if (tile_start) begin
       tile_pairs <= frame_pairs;
       tile_lines <= frame_lines;
@@ -343,6 +361,8 @@ module dg_regs
       tile_work_base0 <= frame_work_base0;
       tile_work_base1 <= frame_work_base1;
       tile_depth_base <= depth_index ? frame_depth_base1 : frame_depth_base0;
+      tile_depth_min <= frame_depth_min;
+      tile_depth_max <= frame_depth_max;
     end
   end
 
@@ -366,6 +386,7 @@ module dg_regs
       REG_WORK_BASE1:      register_value = {work_base1, 12'd0};
       REG_DEPTH_BASE0:     register_value = {depth_base0, 12'd0};
       REG_DEPTH_BASE1:     register_value = {depth_base1, 12'd0};
+      REG_DEPTH_LIMITS:    register_value = {6'd0, depth_max, 6'd0, depth_min};
       REG_WEIGHTS:         register_value = {3'd0, weights[26:18], 1'b0, weights[17:9], 1'b0, weights[8:0]};
       REG_FRAMES:          register_value = {frames_dropped, frames_done};
       REG_DEPTH_INDEX:     register_value = {30'd0, depth_map_valid, depth_map_valid & ~depth_index};

@@ -28,6 +28,8 @@ module dg_tile_writer
   input  logic [19:0]                  tile_work_base1,
   input  logic [19:0]                  tile_depth_base,
   input  logic [19:0]                  tile_prev_base,
+  input  logic [9:0]                   tile_depth_min,
+  input  logic [9:0]                   tile_depth_max,
 
   // D[PREV] READS
   output logic                         ar_valid,
@@ -438,7 +440,9 @@ module dg_tile_writer
   always_comb begin
     for (int k = 0; k < SAMPLES_PER_WORD; k++) begin
       depth[k] = head[DEPTH_W*k +: DEPTH_W];
-      if (use_prev) begin
+      // A dropped row never loads the stage, so the base ignores the row compare, which was
+      // the top's slowest path into the subtractor.
+      if (blending) begin
         base[k] = prev_half[SAMPLE_W*k +: SAMPLE_W];
       end else if (sweep == 2'd2) begin
         base[k] = {depth[k], 6'd0};
@@ -515,6 +519,7 @@ module dg_tile_writer
   // entry is whole once its second half is in.
   logic [HALF_W-1:0] top_low;
   logic [HALF_W-1:0] top_high;
+  logic [HALF_W-1:0] limited;               // top_high within DEPTH_LIMITS, below
   logic              clk_top;
 
   dg_clock_gate u_top_gate (
@@ -526,11 +531,39 @@ module dg_tile_writer
 
   always_ff @(posedge clk_top) begin
     top_high <= blended;
-    top_low <= top_high;
+    top_low <= limited;
   end
 
-  assign buffer[BUFFER-1] = {top_high, top_low};
+  assign buffer[BUFFER-1] = {limited, top_low};
   assign w_data = buffer[0];
+
+  // DEPTH LIMITS
+  // The limit sits behind top_high, not in front of it, because the multiplier tree already
+  // fills the cycle into top_high. A sample is first raised to MIN and then lowered to MAX,
+  // so MIN above MAX gives MAX everywhere.
+  logic              limit_on;
+  logic              limits_crossed;
+
+  assign limit_on = sweep == 2'd2;
+  assign limits_crossed = tile_depth_min > tile_depth_max;
+
+  always_comb begin
+    for (int k = 0; k < SAMPLES_PER_WORD; k++) begin
+      logic [SAMPLE_W-1:0] sample;
+      logic                above;
+      logic                below;
+      sample = top_high[SAMPLE_W*k +: SAMPLE_W];
+      above = limit_on && (sample[SAMPLE_W-1 -: DEPTH_W] > tile_depth_max || limits_crossed);
+      below = limit_on && sample[SAMPLE_W-1 -: DEPTH_W] < tile_depth_min;
+      if (above) begin
+        limited[SAMPLE_W*k +: SAMPLE_W] = {tile_depth_max, 6'h3F};
+      end else if (below) begin
+        limited[SAMPLE_W*k +: SAMPLE_W] = {tile_depth_min, 6'h00};
+      end else begin
+        limited[SAMPLE_W*k +: SAMPLE_W] = sample;
+      end
+    end
+  end
 
   // Room is claimed with the first half of a beat, so the top entry is free or moves down
   // whenever a first half is written.

@@ -167,6 +167,8 @@ module dg_top
   logic [19:0]          tile_work_base1;
   logic [19:0]          tile_depth_base;
   logic [19:0]          tile_prev_base;
+  logic [9:0]           tile_depth_min;
+  logic [9:0]           tile_depth_max;
   logic                 tile_scene_change;
 
   logic                 host_template_request;
@@ -244,6 +246,8 @@ module dg_top
     .tile_work_base1       (tile_work_base1),
     .tile_depth_base       (tile_depth_base),
     .tile_prev_base        (tile_prev_base),
+    .tile_depth_min        (tile_depth_min),
+    .tile_depth_max        (tile_depth_max),
     .scan_en               (scan_en)
   );
 
@@ -580,6 +584,8 @@ module dg_top
     .tile_work_base1   (tile_work_base1),
     .tile_depth_base   (tile_depth_base),
     .tile_prev_base    (tile_prev_base),
+    .tile_depth_min    (tile_depth_min),
+    .tile_depth_max    (tile_depth_max),
     .ar_valid          (prev_ar_valid),
     .ar_ready          (prev_ar_ready),
     .ar_addr           (prev_ar_addr),

@@ -243,14 +243,20 @@ def read_session(folder, log):
     return figures
 
 
-def session(tool, build, mode, corner, libraries, inputs, view=None):
+# The 125 MHz grade differs from the 115 MHz grade only in the functional mode's SDC files.
+def mode_sdc(design, mode, grade):
+    suffix = "_125" if grade == "125" and mode == "func" else ""
+    return f"constraints/{design}.{mode}{suffix}.sdc"
+
+
+def session(tool, build, grade, mode, corner, libraries, inputs, view=None):
     folder = os.path.join(build, f"{mode}_{corner}" + ("_views" if view else ""))
     log = folder + ".log"
     environment = {"FLAT_TOP": TOP, "FLAT_PARTITION": PARTITION,
                    "FLAT_TOP_NETLIST": inputs[TOP]["netlist"], "FLAT_TOP_SPEF": inputs[TOP]["spef"][corner],
                    "FLAT_PARTITION_NETLIST": "" if view else inputs[PARTITION]["netlist"],
                    "FLAT_PARTITION_SPEF": "" if view else inputs[PARTITION]["spef"][corner],
-                   "FLAT_SDC": f"constraints/{TOP}.{mode}.sdc", "FLAT_REPORTS": folder,
+                   "FLAT_SDC": mode_sdc(TOP, mode, grade), "FLAT_REPORTS": folder,
                    "FLAT_LIBERTY": " ".join(libraries + ([view] if view else []))}
     if run_tool(tool, environment, log):
         raise RuntimeError(f"{mode} {corner} session failed, see {log}")
@@ -290,9 +296,11 @@ def main():
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "flat"))
     parser.add_argument("--signoff", default=os.path.join(ROOT, "build", "signoff"),
                         help="folder of both levels' sign-off runs, each in a folder of its name")
-    parser.add_argument("--budgets", default=os.path.join(ROOT, "constraints", PARTITION + ".{mode}.sdc"),
-                        help="the partition's SDC of each mode, {mode} standing for its name")
+    parser.add_argument("--grade", choices=("115", "125"), default="115",
+                        help="speed grade, which picks the functional mode's SDC of both levels")
     parser.add_argument("--top-run", default=TOP, help="the top's sign-off run, a folder under --signoff")
+    parser.add_argument("--partition-run", default=PARTITION,
+                        help="the partition's sign-off run, a folder under --signoff")
     parser.add_argument("--top-layout", default=f"build/{TOP}/final.def",
                         help="the top's routed DEF that its sign-off run read, from the project's root")
     parser.add_argument("--jobs", type=int, default=4)
@@ -307,17 +315,18 @@ def main():
     started = time.time()
 
     try:
-        modes = {mode: read_budgets(arguments.budgets.format(mode=mode), arguments.build) for mode in MODES}
+        budget_files = {mode: os.path.join(ROOT, mode_sdc(PARTITION, mode, arguments.grade)) for mode in MODES}
+        modes = {mode: read_budgets(budget_files[mode], arguments.build) for mode in MODES}
         libraries = {corner: liberty(corner) for corner in CORNERS}
-        inputs = signoff_inputs(arguments.signoff, {PARTITION: PARTITION, TOP: arguments.top_run},
+        inputs = signoff_inputs(arguments.signoff, {PARTITION: arguments.partition_run, TOP: arguments.top_run},
                                 {PARTITION: f"build/{PARTITION}/final.def", TOP: arguments.top_layout})
         views = partition_views(inputs)
         runs = [(mode, corner) for mode in MODES for corner in CORNERS]
         view_runs = [("func", corner) for corner in CORNERS]
         with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-            futures = {run: pool.submit(session, arguments.tool, arguments.build, *run, libraries[run[1]], inputs)
+            futures = {run: pool.submit(session, arguments.tool, arguments.build, arguments.grade, *run, libraries[run[1]], inputs)
                        for run in runs}
-            view_futures = {run: pool.submit(session, arguments.tool, arguments.build, *run, libraries[run[1]], inputs,
+            view_futures = {run: pool.submit(session, arguments.tool, arguments.build, arguments.grade, *run, libraries[run[1]], inputs,
                                              views[run[1]])
                             for run in view_runs}
             sessions = {run: future.result() for run, future in futures.items()}
@@ -336,7 +345,8 @@ def main():
             spef = inputs[design]["spef"][corner]
             report.append(f"  {design} at {corner}: {os.path.relpath(spef, arguments.signoff)} "
                           f"({inputs[design]['units'][corner]})")
-    report.append(f"Budgets: {os.path.relpath(arguments.budgets, ROOT)}, each mode its own\n")
+    report.append(f"Grade: {arguments.grade} MHz")
+    report.append("Budgets: " + ", ".join(os.path.relpath(budget_files[mode], ROOT) for mode in MODES) + "\n")
 
     # ANNOTATION
     # A driver without parasitics fails unless its net has no load (an unused top input).

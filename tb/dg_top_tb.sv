@@ -69,6 +69,14 @@ module dg_top_tb;
     32'h0438_03C0, 32'd8, 32'h1357_9BDF, 32'd0, 32'd64, 32'd0, 32'h0000_8000,
     32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0};
 
+  // DEPTH LIMITS
+  // The limits run checks the package against the specification's offset and ID, because every
+  // other check takes them from the package.
+  localparam logic [31:0] LIMITS_RESET = 32'h03FF_0000;
+  localparam logic [31:0] LIMITS_UNUSED = 32'hFC00_FC00;
+  localparam logic [11:0] LIMITS_OFFSET = 12'h048;
+  localparam logic [31:0] LIMITS_ID = 32'h4447_0101;
+
   // RUN SETTINGS
   string  test_name;
   string  case_root;
@@ -249,6 +257,8 @@ module dg_top_tb;
   logic [63:0] template_words [256];
   logic [63:0] template_update [256];
   logic [63:0] template_current [256];
+  logic [31:0] limit_words [MAX_FRAMES * 2];   // per frame: DEPTH_LIMITS, and the write while it is received
+  bit          case_limits;
   logic [16:0] expected [MAX_SAMPLES];
   int          frame_count;
   int          total_pairs;
@@ -309,6 +319,10 @@ module dg_top_tb;
     return record(frame, 11 + depth_index_of(frame));
   endfunction
 
+  function automatic logic [31:0] limits_of(input int frame);
+    return case_limits ? limit_words[2 * frame] : LIMITS_RESET;
+  endfunction
+
   function automatic bit file_exists(input string path);
     int handle;
     handle = $fopen(path, "r");
@@ -341,6 +355,10 @@ module dg_top_tb;
     if (!file_exists(path))
       fail($sformatf("case %s: %s is missing", name, path));
     u_video.load(path);
+    path = {case_path, "/limits.hex"};
+    case_limits = file_exists(path);
+    if (case_limits)
+      $readmemh(path, limit_words);
 
     total_pairs = 0;
     for (int frame = 0; frame < frame_count; frame++) begin
@@ -543,6 +561,31 @@ module dg_top_tb;
     if (mismatches > 0)
       fail($sformatf("frame %0d: %0d of %0d samples of plane %s differ from the model", frame, mismatches,
                      width * rows, plane));
+  endtask
+
+  // Every D sample of the frame must show a depth from MIN to MAX, or MAX alone when MIN is above MAX.
+  task automatic check_depth_range(input int frame, input logic [31:0] base);
+    logic [31:0] limits;
+    int low;
+    int high;
+    int outside;
+    logic [15:0] state;
+    limits = limits_of(frame);
+    high = int'(limits[25:16]);
+    low = int'(limits[9:0]) > high ? high : int'(limits[9:0]);
+    outside = 0;
+    for (int y = 0; y < lines_of(frame) / 2; y++)
+      for (int x = 0; x < pairs_of(frame); x++) begin
+        state = u_memory.read_half(base + 32'(DEPTH_PITCH * y + 2 * x));
+        if (int'(state[15:6]) < low || int'(state[15:6]) > high) begin
+          outside++;
+          if (outside <= 8)
+            $display("  frame %0d D (%0d, %0d): 0x%04h, depth %0d outside [%0d, %0d]", frame, x, y, state,
+                     state[15:6], low, high);
+        end
+      end
+    if (outside > 0)
+      fail($sformatf("frame %0d: %0d D samples lie outside DEPTH_LIMITS 0x%08h", frame, outside, limits));
   endtask
 
   task automatic compare_priors(input int frame);
@@ -752,6 +795,8 @@ module dg_top_tb;
     string path;
     for (int word = 0; word < 13; word++)
       reg_write(FRAME_REGISTER[word], record(frame, word));
+    if (case_limits)
+      reg_write(REG_DEPTH_LIMITS, limits_of(frame));
     path = $sformatf("%s/templates_%0d.hex", case_path, frame);
     if (file_exists(path)) begin
       $readmemh(path, template_update);
@@ -768,6 +813,8 @@ module dg_top_tb;
       reg_expect(FRAME_REGISTER[word], record(frame, word), FRAME_REGISTER_MASK[word],
                  $sformatf("at 0x%03h", FRAME_REGISTER[word]));
     reg_expect(REG_CTRL, record(frame, 13), 32'h3, "CTRL");
+    if (case_limits)
+      reg_expect(REG_DEPTH_LIMITS, limits_of(frame), 32'hFFFF_FFFF, "DEPTH_LIMITS");
   endtask
 
   // The luma writer overflows once its eight beats are full, so a luma drop needs a stall longer than
@@ -892,6 +939,8 @@ module dg_top_tb;
     compare_plane(frame, "work0", record(frame, 9), 1'b1);
     compare_plane(frame, "work1", record(frame, 10), 1'b1);
     compare_plane(frame, "depth", depth_base_of(frame), 1'b1);
+    if (test_name == "limits")
+      check_depth_range(frame, depth_base_of(frame));
     map_valid = 1'b1;
     map_base = depth_base_of(frame);
     scrub_frame(frame);
@@ -1056,6 +1105,12 @@ module dg_top_tb;
     end
     reg_expect(REG_LUMA_BASE0, ~(32'hA5C3_5A3C ^ (32'h0101_0101 * 7)) & 32'hFFFF_F000, 32'hFFFF_FFFF,
                "LUMA_BASE0 low bits");
+    reg_expect(REG_DEPTH_LIMITS, LIMITS_RESET, 32'hFFFF_FFFF, "DEPTH_LIMITS at reset");
+    reg_write(REG_DEPTH_LIMITS, 32'hA5C3_5A3C);
+    reg_expect(REG_DEPTH_LIMITS, 32'hA5C3_5A3C & ~LIMITS_UNUSED, 32'hFFFF_FFFF, "DEPTH_LIMITS after a write");
+    reg_write(REG_DEPTH_LIMITS, 32'h5A3C_A5C3);
+    reg_expect(REG_DEPTH_LIMITS, 32'h5A3C_A5C3 & ~LIMITS_UNUSED, 32'hFFFF_FFFF, "DEPTH_LIMITS after a write");
+    reg_write(REG_DEPTH_LIMITS, LIMITS_RESET);
     reg_write(REG_IRQ_ENABLE, 32'h15);
     reg_expect(REG_IRQ_ENABLE, 32'h15, 32'h1F, "IRQ_ENABLE");
     reg_write(REG_IRQ_ENABLE, 32'h0A);
@@ -1077,7 +1132,7 @@ module dg_top_tb;
     reg_expect(REG_DEPTH_INDEX, 32'd0, 32'hFFFF_FFFF, "DEPTH_INDEX after a write");
     reg_expect(REG_TILE_CYCLES, 32'd0, 32'hFFFF, "TILE_CYCLES after a write");
     reg_expect(REG_STATUS, 32'd0, 32'h71F, "STATUS after a write");
-    unlisted = '{12'h02C, 12'h048, 12'h060, 12'h7FC};
+    unlisted = '{12'h02C, 12'h04C, 12'h060, 12'h7FC};
     foreach (unlisted[index]) begin
       reg_write(unlisted[index], 32'hFFFF_FFFF);
       reg_expect(unlisted[index], 32'd0, 32'hFFFF_FFFF, $sformatf("unlisted 0x%03h", unlisted[index]));
@@ -1121,6 +1176,8 @@ module dg_top_tb;
 
   // TEST HOOKS
   task automatic during_video(input int frame);
+    if (case_limits)
+      write_limits_in_flight(frame);
     if (test_name == "reset_fabric" && frame == 0)
       fabric_reset_sweep(record(0, 13), record(0, 0));
     if (test_name == "run_enable" && frame == frame_count - 1) begin
@@ -1153,6 +1210,25 @@ module dg_top_tb;
         fail($sformatf("frame %0d: tile phase ended before the overrun frame completed", frame));
       reg_write(REG_GEOMETRY, record(frame, 0));
     end
+  endtask
+
+  // The host writes new limits, with ones in the unused bits, after the frame's vid_sof and before
+  // its tile phase starts, between the two copies. The frame must still use the limits of its vid_sof.
+  task automatic write_limits_in_flight(input int frame);
+    logic [31:0] status;
+    logic [31:0] value;
+    int index;
+    index = frame_request[frame];
+    wait (video_started > index);
+    wait (video_line >= 1 || video_finished > index);
+    value = limit_words[2 * frame + 1];
+    reg_write(REG_DEPTH_LIMITS, value | LIMITS_UNUSED);
+    reg_read(REG_STATUS, status);
+    check_events(status);
+    if (status[TILE_BUSY] || status_seen[FRAME_DONE])
+      fail($sformatf("frame %0d: DEPTH_LIMITS was written after the tile phase started", frame));
+    reg_expect(REG_DEPTH_LIMITS, value, 32'hFFFF_FFFF, "DEPTH_LIMITS written while a frame is received");
+    $display("frame %0d: DEPTH_LIMITS 0x%08h written while the frame is received", frame, value);
   endtask
 
   // Assert hresetn d hclk cycles after an access starts, for each d over a register crossing,
@@ -1460,6 +1536,29 @@ module dg_top_tb;
     end_run();
   endtask
 
+  // LIMITS CASE
+  // Runs after the settings case from a core reset, because the case starts from the state after reset.
+  // Only this run and the register access test touch DEPTH_LIMITS, so that the other runs keep their
+  // release 1.3 timing cycle for cycle.
+  task automatic run_limits_case();
+    reg_write(LIMITS_OFFSET, 32'h0123_0321);
+    core_reset_with_accesses(200.0, 1'b1);
+    start_run("limits", 1'b0);
+    if (!case_limits)
+      fail("case limits: limits.hex is missing");
+    if (REG_DEPTH_LIMITS != LIMITS_OFFSET || ID_VALUE != LIMITS_ID)
+      fail($sformatf("dg_pkg places DEPTH_LIMITS at 0x%03h with ID 0x%08h, expected 0x%03h and 0x%08h",
+                     REG_DEPTH_LIMITS, ID_VALUE, LIMITS_OFFSET, LIMITS_ID));
+    reg_expect(LIMITS_OFFSET, LIMITS_RESET, 32'hFFFF_FFFF, "DEPTH_LIMITS at reset");
+    reg_expect(REG_ID, LIMITS_ID, 32'hFFFF_FFFF, "ID");
+    reg_write(LIMITS_OFFSET, 32'hFFFF_FFFF);
+    reg_expect(LIMITS_OFFSET, ~LIMITS_UNUSED, 32'hFFFF_FFFF, "DEPTH_LIMITS after writing ones");
+    reg_write(LIMITS_OFFSET, 32'd0);
+    reg_expect(LIMITS_OFFSET, 32'd0, 32'hFFFF_FFFF, "DEPTH_LIMITS after writing zeros");
+    run_frames();
+    end_run();
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1532,6 +1631,8 @@ module dg_top_tb;
         prepare_case("workload");
       "blend", "histogram", "scene", "settings", "drops":
         prepare_case(test_name);
+      "limits":
+        prepare_case("settings");
       "reset_core":
         prepare_reset_core();
       "reset_fabric":
@@ -1568,6 +1669,8 @@ module dg_top_tb;
     end
     if (test_name == "scene")
       run_tall_case();
+    if (test_name == "limits")
+      run_limits_case();
     $display("BENCH PASS");
     $finish;
   end

@@ -1,4 +1,4 @@
-// Unit bench of the tile writer: every written sample of three sweeps is checked against the blend.
+// Unit bench of the tile writer: every written sample of three sweeps is checked against the blend and its limit.
 module dg_tile_writer_tb;
   import dg_pkg::*;
 
@@ -26,6 +26,8 @@ module dg_tile_writer_tb;
   logic [1:0]                   dispatch_sweep = '0;
   logic [7:0]                   alpha = 8'd77;
   logic                         scene_change = 1'b0;
+  logic [9:0]                   depth_min = 10'd0;
+  logic [9:0]                   depth_max = 10'd1023;
   logic                         ar_valid;
   logic                         ar_ready = 1'b0;
   logic [AXI_ADDR_W-1:0]        ar_addr;
@@ -67,6 +69,8 @@ module dg_tile_writer_tb;
     .tile_work_base1   (WORK_BASE1),
     .tile_depth_base   (DEPTH_BASE),
     .tile_prev_base    (PREV_BASE),
+    .tile_depth_min    (depth_min),
+    .tile_depth_max    (depth_max),
     .ar_valid          (ar_valid),
     .ar_ready          (ar_ready),
     .ar_addr           (ar_addr),
@@ -107,7 +111,7 @@ module dg_tile_writer_tb;
     return ((x * 2731 + y * 977) ^ (x * y * 131)) & 65535;
   endfunction
 
-  function automatic int expected_sample(int sweep, int x, int y);
+  function automatic int blend_sample(int sweep, int x, int y);
     int depth, diff, product;
     depth = core_depth(sweep, x, y);
     if (sweep < 2) return depth;
@@ -115,6 +119,16 @@ module dg_tile_writer_tb;
     diff = (depth << 6) - previous_state(x, y);
     product = int'(alpha) * diff;
     return previous_state(x, y) + ((product + 128) >>> 8);
+  endfunction
+
+  // Raised to MIN first and lowered to MAX second, in sweep 2 alone
+  function automatic int expected_sample(int sweep, int x, int y);
+    int state;
+    state = blend_sample(sweep, x, y);
+    if (sweep < 2) return state;
+    if (state < 64 * int'(depth_min)) state = 64 * int'(depth_min);
+    if (state > 64 * int'(depth_max) + 63) state = 64 * int'(depth_max) + 63;
+    return state;
   endfunction
 
   // READ MODEL
@@ -174,6 +188,8 @@ module dg_tile_writer_tb;
   int           write_beat = 0;
   int           responses_due[$];
   int           row_writes = 0;
+  int           raised = 0;                // samples that the limit moved
+  int           lowered = 0;
 
   always @(posedge clk) begin
     b_done <= 1'b0;
@@ -198,6 +214,8 @@ module dg_tile_writer_tb;
         end else begin
           for (int i = 0; i < 8; i++) begin
             want = expected_sample(plane, x + i, y);
+            if (want > blend_sample(plane, x + i, y)) raised++;
+            if (want < blend_sample(plane, x + i, y)) lowered++;
             if (int'(w_data[16*i +: 16]) != want) begin
               if (errors < 20) begin
                 $display("ERROR plane %0d sample (%0d,%0d): %h, expected %h", plane, x + i, y,
@@ -322,6 +340,16 @@ module dg_tile_writer_tb;
     end
   endtask
 
+  // A limited sweep 2 must have moved samples both ways.
+  task automatic check_limited(string what);
+    if (raised == 0 || lowered == 0) begin
+      $display("ERROR %s: the limit raised %0d and lowered %0d samples", what, raised, lowered);
+      errors++;
+    end
+    raised = 0;
+    lowered = 0;
+  endtask
+
   initial begin
     for (int p = 0; p < PART_COUNT; p++) link_busy[p] = 1'b0;
     repeat (5) @(posedge clk);
@@ -342,6 +370,39 @@ module dg_tile_writer_tb;
     alpha = 8'd255;
     run_sweep(2, 300, 0);
     check_plane(2);
+    if (raised != 0 || lowered != 0) begin
+      $display("ERROR limits at their reset value moved %0d samples", raised + lowered);
+      errors++;
+    end
+
+    // Depth limits, which sweeps 0 and 1 must ignore
+    depth_min = 10'd300;
+    depth_max = 10'd700;
+    alpha = 8'd77;
+    run_sweep(0, 40, 0);
+    check_plane(0);
+    run_sweep(1, 40, 0);
+    check_plane(1);
+    scene_change = 1'b1;
+    run_sweep(2, 40, 0);
+    check_plane(2);
+    check_limited("scene change");
+    scene_change = 1'b0;
+    run_sweep(2, 40, 0);
+    check_plane(2);
+    check_limited("blend");
+    depth_min = 10'd512;
+    depth_max = 10'd512;
+    run_sweep(2, 40, 0);
+    check_plane(2);
+    check_limited("MIN equal to MAX");
+    depth_min = 10'd800;
+    depth_max = 10'd200;
+    run_sweep(2, 40, 0);
+    check_plane(2);
+    check_limited("MIN above MAX");
+    depth_min = 10'd0;
+    depth_max = 10'd1023;
 
     // Drain time against a fixed 64-cycle latency, with the loads spread as the loader spreads them
     random_stalls = 1'b0;
@@ -360,7 +421,7 @@ module dg_tile_writer_tb;
     end
 
     $display("drains %0d, rows written %0d, D[prev] reads %0d", drains, row_writes, prev_reads);
-    if (drains != 8 * TX * TY) errors++;
+    if (drains != 14 * TX * TY) errors++;
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish;

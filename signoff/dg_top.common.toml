@@ -1,39 +1,10 @@
-include = "signoff/dg_top.limits.toml"
-design = "build/eco/design.json"
+design = "design.json"
 patience = 2
 
-# The changed copy of the tree, its synthesis and the top after the ECO
 [files]
-synth = "build/eco/dg_top/synth/dg_top.v"
-def = "build/eco/dg_top/final.def"
-gds = "build/eco/dg_top/final.gds"
-
-# RELEASE 1.3 AS THE START
-[frozen]
-start = "build/dg_top/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regs.depth_min*", "u_regs.depth_max*", "u_regs.frame_depth_min*", "u_regs.frame_depth_max*", "u_regs.tile_depth_min*", "u_regs.tile_depth_max*"]
-reason = "the sixty flip-flops of DEPTH_LIMITS and its frame and tile copies are new sinks of the register block's gated clock"
-
-# THE CHANGE
-# Twice the plan's estimate of 560 cells for the register, its copies, the read multiplexer
-# and the limit of four samples; no start cell may move.
-[[goal]]
-figure = "cells_added"
-max = 1120
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/dg_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/dg_top.shift.sdc"]
+synth = "build/dg_top/synth/dg_top.v"
+def = "build/dg_top/final.def"
+gds = "build/dg_top/final.gds"
 
 # MEMORIES
 [[macro]]
@@ -54,12 +25,6 @@ name = "dg_diffuse"
 lef = "build/dg_diffuse/views/dg_diffuse.lef"
 gds = "build/dg_diffuse/final.gds"
 lib = { slow = "build/dg_diffuse/views/dg_diffuse_slow.lib", typical = "build/dg_diffuse/views/dg_diffuse_typ.lib", fast = "build/dg_diffuse/views/dg_diffuse_fast.lib" }
-
-# POWER
-# As in release 1.3: 20% under release 1.2's 131.5 mW, at the typical corner on the workload run.
-[[goal]]
-figure = "power_mw"
-max = 105.2
 
 # DECKS
 # The extra rules run on one core and would take over an hour on this die.

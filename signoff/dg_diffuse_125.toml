@@ -1,0 +1,11 @@
+include = ["signoff/dg_diffuse_125.limits.toml", "signoff/dg_diffuse.common.toml"]
+
+# MODES
+# The 125 MHz grade differs only in the core clock of the functional mode.
+[[mode]]
+name = "func"
+sdc = ["constraints/dg_diffuse.func_125.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dg_diffuse.shift.sdc"]

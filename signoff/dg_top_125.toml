@@ -1,0 +1,17 @@
+include = ["signoff/dg_top_125.limits.toml", "signoff/dg_top.common.toml"]
+
+# MODES
+# The 125 MHz grade differs only in the core clock of the functional mode.
+[[mode]]
+name = "func"
+sdc = ["constraints/dg_top.func_125.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dg_top.shift.sdc"]
+
+# POWER
+# The 115 MHz grade's energy per cycle: 105.2 mW x 8.7 / 8.0, on the same workload run.
+[[goal]]
+figure = "power_mw"
+max = 114.4
