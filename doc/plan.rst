@@ -371,6 +371,110 @@ ports 0 to 11 through lockup latches. The top adds nineteen core-clock chains
 and one fabric-clock chain. Clock gates are ``dg_clock_gate`` around
 sg13g2_slgcp_1 with the test enable on ``scan_en``.
 
+125 MHz grade (release 2.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 adds a 125 MHz grade: the core clock at 8.0 ns in the functional
+mode, with the same 0.26 ns setup and 0.05 ns hold uncertainty. The fabric
+clock, the shift mode and every neighbour's budget in ns stay as they are,
+because the scaler, the memory fabric and the display engine keep their own
+paths. One layout of each level serves both grades, so the flow closes at
+8.0 ns and sign-off judges each layout at 8.7 and at 8.0 ns.
+
+The figures below take release 1.4's sign-off slack at 8.7 ns (run 19,
+functional mode) and remove the 0.7 ns that the shorter period costs. A hold
+check does not depend on the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Slack at 8.7 ns, slow
+     - At 8.0 ns, slow
+     - Plan
+   * - 512-word tile buffer read, ``A_DOUT`` to its register
+     - 1.631 ns
+     - 0.93 ns
+     - Keep the register at the macro's pins and the SRAM branch's lead.
+   * - top SRAM read (the 512 x 32 luma line)
+     - 1.881 ns
+     - 1.18 ns
+     - As above.
+   * - SRAM write and enable pins
+     - 5.63 ns
+     - 4.93 ns
+     - None needed.
+   * - top, ``u_regs.tile_lines`` to ``u_tile_writer.stage_difference``
+     - 0.576 ns
+     - -0.12 ns
+     - RTL: the base of the blend no longer waits for the row compare.
+   * - top, ``u_tile_loader.send`` to ``link_word``
+     - 0.651 ns
+     - -0.05 ns
+     - Repair: size-1 drivers with 1.3 ns slews, which repair left alone at
+       8.7 ns.
+   * - partition, lane sum (``corner_weight`` to ``total``)
+     - 1.098 ns
+     - 0.40 ns
+     - None needed.
+   * - ``axi_wready`` into the write data skid
+     - 1.282 ns
+     - 0.58 ns
+     - Repair if it falls below zero.
+   * - ``axi_wready`` into the gate of the write path (``u_w_gate``)
+     - 1.527 ns
+     - 0.83 ns
+     - See below.
+   * - ``pass_in`` to stage 1, stage 1 to stage 2, stage 2 to ``pass_out``
+     - 2.566, 3.958, 2.861 ns
+     - 1.87, 3.26, 2.16 ns
+     - None needed.
+   * - core reset and register crossings, bounded by one core period
+     - 1.866 ns
+     - 1.17 ns
+     - The bound follows the grade's period.
+
+SRAM read and write. The 512-word macros' slow clock-to-output is up to
+6.56 ns, so 8.0 - 6.56 x 1.05 - 0.26 - 0.1 leaves 0.75 ns for wire and skew,
+against 1.45 ns at 8.7 ns. The SRAM branch of the tree arrives about 0.6 ns
+ahead of the registers around it, which adds that much to the read and takes
+it from the write. The write side has over 4.9 ns left at 8.0 ns, so the lead
+stays. At the fast corner the read has about 5 ns, and hold at the SRAM inputs
+does not change.
+
+Clock gates enabled from a port. The AXI write gate takes ``axi_wready``
+directly, so its enable has 8.0 - 4.3 - 0.26 = 3.44 ns less the tree's
+insertion below the gate, about 0.5 ns, since the gate's check is at its own
+clock pin. That leaves about 2.9 ns for the wire from the north edge and the
+gate's setup, which the layout met with 0.83 ns to spare once 0.7 ns is taken
+off.
+
+Partition links. The link budgets stay as at 8.7 ns (inputs at most 5.5 ns,
+outputs 3.0 ns after the mean clock arrival). An input's arrival at the pin
+does not depend on the period: the far pair's inputs arrived at 4.565 ns
+(release 1.4, flat timing at the slow corner), so 0.94 ns is left. Inside the
+partition the link inputs go straight into registers at the pins, which had
+2.33 ns of slack at 8.7 ns and keep 1.63 ns at 8.0 ns. For the outputs the
+top's use grows by the 0.7 ns: the far pair's worst, 1.812 ns in release 1.2's
+flat run, becomes about 2.5 ns against the 3.0 ns budget.
+
+Pass-through stages. ``pass_in`` leaves 8.0 - 4.8 - 0.26 = 2.94 ns to stage 1,
+the full-height wire between the stages has a whole cycle, and stage 2 has
+8.0 - 3.9 - 0.26 = 3.84 ns to ``pass_out``. The layout keeps both stages where
+they are.
+
+Hold at the fast corner. Setup repair for 8.0 ns upsizes drivers and shortens
+paths, which takes hold margin from short paths beside them. The flow repairs
+hold at both corners after each setup repair, and the least hold slack in
+release 1.4 was 0.075 ns (top, fast), so hold is judged again at sign-off and
+in flat timing at both grades.
+
+Closure on sign-off's extraction. The flow's own extraction was 0.23 ns
+optimistic on the top's worst path in release 1.3. A stage after routing
+therefore reads sign-off's extraction of each corner with ``read_spef
+-corner`` and repairs setup and hold on it before the final reports, so that
+the repair sees what sign-off sees.
+
 Power
 -----
 
@@ -895,3 +999,7 @@ How the ECO is made
 - The ECO's sign-off configuration has the same limits as the top, a frozen
   table whose start is the release 1.3 top, and goals on power (105.2 mW), on
   cells added (1,120) and on cells moved (none).
+
+From release 2.0 on, the depth limits are part of the RTL, the model and the
+testbench, and ``make`` no longer runs the ECO. Release 1.4 is rebuilt from its
+own commit.
