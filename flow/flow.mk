@@ -15,6 +15,10 @@ EXPORT = $($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/export.tcl RUN_LOG_NAME_STEM=ex
 	$(VIEWER_ENV) $($(1)_ORFS) run OPENROAD_EXE="$(VIEWER_EXE)" RUN_SCRIPT=$(FLOW_DIR)/image.tcl \
 	  RUN_LOG_NAME_STEM=image_$(2) EXPORT_STEM=$(2) > /dev/null
 
+# Margins of the closure stage on sign-off's extraction, in ns
+CLOSURE_SETUP_MARGIN = 0.05
+CLOSURE_HOLD_MARGIN = 0.02
+
 # Each grade's sign-off configuration, after the level's name
 GRADE_NAME_115 =
 GRADE_NAME_125 = _125
@@ -24,7 +28,7 @@ EXTRACTION_slow = slow_1p08V_125C
 EXTRACTION_fast = fast_1p32V_m40C
 EXTRACTION_typ = typ_1p20V_25C
 
-# One set of targets for each level: LEVEL-synth, -floorplan, -place, -cts, -grt, -route, -final,
+# One set of targets for each level: LEVEL-synth, -floorplan, -place, -cts, -grt, -route, -closure, -final,
 # -views, -signoff, -check and -clean.
 # $(1) short name, $(2) design, $(3) further inputs of synthesis and floorplan, $(4) hardened blocks
 define LEVEL_RULES
@@ -36,7 +40,7 @@ $(2)_STAMPS = $$($(2)_BUILD)/stamps
 $(2)_PLACE_CORES ?= $(NUM_CORES)
 $(2)_ROUTE_CORES ?= $(NUM_CORES)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-views $(1)-signoff \
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-closure $(1)-final $(1)-views $(1)-signoff \
   $(1)-signoff-115 $(1)-signoff-125 $(1)-check $(1)-clean
 $(1)-synth:
 	$(STAGE) $$($(2)_STAMPS)/synth --env NUM_CORES \
@@ -80,8 +84,26 @@ $(1)-route: $(1)-grt
 	  --outputs $$($(2)_RESULTS)/5_route.odb $$($(2)_RESULTS)/5_route.sdc -- \
 	  "$$($(2)_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$$($(2)_ROUTE_CORES)"
 
-$(1)-final: $(1)-route
-	$(STAGE) $$($(2)_STAMPS)/final --env NUM_CORES --after $$($(2)_STAMPS)/route \
+# Timing judged on sign-off's extraction of the routed layout at each corner, and repaired there
+# if it misses the margins. The routed database stays in 5_3_fillcell.odb, so the stage always
+# starts from it, and its result is the flow's 5_route.odb.
+$(1)-closure: $(1)-route
+	$(STAGE) $$($(2)_STAMPS)/closure --env NUM_CORES --after $$($(2)_STAMPS)/route \
+	  --inputs $(FLOW_DIR)/closure.tcl $(FLOW_DIR)/routed_def.tcl $(PROJECT_ROOT)/signoff/$(2).toml \
+	    $(PROJECT_ROOT)/signoff/$(2).common.toml $$($(2)_CONFIG) $(FLOW_SCRIPTS) $(TOOL_SETTINGS) \
+	  --outputs $$($(2)_RESULTS)/5_route.odb $$($(2)_BUILD)/closure/timing.txt -- \
+	  "rm -rf $$($(2)_BUILD)/closure && mkdir -p $$($(2)_BUILD)/closure && \
+	   $$($(2)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/routed_def.tcl RUN_LOG_NAME_STEM=5_4_routed_def \
+	     ROUTED_DEF=$$($(2)_BUILD)/closure/routed.def > /dev/null && \
+	   cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/$(2).toml --only parasitics -D layout=closure/routed -j 4 \
+	     --out $$($(2)_BUILD)/closure/extraction > /dev/null && \
+	   $$($(2)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/closure.tcl RUN_LOG_NAME_STEM=5_4_closure NUM_CORES=$$($(2)_ROUTE_CORES) \
+	     CLOSURE_EXTRACTION=$$($(2)_BUILD)/closure/extraction/parasitics CLOSURE_REPORT=$$($(2)_BUILD)/closure/timing.txt \
+	     CLOSURE_SETUP_MARGIN=$(CLOSURE_SETUP_MARGIN) CLOSURE_HOLD_MARGIN=$(CLOSURE_HOLD_MARGIN) > /dev/null && \
+	   cat $$($(2)_BUILD)/closure/timing.txt"
+
+$(1)-final: $(1)-closure
+	$(STAGE) $$($(2)_STAMPS)/final --env NUM_CORES --after $$($(2)_STAMPS)/closure \
 	  --inputs $(FLOW_DIR)/report_final.tcl $(FLOW_DIR)/report_clock.tcl $(FLOW_DIR)/image.tcl $$($(2)_CONFIG) $(FLOW_SCRIPTS) $(TOOL_SETTINGS) \
 	  --outputs $$($(2)_BUILD)/final.def $$($(2)_BUILD)/final.gds -- \
 	  "$$($(2)_ORFS) do-finish NUM_CORES=$$($(2)_ROUTE_CORES) && $$($(2)_ORFS) do-gds && \

@@ -12,7 +12,7 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 READBACK = os.path.join(ROOT, "scripts", "handoff_readback.tcl")
 CONSTRAINTS = os.path.join(ROOT, "scripts", "handoff_constraints.tcl")
-MODES = ("func", "shift")
+MODES = ("func", "func_125", "shift")      # the functional mode of each grade, and scan shift
 LEVELS = ("dg_diffuse", "dg_top")
 CORNERS = ("slow", "typ", "fast")
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -45,7 +45,7 @@ def sources(build, level, layout=None, run=None):
             fail(f"{level}: expected one {corner} SPEF from the sign-off run, found {len(extracted)}")
         files[f"{level}_{corner}.spef"] = extracted[0]
     # The mode files source the common one by its path from the project's root, kept here.
-    for mode in ("common", "func", "shift"):
+    for mode in ("common",) + MODES:
         files[f"constraints/{level}.{mode}.sdc"] = os.path.join(ROOT, "constraints", f"{level}.{mode}.sdc")
     return files
 

@@ -1,8 +1,12 @@
 design = "designs/dg_diffuse.json"
 
+# The flow's closure stage extracts its routed database by naming it here (-D layout=...).
+[vars]
+layout = "final"
+
 [files]
 synth = "build/dg_diffuse/synth/dg_diffuse.v"
-def = "build/dg_diffuse/final.def"
+def = "build/dg_diffuse/$layout.def"
 gds = "build/dg_diffuse/final.gds"
 
 # MEMORIES

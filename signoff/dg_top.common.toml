@@ -1,9 +1,13 @@
 design = "design.json"
 patience = 2
 
+# The flow's closure stage extracts its routed database by naming it here (-D layout=...).
+[vars]
+layout = "final"
+
 [files]
 synth = "build/dg_top/synth/dg_top.v"
-def = "build/dg_top/final.def"
+def = "build/dg_top/$layout.def"
 gds = "build/dg_top/final.gds"
 
 # MEMORIES
