@@ -327,3 +327,50 @@ chain length held.
      - low
      - Each new flip-flop joins its own leaf of that clock, one with room below the fan-out limit, and is placed among that leaf's registers, so no clock cell is added.
      - sign-off clock, slack and frozen checks of the changed top; scan flush of the changed top
+
+125 MHz grade of release 2.0
+----------------------------
+
+The plan's 125 MHz grade (section Clocks and resets) was reviewed by a reviewer
+who had only the requirements and the changed plan. The cases worked through
+were the SRAM read and write paths at both corners with the SRAM branch's lead,
+the clock gates enabled from ports, the partition links at the near and far
+placements, the pass-through stages, the reset and crossing bounds, hold at the
+fast corner, throughput, power and IR drop. The SRAM figures, the write gate's
+budget, the far links' input margin, the near pair's minimum budgets, the
+pass-through budgets, the reset bound and the period-independence of hold held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 7 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Only the write gate's enable is given. The AXI master's other gates open on ``axi_awready``, ``axi_arready`` or ``axi_rvalid``, or on their register being empty, and each has the same 2.94 ns at 8.0 ns. One with under 0.7 ns of slack at 8.7 ns would fail at 8.0 ns, and the plan shows none of them.
+     - medium
+     - The plan gives every gate enabled from a port: the least in release 1.4 was the write gate's, 1.527 ns at 8.7 ns, so every such gate has at least 0.83 ns at 8.0 ns.
+     - sign-off timing of ``dg_top_125``; flat timing at 8.0 ns
+   * - G2
+     - The plan said that the floorplan script derives the outline from the partition's synthesized area. A partition synthesized at 8.0 ns with 1.2% more cell area would give a larger partition and die, and the outline frozen at RTL freeze would be lost.
+     - medium
+     - The script states both outlines in um and derives only the channel and the strip from them. The plan says so.
+     - the outline goals (``die_area_um2``) in sign-off of both levels at both grades
+   * - G3
+     - Throughput is not checked at the faster clock. The fabric's latency is a time, so the bench's 64 cycles at 8.7 ns are 70 at 8.0 ns, and the longest residency of 3,950 to 3,971 cycles leaves under 30 cycles for the longer waits.
+     - medium
+     - The two-frame run is repeated with a read latency of 22 to 70 cycles and must keep every residency under 4,000 cycles.
+     - ``make frame-cycles`` (second run, 22 to 70 cycles)
+   * - G4
+     - The plan said that the partition's output use grows by 0.7 ns at 8.0 ns. By its own definition the use is the wire, setup and uncertainty after the pin less the capture clock's offset, which does not depend on the period. What shrinks is the partition's own time from clock to pin, which the plan did not state.
+     - low
+     - The plan states that every use is independent of the period and gives the partition's 4.74 ns from clock to output pin at 8.0 ns.
+     - flat timing at 8.0 ns (partition budgets at all four placements)
+   * - G5
+     - Figures that depend on the period still read 8.7 ns: the budget of a gate enabled from a port, the partition's reset bound, and the pass-through margins under Floorplan. A partition reset path of 8.4 ns would pass an 8.7 ns bound and miss the 8.0 ns grade.
+     - low
+     - Each is now one core period of the grade. The reset and crossing bounds in the SDC follow the functional period, and the flow closes at 8.0 ns, which covers both grades.
+     - sign-off of ``dg_diffuse_125`` and ``dg_top_125`` (constraints check and timing)

@@ -421,7 +421,8 @@ check does not depend on the period.
      - 1.282 ns
      - 0.58 ns
      - Repair if it falls below zero.
-   * - ``axi_wready`` into the gate of the write path (``u_w_gate``)
+   * - an AXI port into the enable of a clock gate (``axi_wready`` into
+       ``u_w_gate``, the least of the AXI master's gates)
      - 1.527 ns
      - 0.83 ns
      - See below.
@@ -442,26 +443,43 @@ it from the write. The write side has over 4.9 ns left at 8.0 ns, so the lead
 stays. At the fast corner the read has about 5 ns, and hold at the SRAM inputs
 does not change.
 
-Clock gates enabled from a port. The AXI write gate takes ``axi_wready``
-directly, so its enable has 8.0 - 4.3 - 0.26 = 3.44 ns less the tree's
-insertion below the gate, about 0.5 ns, since the gate's check is at its own
-clock pin. That leaves about 2.9 ns for the wire from the north edge and the
-gate's setup, which the layout met with 0.83 ns to spare once 0.7 ns is taken
-off.
+Clock gates enabled from a port. The AXI master's gates open on a ready or
+valid input (``axi_awready``, ``axi_arready``, ``axi_wready``,
+``axi_rvalid``) or on their register being empty. Such an enable has
+8.0 - 4.3 - 0.26 = 3.44 ns less the tree's insertion below the gate, about
+0.5 ns, since the gate's check is at its own clock pin. That leaves about
+2.9 ns for the wire from the north edge, the logic after the port and the
+gate's setup. In release 1.4 the least slack of any gate enabled from a port
+was the write gate's (1.527 ns at 8.7 ns, 0.83 ns at 8.0 ns), and every other
+one had more.
 
 Partition links. The link budgets stay as at 8.7 ns (inputs at most 5.5 ns,
-outputs 3.0 ns after the mean clock arrival). An input's arrival at the pin
-does not depend on the period: the far pair's inputs arrived at 4.565 ns
-(release 1.4, flat timing at the slow corner), so 0.94 ns is left. Inside the
-partition the link inputs go straight into registers at the pins, which had
-2.33 ns of slack at 8.7 ns and keep 1.63 ns at 8.0 ns. For the outputs the
-top's use grows by the 0.7 ns: the far pair's worst, 1.812 ns in release 1.2's
-flat run, becomes about 2.5 ns against the 3.0 ns budget.
+outputs 3.0 ns after the mean clock arrival). A use in the top does not depend
+on the period: an input's arrival at the pin is wire and clock-to-output, and
+an output's use is the wire, setup and uncertainty after the pin less the
+capture clock's offset. In release 1.4's flat run the far pair's inputs
+arrived at 4.565 ns at the slow corner, so 0.94 ns is left at either grade,
+and the far pair's outputs are judged again in the 8.0 ns layout's flat run.
+What the grade shortens is inside the partition: a link input has
+8.0 - 5.5 - 0.26 = 2.24 ns from the pin to its register at the pin (2.33 ns
+of slack at 8.7 ns, 1.63 ns at 8.0 ns), and a link output has
+8.0 - 3.0 - 0.26 = 4.74 ns from the clock to the pin, where release 1.4's
+partition had 4.1 ns of slack at 8.7 ns.
 
 Pass-through stages. ``pass_in`` leaves 8.0 - 4.8 - 0.26 = 2.94 ns to stage 1,
 the full-height wire between the stages has a whole cycle, and stage 2 has
 8.0 - 3.9 - 0.26 = 3.84 ns to ``pass_out``. The layout keeps both stages where
 they are.
+
+Throughput. The memory fabric's read latency is a time, so the bench's 20 to
+64 cycles at 8.7 ns are 22 to 70 cycles at 8.0 ns. The longest residency was
+3,950 cycles in the bench's workload run, so the two-frame run is repeated with
+22 to 70 cycles and must keep every residency under 4,000 cycles.
+
+Power and IR drop. Dynamic power grows with the clock, so at the same activity
+release 1.4's 87.1 mW would become about 87.1 x 8.7 / 8.0 = 94.7 mW, under the
+grade's 114.4 mW goal. The supply current grows by the same 8.75%, so each
+level's static IR drop is judged again at 8.0 ns against its 1.5% share.
 
 Hold at the fast corner. Setup repair for 8.0 ns upsizes drivers and shortens
 paths, which takes hold margin from short paths beside them. The flow repairs
@@ -503,8 +521,8 @@ Clock gating follows these rules at both levels:
   clock. They are few, and a gate that misses their one load cycle stops the unit.
 - Enables come from registers or from a few gates after them, because the gate's clock arrives
   earlier than its registers' by the insertion delay below the gate. An enable that must come
-  from an input port (AXI ready) has its budget in the timing reports: 8.7 - 4.3 - 0.26 ns,
-  less the insertion below the gate.
+  from an input port (AXI ready) has its budget in the timing reports: one core period
+  less 4.3 and 0.26 ns (3.44 ns at 8.0 ns), less the insertion below the gate.
 - A group has at least eight flip-flops. Smaller ones join a neighbour or stay ungated.
 - The pass-through stages move on every edge and are not gated. The histogram owners stay
   clocked while the scene analyser or a clear uses their SRAMs.
@@ -596,8 +614,10 @@ survivor of that kind with a test that watches the enable, outside the locked te
 Floorplan
 ---------
 
-The outline is rectangular at 1.3 : 1. Its size follows from the synthesized
-area, as derived at the end of this part, and was fixed at RTL freeze.
+The outline is rectangular at 1.3 : 1. Its size followed from the synthesized
+area at the RTL freeze, as derived at the end of this part, and the floorplan
+script now states both outlines in um, so that a respin whose synthesis changes
+the area keeps them and only the utilization moves.
 
 - A partition is 1,358.4 x 801.4 um at 52% utilization. Its two 512 x 64
   SRAMs (784 x 191 um) sit at the north and south edges with their pins facing
@@ -632,16 +652,19 @@ area, as derived at the end of this part, and was fixed at RTL freeze.
   registers sit at the centre by the AXI and pass-through pins, and the
   template store beside them, off the column above the bus channel.
 - Pass-through stage 1 sits beside the ``pass_in`` pins and stage 2 at the
-  south end of the channel. The input has 8.7 - 4.8 = 3.9 ns after its budget,
-  the output 8.7 - 3.9 = 4.8 ns before its budget, and the full-height wire a
-  whole cycle.
+  south end of the channel. The input has one core period less 4.8 ns after
+  its budget (3.9 ns at 8.7 ns, 3.2 ns at 8.0 ns), the output one period less
+  3.9 ns before its budget (4.8 and 4.1 ns), and the full-height wire a whole
+  cycle.
 
-The floorplan script derives the die in the order below. It reads the
-partition's area from its synthesized netlist (15,795 cells). The top's cell
-area is a constant of the script, 932,227 um2 from the top's synthesis of run
-12 (42,778 cells), so that the partition's outline does not follow whatever
-top netlist a build folder holds. The per-unit sum under `Units`_ is 0.6%
-larger.
+The outlines were derived at the RTL freeze in the order below, from the
+partition's synthesized area then (244,382 um2 of cells, 15,795 cells) and the
+top's cell area of run 12 (932,227 um2, 42,778 cells). The per-unit sum under
+`Units`_ is 0.6% larger. From release 2.0 on, the floorplan script takes the
+two outlines as stated figures (1,358.4 x 801.36 um and 3,115.2 x 2,396.52 um),
+and derives only the channel (die width less both partitions and margins) and
+the strip (die height less the partition stack), which it checks against the
+channel's wires and the SRAM columns.
 
 .. list-table::
    :header-rows: 1
@@ -859,8 +882,9 @@ both.
      -
      -
      - The chip reset, which each partition releases through its own
-       synchronizer. Its paths are bounded by 8.7 ns from the port, one
-       functional period, and have no hold check.
+       synchronizer. Its paths are bounded by one functional period from the
+       port (8.7 or 8.0 ns, and 8.0 ns in the flow, which covers both grades),
+       and have no hold check.
 
 Every use was within its budget at all four placements, at both corners and
 in both modes. Of the maximum budgets, the far pair's links leave the least:
