@@ -62,8 +62,11 @@ xcheck:
 	$(PYTHON) scripts/xcheck.py --build $(BUILD)/xcheck/core_first
 	$(PYTHON) scripts/xcheck.py --fabric-first --build $(BUILD)/xcheck/fabric_first
 
+# The memory fabric's read latency is a time, so at 125 MHz the bench's 20 to 64 cycles at
+# 8.7 ns become 22 to 70 cycles.
 frame-cycles:
 	$(PYTHON) scripts/frame_cycles.py --frames 2 --build $(BUILD)/frame_cycles
+	$(PYTHON) scripts/frame_cycles.py --frames 2 --latency 22 70 --build $(BUILD)/frame_cycles_125
 
 # The partition link monitor on the RTL in every testbench run, and on three patched copies of
 # the RTL that it must catch. Sign-off's bench may not hold it, since it is bound into the

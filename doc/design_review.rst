@@ -362,7 +362,7 @@ pass-through budgets, the reset bound and the period-independence of hold held.
    * - G3
      - Throughput is not checked at the faster clock. The fabric's latency is a time, so the bench's 64 cycles at 8.7 ns are 70 at 8.0 ns, and the longest residency of 3,950 to 3,971 cycles leaves under 30 cycles for the longer waits.
      - medium
-     - The two-frame run is repeated with a read latency of 22 to 70 cycles and must keep every residency under 4,000 cycles.
+     - The two-frame run is repeated with a read latency of 22 to 70 cycles and must keep every residency under 4,000 cycles. Its first run gave 4,004 cycles, so the writer now keeps eight D[prev] rows instead of six (3,923 cycles).
      - ``make frame-cycles`` (second run, 22 to 70 cycles)
    * - G4
      - The plan said that the partition's output use grows by 0.7 ns at 8.0 ns. By its own definition the use is the wire, setup and uncertainty after the pin less the capture clock's offset, which does not depend on the period. What shrinks is the partition's own time from clock to pin, which the plan did not state.

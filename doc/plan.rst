@@ -204,8 +204,9 @@ levels. The unit table above is of the earlier RTL.
 Most of the top's excess is storage that no SRAM is left for, which is held
 in flip-flops. The top's 13,375 flip-flops take 70% of its cell area.
 
-- ``dg_tile_writer`` keeps six D[prev] rows of four 128-bit beats (3,072
-  flip-flops), which cover the read latency while a partition drains, a
+- ``dg_tile_writer`` keeps eight D[prev] rows of four 128-bit beats (4,096
+  flip-flops; six, 3,072, before release 2.0), which cover the read latency
+  while a partition drains, a
   six-beat write buffer (768) and the pin registers and skid buffer of the
   tile-out links (320). The rest is drain control and the four multipliers of
   the temporal blend.
@@ -475,6 +476,16 @@ Throughput. The memory fabric's read latency is a time, so the bench's 20 to
 64 cycles at 8.7 ns are 22 to 70 cycles at 8.0 ns. The longest residency was
 3,950 cycles in the bench's workload run, so the two-frame run is repeated with
 22 to 70 cycles and must keep every residency under 4,000 cycles.
+
+That run failed with the writer's six D[prev] rows: the longest residency of
+the second frame came to 4,004 cycles, against 3,971 at 20 to 64 cycles. A
+partition drains a core row of D[prev] every eight cycles, so six rows in
+flight cover about 48 cycles of the read latency, and the drain of a sweep-2
+tile waits whenever a row takes longer. With seven rows the longest residency
+was 3,962 cycles, and with eight 3,923, the same as the first frame, whose
+longest residency no D[prev] wait sets. We keep eight rows, which adds 1,024
+flip-flops behind the rows' existing clock gates, and widen the row counters to
+four bits.
 
 Power and IR drop. Dynamic power grows with the clock, so at the same activity
 release 1.4's 87.1 mW would become about 87.1 x 8.7 / 8.0 = 94.7 mW, under the

@@ -63,7 +63,8 @@ module dg_tile_writer
 
   localparam int QUEUE = PART_COUNT + 1;                  // tiles dispatched and not yet drained
   localparam int SKID = 4;
-  localparam int PREV_ROWS = 6;                           // D[prev] rows held or requested
+  localparam int PREV_ROWS = 8;                           // D[prev] rows held or requested
+  localparam int ROWS_W = $clog2(PREV_ROWS + 1);
   localparam int BUFFER = 6;                              // write beats held, fewer than two rows
   localparam int HALF_W = SAMPLES_PER_WORD * SAMPLE_W;
   localparam int BEATS = CORE * SAMPLE_W / AXI_DATA_W;    // write beats per core row
@@ -257,7 +258,7 @@ module dg_tile_writer
   logic       buffer_free;
   logic       prev_ready;
   logic [2:0] buffer_count;
-  logic [2:0] filled;
+  logic [ROWS_W-1:0] filled;
 
   assign line = {queue_y[0], beat[7:3]};
   assign dropped = line >= height;
@@ -292,7 +293,7 @@ module dg_tile_writer
   logic [AXI_DATA_W-1:0] prev_bottom [PREV_ROWS];
   logic [SLOT_W-1:0]     fill_slot;
   logic [SLOT_W-1:0]     read_slot;
-  logic [2:0]            reserved;
+  logic [ROWS_W-1:0]     reserved;
   logic                  prev_shift;
   logic                  row_used;
   logic                  fill_end;
@@ -363,7 +364,7 @@ module dg_tile_writer
   assign fetch_line = {fetch_y, fetch_row};
   assign fetch_pending = blending && fetch_index < queue_count;
   assign fetch_skip = fetch_pending && fetch_line >= height;
-  assign fetch = fetch_pending && !fetch_skip && reserved != 3'(PREV_ROWS) && (!ar_valid || ar_ready);
+  assign fetch = fetch_pending && !fetch_skip && reserved != ROWS_W'(PREV_ROWS) && (!ar_valid || ar_ready);
   assign fetch_next_tile = fetch_skip || (fetch && fetch_row == 5'(CORE - 1));
 
   always_ff @(posedge clk_queue or negedge rst_n) begin
@@ -379,7 +380,7 @@ module dg_tile_writer
       end else if (fetch) begin
         fetch_row <= fetch_row + 5'd1;
       end
-      reserved <= reserved + 3'(fetch) - 3'(row_used);
+      reserved <= reserved + ROWS_W'(fetch) - ROWS_W'(row_used);
       if (fetch) begin
         ar_addr <= {{tile_prev_base, 1'b0} + 21'(fetch_line), fetch_x, 6'd0};
       end
@@ -398,7 +399,7 @@ module dg_tile_writer
       if (row_used) begin
         read_slot <= read_slot == SLOT_W'(PREV_ROWS - 1) ? '0 : read_slot + 1'b1;
       end
-      filled <= filled + 3'(fill_end) - 3'(row_used);
+      filled <= filled + ROWS_W'(fill_end) - ROWS_W'(row_used);
     end
   end
 

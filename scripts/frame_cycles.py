@@ -47,6 +47,8 @@ parser.add_argument("--threads", type=int, default=1, help="simulation threads")
 parser.add_argument("--build", default=str(ROOT / "build" / "frame_cycles"))
 parser.add_argument("--reuse", action="store_true", help="keep the simulator built before")
 parser.add_argument("--seed", type=int, default=1, help="seed of the memory latencies")
+parser.add_argument("--latency", type=int, nargs=2, default=(20, 64), metavar=("MIN", "MAX"),
+                    help="memory read latency in core cycles")
 parser.add_argument("--tile-limit", type=int, default=4000)
 parser.add_argument("--phase-limit", type=int, default=1_540_000)
 parser.add_argument("--design-writes", help="file of further 'address data' writes that the design "
@@ -85,7 +87,7 @@ for index, name in enumerate(images):
     pixels.append(image)
     words = model.pair_words(image)
     (build / f"frame_{index}.hex").write_text("".join(f"{word:012x}\n" for word in words))
-print(f"frames: {', '.join(images)}", flush=True)
+print(f"frames: {', '.join(images)}, read latency {args.latency[0]} to {args.latency[1]} cycles", flush=True)
 
 # BUILD
 binary = build / "obj" / "frame_cycles_tb"
@@ -99,6 +101,7 @@ if not (args.reuse and binary.is_file()):
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-DFUNCTIONAL", "-O3", "--threads", str(args.threads), "-j", "2",
                "--top-module", "frame_cycles_tb", "-Mdir", str(build / "obj"),
+               f"-GLATENCY_MIN={args.latency[0]}", f"-GLATENCY_MAX={args.latency[1]}",
                "-o", "frame_cycles_tb"] + [str(path) for path in sources]
     with open(build / "build.log", "w") as log:
         if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:

@@ -1,5 +1,8 @@
 `timescale 1ns/1ps
-module frame_cycles_tb;
+module frame_cycles_tb #(
+  parameter int LATENCY_MIN = 20,           // memory read latency in core cycles
+  parameter int LATENCY_MAX = 64
+);
   import dg_pkg::*;
 
   localparam real CLK_PERIOD = 8.7;
@@ -10,8 +13,6 @@ module frame_cycles_tb;
   localparam int ACTIVE_PAIRS = 960;
   localparam int FRAME_PIXELS = ACTIVE_LINES * ACTIVE_PAIRS;
   localparam int MEMORY_WORDS = 1 << 19;    // 8 MB of 16-byte words
-  localparam int LATENCY_MIN = 20;
-  localparam int LATENCY_MAX = 64;
   localparam int AHB_WAIT_LIMIT = 4000;
 
   // SETTINGS
