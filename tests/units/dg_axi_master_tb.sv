@@ -222,20 +222,37 @@ module dg_axi_master_tb;
     int          beats;
   } burst_t;
 
-  burst_t      write_order[$];
-  burst_t      read_queue [2][$];
-  int          write_beat = 0;
-  int          response_due[$];
-  logic [1:0]  response_id[$];
-  int          read_beat [2];
-  int          errors_sent = 0;
-  int          errors_seen = 0;
-  int          tile_responses = 0;
-  int          tile_done_seen = 0;
+  burst_t         write_order[$];
+  logic [127:0]   write_data[$];       // beats taken ahead of their address
+  int             address_cycle[$];
+  int             data_cycle[$];
+  burst_t         read_queue [2][$];
+  int             write_beat = 0;
+  int             data_beat = 0;
+  int             data_first = 0;      // bursts whose first beat came before the address
+  int             data_together = 0;
+  int             data_after = 0;
+  int             response_due[$];
+  logic [1:0]     response_id[$];
+  int             read_beat [2];
+  int             errors_sent = 0;
+  int             errors_seen = 0;
+  int             tile_responses = 0;
+  int             tile_done_seen = 0;
+
+  // Write acceptance changes policy every 50 to 200 cycles. Each keeps the write channels
+  // moving from any state the others leave.
+  typedef enum {ANY_ORDER, DATA_FIRST, ADDRESS_FIRST, TOGETHER} write_policy_t;
+
+  write_policy_t write_policy = ANY_ORDER;
+  int            policy_cycles = 0;
+  logic          address_waiting;
+  logic          data_waiting;
+
+  assign address_waiting = axi_awvalid && !axi_awready;
+  assign data_waiting = axi_wvalid && !axi_wready;
 
   always @(posedge clk) begin
-    axi_awready <= $urandom_range(0, 9) < 5;
-    axi_wready <= $urandom_range(0, 9) < 6;
     axi_arready <= $urandom_range(0, 9) < 5;
 
     if (axi_awvalid && axi_awready) begin
@@ -252,13 +269,36 @@ module dg_axi_master_tb;
       b.address = axi_awaddr;
       b.beats = 4;
       write_order.push_back(b);
+      address_cycle.push_back(cycle);
     end
+
+    // Write data may come before, with or after its address, so beats wait here for it
     if (axi_wvalid && axi_wready) begin
-      if (write_order.size() == 0 || axi_wdata !== pattern(write_order[0].address, write_beat)
-          || axi_wlast != (write_beat == 3) || axi_wstrb != '1) begin
-        $display("ERROR write beat %0d out of order", write_beat);
+      if (axi_wlast != (data_beat == 3) || axi_wstrb != '1) begin
+        $display("ERROR cycle %0d: write beat %0d with wlast %b, wstrb %h", cycle, data_beat, axi_wlast, axi_wstrb);
         errors++;
       end
+      if (data_beat == 0) data_cycle.push_back(cycle);
+      data_beat = data_beat == 3 ? 0 : data_beat + 1;
+      write_data.push_back(axi_wdata);
+    end
+
+    // Order of each burst's address and first beat
+    if (address_cycle.size() > 0 && data_cycle.size() > 0) begin
+      if (data_cycle[0] < address_cycle[0]) data_first++;
+      else if (data_cycle[0] == address_cycle[0]) data_together++;
+      else data_after++;
+      void'(address_cycle.pop_front());
+      void'(data_cycle.pop_front());
+    end
+
+    // Each beat must match the burst whose address came first, in address order
+    while (write_order.size() > 0 && write_data.size() > 0) begin
+      if (write_data[0] !== pattern(write_order[0].address, write_beat)) begin
+        $display("ERROR cycle %0d: write beat %0d of %h out of order", cycle, write_beat, write_order[0].address);
+        errors++;
+      end
+      void'(write_data.pop_front());
       if (write_beat == 3) begin
         response_due.push_back(cycle + $urandom_range(2, 30));
         response_id.push_back(write_order[0].id);
@@ -268,6 +308,47 @@ module dg_axi_master_tb;
         write_beat++;
       end
     end
+
+    if (policy_cycles == 0) begin
+      write_policy = write_policy_t'($urandom_range(0, 3));
+      policy_cycles = $urandom_range(50, 200);
+    end else begin
+      policy_cycles--;
+    end
+
+    case (write_policy)
+      ANY_ORDER: begin
+        axi_awready <= $urandom_range(0, 9) < 5;
+        axi_wready <= $urandom_range(0, 9) < 6;
+      end
+
+      // The address waits for a whole burst of data
+      DATA_FIRST: begin
+        axi_awready <= write_data.size() >= 4 && $urandom_range(0, 9) < 5;
+        axi_wready <= $urandom_range(0, 9) < 6;
+      end
+
+      // Data waits for an address that still has beats to come
+      ADDRESS_FIRST: begin
+        axi_awready <= $urandom_range(0, 9) < 5;
+        axi_wready <= write_order.size() > 0 && $urandom_range(0, 9) < 6;
+      end
+
+      // A new burst's address and first beat are taken in one cycle. Only a waiting valid is
+      // sure to stay up, so both readies rise together once both are seen waiting.
+      TOGETHER: begin
+        if (write_data.size() > 0) begin
+          axi_awready <= $urandom_range(0, 9) < 5;
+          axi_wready <= $urandom_range(0, 9) < 6;
+        end else if (write_order.size() > 0) begin
+          axi_awready <= 1'b0;
+          axi_wready <= $urandom_range(0, 9) < 6;
+        end else begin
+          axi_awready <= address_waiting && data_waiting;
+          axi_wready <= address_waiting && data_waiting;
+        end
+      end
+    endcase
 
     if (axi_bvalid && axi_bready) begin
       axi_bvalid <= 1'b0;
@@ -361,7 +442,16 @@ module dg_axi_master_tb;
     repeat (100) @(posedge clk);
     $display("reads %0d + %0d, write responses to the tile writer %0d, errors %0d sent %0d seen",
              loader_done, prev_done, tile_done_seen, errors_sent, errors_seen);
-    if (write_order.size() != 0 || tile_done_seen != tile_responses || tile_responses != BURSTS) errors++;
+    $display("write data before its address %0d, with it %0d, after it %0d", data_first, data_together, data_after);
+    if (write_order.size() != 0 || write_data.size() != 0 || data_beat != 0) begin
+      $display("ERROR %0d addresses and %0d beats left unmatched", write_order.size(), write_data.size());
+      errors++;
+    end
+    if (data_first == 0 || data_together == 0 || data_after == 0) begin
+      $display("ERROR write data missed one of the three orders against its address");
+      errors++;
+    end
+    if (tile_done_seen != tile_responses || tile_responses != BURSTS) errors++;
     if (errors_seen == 0 || errors_seen > errors_sent) errors++;
 
     // Reset in mid-traffic, in the cycle after the master took the last beat of a read burst
