@@ -19,6 +19,9 @@ MODELS = [
     KIT / "sg13g2_stdcell/verilog/sg13g2_udp.v",
 ]
 
+# Benches of random traffic that also run at these seeds after the default run
+SEEDS = {"dg_axi_master_tb": [1, 3, 7, 13, 28]}
+
 
 def run(bench, build, jobs):
     top = bench.stem
@@ -32,10 +35,16 @@ def run(bench, build, jobs):
     if built.returncode != 0:
         errors = [line for line in built.stderr.splitlines() if "%Error" in line]
         return False, "build failed: " + (errors[0] if errors else built.stderr.strip()[-200:])
-    ran = subprocess.run([str(folder / f"V{top}")], cwd=ROOT, capture_output=True, text=True, timeout=600)
-    lines = [line for line in ran.stdout.splitlines() if line.strip() and not line.startswith("-")]
-    last = lines[-1] if lines else ""
-    return ran.returncode == 0 and last.strip() == "BENCH PASS", last
+    seeds = SEEDS.get(top, [])
+    for seed in [None, *seeds]:
+        plusargs = [] if seed is None else [f"+verilator+seed+{seed}"]
+        ran = subprocess.run([str(folder / f"V{top}"), *plusargs], cwd=ROOT, capture_output=True, text=True,
+                             timeout=600)
+        lines = [line for line in ran.stdout.splitlines() if line.strip() and not line.startswith("-")]
+        last = lines[-1] if lines else ""
+        if ran.returncode != 0 or last.strip() != "BENCH PASS":
+            return False, last if seed is None else f"seed {seed}: {last}"
+    return True, last + (f" (and seeds {', '.join(map(str, seeds))})" if seeds else "")
 
 
 def main():
