@@ -301,12 +301,12 @@ chain length held.
      - The plan does not order the tile-phase start against the next accepted ``vid_sof``. If the frame copy took frame N+1's limits a cycle before frame N's tile copy was taken, frame N would use limits written after it was accepted.
      - medium
      - No fault in the design: the scene analysis becomes ready for the next frame in the cycle of ``tile_start``, and acceptance is registered a cycle later, so the tile copy is always taken first. The plan and the specification now state the order.
-     - the plan's section on depth limits; not tested cycle by cycle, since the top testbench cannot see ``tile_start``
+     - unit testbench ``dg_regs_copies_tb`` (an acceptance in the cycle of ``tile_start`` and one and two cycles after it, with and without a host write beside them)
    * - D4
      - The outcome of a host write in the same core cycle as an accepted ``vid_sof`` is unstated.
      - low
      - The specification gives it: the write applies to that frame only if it reaches the register before the cycle of acceptance, a transfer answered before ``vid_sof`` always does, and one still in wait states may apply to either frame.
-     - not tested at cycle level; testbench run ``limits`` covers a write well inside a frame
+     - unit testbench ``dg_regs_copies_tb`` (a write two cycles before to two cycles after the acceptance); testbench run ``limits`` covers a write well inside a frame
    * - D5
      - MIN above MAX has two readings (600 or 400 for MIN 600, MAX 400), and a driver that moves the window field by field passes through a crossed window.
      - low

@@ -600,7 +600,8 @@ host write therefore never changes a frame in flight, and changes the first
 frame accepted after it.
 
 A write takes part in a frame's copy only if it reaches the register block
-before the ``clk`` cycle in which that frame is accepted. A write whose AHB
+before the ``clk`` cycle in which that frame is accepted, which is the second
+``clk`` cycle after the one in which its ``vid_sof`` is at the port. A write whose AHB
 transfer has completed before ``vid_sof`` therefore always applies to that
 frame, and one still in wait states at ``vid_sof`` may apply to that frame or
 to the next. A frame's tile phase always takes that frame's copy, since the

@@ -787,6 +787,21 @@ scene and AXI master testbenches check their pulses and valid outputs,
 ``read_last`` included, in a reset asserted during a drop pulse and in
 mid-traffic (``drop_geometry`` and the AXI master's ``r_last`` without reset).
 These checks run in the unit tests, not in the sign-off command's mutant runs,
-so the top's mutant figure is unchanged. The AXI master's unit testbench fails
-at seeds 3 and 7, which the unit tests do not use: its bus model takes the
-write address before the data, which AXI4 does not require.
+so the top's mutant figure is unchanged.
+
+The AXI master's unit testbench takes write data before, with or after its
+address, as AXI4 allows. Its bus model switches every 50 to 200 cycles between
+four acceptance orders, and the bench fails if any of the three orders of data
+and address never occurs. The unit tests run it at its default seed and at
+seeds 1, 3, 7, 13 and 28; seeds 1 to 100 passed when it was written, where
+the earlier model had failed 8 of seeds 1 to 30.
+
+``tests/units/dg_regs_copies_tb.sv`` drives a register write (DEPTH_LIMITS or
+ALPHA), ``frame_accepted`` and ``tile_start`` of ``dg_regs`` in 39 alignments
+within two cycles of each other, and checks the frame and tile copies after
+every edge: a write reaches a frame's copy only if it comes before the cycle of
+``frame_accepted``, and a tile phase takes its own frame's copy when the next
+frame is accepted in the same cycle or one later. An acceptance one cycle
+before ``tile_start`` cannot occur and is not driven. A write still in AHB wait
+states at ``vid_sof`` is decided before the register block and is not covered
+there.
