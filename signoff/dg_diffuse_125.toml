@@ -9,3 +9,8 @@ sdc = ["constraints/dg_diffuse.func_125.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/dg_diffuse.shift.sdc"]
+
+# WORKLOAD
+# The power and IR drop of the grade come from the workload run with the core clock at 8.0 ns.
+[power]
+workload = "test=workload +period_ns=8.0"

@@ -15,3 +15,8 @@ sdc = ["constraints/dg_top.shift.sdc"]
 [[goal]]
 figure = "power_mw"
 max = 114.4
+
+# WORKLOAD
+# The power and IR drop of the grade come from the workload run with the core clock at 8.0 ns.
+[power]
+workload = "test=workload +period_ns=8.0"
