@@ -49,8 +49,15 @@ delays.
 Clocks and resets
 -----------------
 
-- ``clk`` is the 115 MHz core clock and ``hclk`` the 50 MHz AHB fabric clock.
-  They are asynchronous, and every crossing between them is inside the block.
+- ``clk`` is the core clock and ``hclk`` the 50 MHz AHB fabric clock. They are
+  asynchronous, and every crossing between them is inside the block.
+- The block has two speed grades on the same layouts: ``clk`` at 115 MHz
+  (8.7 ns) and at 125 MHz (8.0 ns). The hand-off set holds the functional SDC of
+  each grade for both levels (``LEVEL.func.sdc`` and ``LEVEL.func_125.sdc``);
+  the shift mode, the fabric clock, every port budget in ns and the partition's
+  budgets are the same at both. At either grade a tile takes at most 4,000
+  ``clk`` cycles with the frame buffer's reads returning within about 560 ns
+  (64 cycles at 115 MHz, 70 at 125 MHz).
 - ``rst_n`` resets the core and may be asserted at any time. It is also
   ARESETn of the AXI4 port, so the fabric must reset its side of that port with
   it. The core leaves reset two ``clk`` edges after ``rst_n`` rises, and each
