@@ -260,12 +260,10 @@ the block computes exactly what release 1.3 computes. The interface
 specification of release 1.4 gives the field rules, when a write takes effect
 and what MIN above MAX gives.
 
-The change is an ECO on the routed release 1.3 top (the plan, section Depth
-limits). The partition, its views and its GDS are release 1.3's. The top's
-ports, pins, pin order, outline, every cell other than fill and every clock tree cell of
-release 1.3 are unchanged, so the pin tables, floorplan files and the chip's
-view of the block's edge stay as they were. The hand-off set of the top is
-written from the changed layout.
+Release 1.4 made the change as an ECO on the routed release 1.3 top. From
+release 2.0 on it is part of the RTL, and both levels are implemented again
+from it. The ports, pins, pin order and outlines are those of release 1.4, so
+the pin tables and the chip's view of the block's edge stay as they were.
 
 Outside the block
 -----------------
@@ -302,9 +300,8 @@ other sections of the same notes.
 Hand-off views
 --------------
 
-``make`` builds both levels to GDS, makes the ECO of release 1.4 on the top,
-runs the sign-off command at each level and on the changed top, and collects
-the hand-off set in ``build/handoff/LEVEL``, the top's from the changed layout. None of it is committed,
+``make`` builds both levels to GDS, runs the sign-off command at each level at
+both grades, and collects the hand-off set in ``build/handoff/LEVEL``. None of it is committed,
 because each file is rebuilt from the sources.
 
 .. list-table::
@@ -322,8 +319,8 @@ because each file is rebuilt from the sources.
      - routed netlist
    * - ``LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - the sign-off extraction at maximum, typical and minimum RC
-   * - ``constraints/LEVEL.func.sdc``, ``.shift.sdc``, ``.common.sdc``
-     - constraints of the functional and scan shift modes, which source the
+   * - ``constraints/LEVEL.func.sdc``, ``.func_125.sdc``, ``.shift.sdc``, ``.common.sdc``
+     - constraints of the functional mode at 115 and at 125 MHz and of the scan shift mode, which source the
        common file by this path from the level's folder. The partition's
        port budgets are in its common file.
    * - ``floorplan.json``, ``pins.tcl``

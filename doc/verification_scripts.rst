@@ -223,10 +223,11 @@ without a path. The sessions run ``scripts/flat_timing.tcl`` in the timer that
        variables are read as the timer reads them
 
 The sign-off runs are found in ``build/signoff/dg_diffuse`` and
-``build/signoff/dg_top`` (``--signoff`` names another folder). For the top of
-release 1.4, which is an ECO on release 1.3, ``--top-run dg_top_eco`` and
-``--top-layout build/eco/dg_top/final.def`` name its sign-off run and layout
-(``make eco-flat-timing``). The flow's own
+``build/signoff/dg_top`` (``--signoff`` names another folder). ``--grade 125``
+takes the functional SDC of the 125 MHz grade at both levels, with the
+partition's budgets from its ``dg_diffuse.func_125.sdc``, and ``--top-run`` and
+``--partition-run`` name the sign-off runs of that grade (``make
+flat-timing-125``, on ``dg_top_125`` and ``dg_diffuse_125``). The flow's own
 extraction (``6_final.spef``) is a single nominal corner, and sign-off
 extracts each level again for each corner, so the flat run takes sign-off's
 extraction and times the same wires that sign-off times. The two SPEF files of
