@@ -49,11 +49,16 @@ ci: model check-cases units function ci-flow check-pin-tables
 
 # SIGN-OFF
 # Both levels to GDS and views, and the sign-off command on each level's one layout at both
-# grades, the two grades side by side; then the project's own checks. Flat timing runs at
-# both grades.
+# grades; then the project's own checks, flat timing at both grades. The partition's two
+# sign-off runs go beside the top's layout steps. The top's two runs go one after the other,
+# since two of its DRC runs side by side ran out of memory, and the own checks that do not
+# read the second run, or take much memory, go beside it.
 signoff:
-	$(MAKE) --no-print-directory -j 3 diffuse-signoff top-signoff
-	$(MAKE) --no-print-directory -j 4 own-checks
+	$(MAKE) --no-print-directory -j 3 diffuse-signoff top-views
+	$(MAKE) --no-print-directory top-signoff-115
+	$(MAKE) --no-print-directory -j 4 top-signoff-125 flat-timing scan-shift passthrough clock-report xcheck \
+	  frame-cycles link-monitor
+	$(MAKE) --no-print-directory -j 2 flat-timing-125 antenna-strict
 
 own-checks: flat-timing flat-timing-125 scan-shift passthrough clock-report xcheck frame-cycles antenna-strict link-monitor
 

@@ -15,6 +15,8 @@ EXPORT = $($(1)_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/export.tcl RUN_LOG_NAME_STEM=ex
 	$(VIEWER_ENV) $($(1)_ORFS) run OPENROAD_EXE="$(VIEWER_EXE)" RUN_SCRIPT=$(FLOW_DIR)/image.tcl \
 	  RUN_LOG_NAME_STEM=image_$(2) EXPORT_STEM=$(2) > /dev/null
 
+SIGNOFF_BARS ?= --release
+
 # Margins of the closure stage on sign-off's extraction, in ns
 CLOSURE_SETUP_MARGIN = 0.05
 CLOSURE_HOLD_MARGIN = 0.02
@@ -127,15 +129,16 @@ $(1)-views: $(1)-final
 	     VIEWS_SPEF=$$($(2)_BUILD)/extraction/parasitics/$$(EXTRACTION_$$(corner)).spef \
 	     RUN_LOG_NAME_STEM=views_$$(corner) PROJECT_ROOT=$(PROJECT_ROOT) > /dev/null &&) true"
 
-# A whole sign-off run of the level's layout at each grade. The 115 MHz grade keeps the level's
-# name and the 125 MHz grade adds _125. make -j 2 runs them side by side.
+# A whole sign-off run of the level's layout at each grade, with the release bars, under which
+# an open item fails. The 115 MHz grade keeps the level's name and the 125 MHz grade adds _125.
+# make -j 2 runs them side by side.
 $(1)-signoff: $(1)-signoff-115 $(1)-signoff-125
 
 $(1)-signoff-115 $(1)-signoff-125: $(1)-signoff-%: $(1)-views
 	$(STAGE) $$($(2)_STAMPS)/signoff_$$* --after $$($(2)_STAMPS)/views \
 	  --inputs $$(wildcard $(PROJECT_ROOT)/signoff/* $(PROJECT_ROOT)/tb/* $(PROJECT_ROOT)/rtl/*.sv $(PROJECT_ROOT)/constraints/$(2).*.sdc) \
 	    $(PROJECT_ROOT)/design.json $(PROJECT_ROOT)/designs/$(2).json -- \
-	  "cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/$(2)$$(GRADE_NAME_$$*).toml -j $$($(2)_SIGNOFF_JOBS) --out build/signoff/$(2)$$(GRADE_NAME_$$*)"
+	  "cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/$(2)$$(GRADE_NAME_$$*).toml $(SIGNOFF_BARS) -j $$($(2)_SIGNOFF_JOBS) --out build/signoff/$(2)$$(GRADE_NAME_$$*)"
 
 $(1)-check: $(1)-place
 	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py $(2)
@@ -157,8 +160,11 @@ PARTITION_VIEWS = $(addprefix $(PROJECT_ROOT)/build/dg_diffuse/views/dg_diffuse,
 $(eval $(call LEVEL_RULES,diffuse,dg_diffuse,,))
 $(eval $(call LEVEL_RULES,top,dg_top,$(PARTITION_VIEWS),--boxes dg_diffuse))
 
-# The top reads the partition by its views, and merges its GDS.
+# The top reads the partition by its views, and merges its GDS. Sign-off's LVS of the top takes
+# the partition's GDS as clean only once a sign-off run of the partition has passed on it.
 top-synth: diffuse-views
+top-signoff-115 top-signoff-125: diffuse-signoff
+top-signoff-125: top-signoff-115
 
 # Guide usage across the bus channel, from the top's global route
 .PHONY: top-channel
