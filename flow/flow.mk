@@ -30,13 +30,15 @@ EXTRACTION_slow = slow_1p08V_125C
 EXTRACTION_fast = fast_1p32V_m40C
 EXTRACTION_typ = typ_1p20V_25C
 
+# The flow's own steps run one at a time even under make -j, since a stage names several of
+# them in order (do-5_2_route then do-5_3_fillcell) and make -j ran them side by side.
 # One set of targets for each level: LEVEL-synth, -floorplan, -place, -cts, -grt, -route, -closure, -final,
 # -views, -signoff, -check and -clean.
 # $(1) short name, $(2) design, $(3) further inputs of synthesis and floorplan, $(4) hardened blocks
 define LEVEL_RULES
 $(2)_BUILD = $(PROJECT_ROOT)/build/$(2)
 $(2)_CONFIG = $(FLOW_DIR)/$(2)/config.mk
-$(2)_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$$($(2)_CONFIG)
+$(2)_ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$$($(2)_CONFIG)
 $(2)_RESULTS = $$($(2)_BUILD)/results/ihp-sg13g2/$(2)/base
 $(2)_STAMPS = $$($(2)_BUILD)/stamps
 $(2)_PLACE_CORES ?= $(NUM_CORES)
@@ -49,7 +51,7 @@ $(1)-synth:
 	  --inputs $$(shell python3 $(FLOW_DIR)/rtl_files.py $(2) $(4)) $$(wildcard $(PROJECT_ROOT)/constraints/$(2).*.sdc) \
 	    $(PROJECT_ROOT)/tools/synth.tcl $(PROJECT_ROOT)/tools/synth.mk $(PROJECT_ROOT)/tools/tools.mk $$($(2)_CONFIG) $(FLOW_SCRIPTS) $(3) \
 	  --outputs $$($(2)_RESULTS)/1_synth.odb -- \
-	  "$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/synth.mk DESIGN_CONFIG=$$($(2)_CONFIG) netlist && \
+	  "$(MAKE) --no-print-directory -j 1 -f $(PROJECT_ROOT)/tools/synth.mk DESIGN_CONFIG=$$($(2)_CONFIG) netlist && \
 	   $$($(2)_ORFS) do-yosys do-1_synth"
 
 $(1)-floorplan: $(1)-synth
