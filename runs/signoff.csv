@@ -54,7 +54,7 @@ dg_top_125,exceptions,10
 dg_top_125,hold_slack_ns,0.029736
 dg_top_125,max_delays_ns,89.4
 dg_top_125,period_ns,8
-dg_top_125,power_mw,89.188
+dg_top_125,power_mw,94.0506
 dg_top_125,setup_slack_ns,0.957461
 dg_top_125,synth_cells,42968
 dg_top_125,timed_endpoints,63556

@@ -23,13 +23,6 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
-# PARTITION
-[[macro]]
-name = "dg_diffuse"
-lef = "build/dg_diffuse/views/dg_diffuse.lef"
-gds = "build/dg_diffuse/final.gds"
-lib = { slow = "build/dg_diffuse/views/dg_diffuse_slow.lib", typical = "build/dg_diffuse/views/dg_diffuse_typ.lib", fast = "build/dg_diffuse/views/dg_diffuse_fast.lib" }
-
 # DECKS
 # The extra rules run on one core and would take over an hour on this die.
 [decks]

@@ -10,6 +10,15 @@ sdc = ["constraints/dg_top.func_125.sdc"]
 name = "shift"
 sdc = ["constraints/dg_top.shift.sdc"]
 
+# PARTITION
+# Each copy counts with the power of the partition's own sign-off run at the same grade.
+[[macro]]
+name = "dg_diffuse"
+lef = "build/dg_diffuse/views/dg_diffuse.lef"
+gds = "build/dg_diffuse/final.gds"
+lib = { slow = "build/dg_diffuse/views/dg_diffuse_slow.lib", typical = "build/dg_diffuse/views/dg_diffuse_typ.lib", fast = "build/dg_diffuse/views/dg_diffuse_fast.lib" }
+report = "build/signoff/dg_diffuse_125/report.json"
+
 # POWER
 # The 115 MHz grade's energy per cycle: 105.2 mW x 8.7 / 8.0, on the same workload run.
 [[goal]]
