@@ -540,6 +540,66 @@ Runs
      - 7
      - 0
      - 5,965,025
+   * - 20, release 2.0 first pass
+     - dg_diffuse
+     - placed
+     - +0.530
+     - 0.000
+     - -0.653
+     - not kept
+     - not routed
+     - 615,822
+   * - 20, release 2.0 first pass
+     - dg_diffuse
+     - clock tree
+     - +0.705
+     - 0.000
+     - +0.100
+     - not routed
+     - not routed
+     - 614,176
+   * - 20, release 2.0 first pass
+     - dg_diffuse
+     - routed
+     - +0.877
+     - 0.000
+     - +0.056
+     - 3
+     - 0
+     - 616,892
+   * - 20, release 2.0 first pass
+     - dg_top
+     - placed
+     - +0.691
+     - 0.000
+     - -0.721
+     - not kept
+     - not routed
+     - 6,048,569
+   * - 20, release 2.0 first pass
+     - dg_top
+     - clock tree
+     - +1.135
+     - 0.000
+     - +0.100
+     - not routed
+     - not routed
+     - 6,019,339
+   * - 20, release 2.0 first pass
+     - dg_top
+     - routed
+     - +1.104
+     - 0.000
+     - +0.061
+     - 138
+     - 0
+     - 6,046,182
+
+Run 20 is the first pass of release 2.0 at commit 5ba6002 and later, with the flow at 8.0 ns:
+its figures are the flow's own at 8.0 ns, where the sign-off extraction read +0.843 ns at the
+partition and +0.955 ns at the top (closure stage), and sign-off +0.844 and +0.957 ns at
+125 MHz. The top's overflow is the global route's last count, 138 tracks on 100 gcell edges with
+none short of tracks (release 1.3: 8); detailed routing left no violation.
 
 A checked run passed ``make LEVEL-check`` (floorplan and layout checks). From run 6 on, each
 partition placement was also proved equal to its RTL with ``make diffuse-equivalence``.
@@ -619,10 +679,9 @@ The release build's counts, as sign-off counts them, are in its record.
 Pictures
 --------
 
-``dg_diffuse_place.png`` and ``dg_top_place.png`` show the placed layouts of run 17 (release 1.3),
-cells, macros and pins without the supply grid. ``dg_diffuse_route.png`` shows the
-routed partition of run 17, release 1.3, and ``dg_top_route.png`` the routed top of run 18,
-release 1.4 after the ECO, signal wires included.
+``dg_diffuse_place.png`` and ``dg_top_place.png`` show the placed layouts of run 20 (release 2.0),
+cells, macros and pins without the supply grid. ``dg_diffuse_route.png`` and
+``dg_top_route.png`` show the routed layouts of run 20, signal wires included.
 They are the flow's ``3_place.png`` and ``6_final.png``, scaled to 700 and 1,000 pixels wide with
 32 and 64 colours. ``dg_top_eco_cells.png`` shows the top of run 18 after the release 1.4
 ECO, with the 629 cells that it added highlighted (``eco/image.tcl``), scaled to 1,000 pixels wide
