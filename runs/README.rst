@@ -594,12 +594,33 @@ Runs
      - 138
      - 0
      - 6,046,182
+   * - 21, release 2.0
+     - dg_diffuse
+     - routed
+     - +0.877
+     - 0.000
+     - +0.056
+     - 3
+     - 0
+     - 616,892
+   * - 21, release 2.0
+     - dg_top
+     - routed
+     - +1.104
+     - 0.000
+     - +0.061
+     - 138
+     - 0
+     - 6,046,182
 
 Run 20 is the first pass of release 2.0 at commit 5ba6002 and later, with the flow at 8.0 ns:
 its figures are the flow's own at 8.0 ns, where the sign-off extraction read +0.843 ns at the
 partition and +0.955 ns at the top (closure stage), and sign-off +0.844 and +0.957 ns at
 125 MHz. The top's overflow is the global route's last count, 138 tracks on 100 gcell edges with
 none short of tracks (release 1.3: 8); detailed routing left no violation.
+
+Run 21 is the release run of release 2.0, ``make signoff`` in a clean clone of commit c4cd541;
+both levels' routed DEF files are run 20's byte for byte.
 
 A checked run passed ``make LEVEL-check`` (floorplan and layout checks). From run 6 on, each
 partition placement was also proved equal to its RTL with ``make diffuse-equivalence``.
