@@ -120,8 +120,9 @@ between pairs.
 
 A frame is accepted at its ``vid_sof`` only when all of these hold:
 ``CTRL.RUN`` is 1, and the frame-end work of the last frame has finished (the
-histogram clear after a reset or a dropped frame, or the scene analysis and
-prior build of a kept one). Pairs before the first accepted ``vid_sof`` after a
+histogram clear after a reset or a dropped frame, or for a kept one the scene
+analysis, the prior build and the wait for its luma write responses, which ends
+with the start of its tile phase). Pairs before the first accepted ``vid_sof`` after a
 reset are ignored. A ``vid_sof`` that arrives during frame-end work drops the
 new frame and sets ``STATUS.DROP_OVERRUN``.
 
@@ -327,7 +328,9 @@ holds the last complete map.
 Tile phase
 ----------
 
-The tile phase of a kept frame starts as soon as its prior is built. No other
+The tile phase of a kept frame starts as soon as its prior is built and every
+luma burst sent so far, that frame's and any dropped frame's, has its write
+response, since a read may pass a write that has not been answered. No other
 tile phase can be running then, because a frame that completes during a tile
 phase is dropped. With ``TX = W / 32`` and ``TY = ceil(H / 32)``, tile ``(tx, ty)`` has its
 32 x 32 core at downscaled column ``32 tx`` and row ``32 ty``, and spans 44 x 44
@@ -448,6 +451,10 @@ cycle, so a beat is complete every 16 cycles. The frame-buffer fabric must
 therefore take a luma burst, address and all four beats, within 48 cycles. A longer stall overflows the
 buffer: the rest of the frame's luma is discarded, ``STATUS.DROP_LUMA`` is set
 and the frame is dropped at its end.
+
+Luma write responses may come at any latency. While 255 luma bursts wait for
+their responses the luma writer sends no further burst, which overflows its
+buffer in the same way.
 
 Registers
 ---------

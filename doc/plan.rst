@@ -28,7 +28,9 @@ Frame N arrives while the tile phase of frame N-1 runs.
    line SRAMs. Each updates its 256-bin histogram SRAM.
 3. At frame end ``dg_scene`` reads and clears both histograms, computes the
    template weights and the scene-change flag, and writes the blended prior
-   into the template store.
+   into the template store. It starts the tile phase once the luma writer has
+   a write response for every burst that it sent, because AXI gives a read no
+   order against an earlier write.
 4. ``dg_tile_sched`` runs three sweeps over the tiles. ``dg_tile_loader``
    fetches each 44 x 44 tile, adds the prior and cues in sweep 0, and sends it
    to an idle partition. The partition runs six diffusion passes and returns

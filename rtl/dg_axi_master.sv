@@ -13,6 +13,7 @@ module dg_axi_master
   output logic                  luma_w_ready,
   input  logic [AXI_DATA_W-1:0] luma_w_data,
   input  logic                  luma_w_last,
+  output logic                  luma_b_done,
 
   // TILE WRITER
   input  logic                  tile_aw_valid,
@@ -276,6 +277,7 @@ module dg_axi_master
     end
   end
 
+  assign luma_b_done = b_valid && b_id == ID_LUMA;
   assign tile_b_done = b_valid && b_id == ID_TILE;
 
   // READ ADDRESS

@@ -20,8 +20,10 @@ module dg_luma_writer
   input  logic                  w_ready,
   output logic [AXI_DATA_W-1:0] w_data,
   output logic                  w_last,
+  input  logic                  b_done,
 
   output logic                  overflow,
+  output logic                  writes_pending,
   input  logic                  scan_en
 );
 
@@ -80,9 +82,19 @@ module dg_luma_writer
     end
   end
 
+  // WRITE RESPONSES
+  // The tile phase reads the plane back, and a read may pass a write that has no response yet,
+  // so the scene analyser waits until every burst sent has been answered. The count never wraps:
+  // with 255 bursts unanswered no burst is sent.
+  logic [7:0] unanswered;
+  logic       answer_room;
+
+  assign answer_room = unanswered != 8'hFF;
+  assign writes_pending = (slot_full != '0) | (unanswered != '0);
+
   // SEND
   logic w_done;
-  assign aw_valid = slot_full[send_slot] & ~sending;
+  assign aw_valid = slot_full[send_slot] & ~sending & answer_room;
   assign aw_addr = {slot_address[send_slot], 6'b0};
   assign w_valid = sending;
   assign w_data = beat[{send_slot, send_beat}];
@@ -99,8 +111,10 @@ module dg_luma_writer
       send_beat <= '0;
       discard <= 1'b0;
       overflow <= 1'b0;
+      unanswered <= '0;
     end else begin
       overflow <= no_room;
+      unanswered <= unanswered + 8'(aw_valid & aw_ready) - 8'(b_done);
 
       if (frame_accepted) begin
         discard <= 1'b0;

@@ -10,6 +10,7 @@ module dg_scene
   input  logic             frame_error,
   input  logic             sof_overrun,
   input  logic             luma_overflow,
+  input  logic             luma_writes_pending,
   input  logic             tile_busy,
   input  logic             template_lock,
   input  logic [19:0]      frame_scene_threshold,
@@ -205,6 +206,10 @@ module dg_scene
   assign decide_overrun = settle_end & ~luma_lost & overrun_seen;
   assign drop_now = frame_error | decide_luma | decide_overrun;
 
+  // TILE PHASE START
+  logic start_now;
+  assign start_now = (state == START) & ~luma_writes_pending;
+
   // CONTROL
   // The pulses and the drop tracking run on the free clock
   always_ff @(posedge clk or negedge rst_n) begin
@@ -222,8 +227,8 @@ module dg_scene
       scene_update <= 1'b0;
     end else begin
       clear_pulse <= ((state == IDLE) & frame_error) | (settle_end & (luma_lost | overrun_seen));
-      tile_start <= state == START;
-      scene_update <= state == START;
+      tile_start <= start_now;
+      scene_update <= start_now;
       read_pulse <= read_issue;
 
       // Drop pulses never share a cycle, so each one is counted
@@ -363,10 +368,13 @@ module dg_scene
           end
         end
 
+        // The loader may read any row of the plane as soon as the tile phase starts
         START: begin
-          tile_scene_change <= scene_change;
-          first_frame <= 1'b0;
-          state <= IDLE;
+          if (start_now) begin
+            tile_scene_change <= scene_change;
+            first_frame <= 1'b0;
+            state <= IDLE;
+          end
         end
 
       endcase

@@ -311,6 +311,8 @@ module dg_top
   logic                  luma_w_ready;
   logic [AXI_DATA_W-1:0] luma_w_data;
   logic                  luma_w_last;
+  logic                  luma_b_done;
+  logic                  luma_writes_pending;
 
   dg_luma_writer u_luma_writer (
     .clk             (clk),
@@ -328,7 +330,9 @@ module dg_top
     .w_ready         (luma_w_ready),
     .w_data          (luma_w_data),
     .w_last          (luma_w_last),
+    .b_done          (luma_b_done),
     .overflow        (luma_overflow),
+    .writes_pending  (luma_writes_pending),
     .scan_en         (scan_en)
   );
 
@@ -399,6 +403,7 @@ module dg_top
     .frame_error              (frame_error),
     .sof_overrun              (sof_overrun),
     .luma_overflow            (luma_overflow),
+    .luma_writes_pending      (luma_writes_pending),
     .tile_busy                (tile_busy),
     .template_lock            (template_lock),
     .frame_scene_threshold    (frame_scene_threshold),
@@ -620,6 +625,7 @@ module dg_top
     .luma_w_ready    (luma_w_ready),
     .luma_w_data     (luma_w_data),
     .luma_w_last     (luma_w_last),
+    .luma_b_done     (luma_b_done),
     .tile_aw_valid   (tile_aw_valid),
     .tile_aw_ready   (tile_aw_ready),
     .tile_aw_addr    (tile_aw_addr),
