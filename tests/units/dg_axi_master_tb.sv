@@ -15,6 +15,7 @@ module dg_axi_master_tb;
   logic                  luma_w_ready;
   logic [AXI_DATA_W-1:0] luma_w_data = '0;
   logic                  luma_w_last = 1'b0;
+  logic                  luma_b_done;
   logic                  tile_aw_valid = 1'b0;
   logic                  tile_aw_ready;
   logic [AXI_ADDR_W-1:0] tile_aw_addr = '0;
@@ -239,6 +240,8 @@ module dg_axi_master_tb;
   int             errors_seen = 0;
   int             tile_responses = 0;
   int             tile_done_seen = 0;
+  int             luma_responses = 0;
+  int             luma_done_seen = 0;
 
   // Write acceptance changes policy every 50 to 200 cycles. Each keeps the write channels
   // moving from any state the others leave.
@@ -358,6 +361,7 @@ module dg_axi_master_tb;
       axi_bid <= response_id[0];
       axi_bresp <= $urandom_range(0, 49) == 0 ? 2'b10 : 2'b00;
       if (response_id[0] == ID_TILE) tile_responses++;
+      if (response_id[0] == ID_LUMA) luma_responses++;
       void'(response_due.pop_front());
       void'(response_id.pop_front());
     end
@@ -402,6 +406,47 @@ module dg_axi_master_tb;
 
     if (bus_error) errors_seen++;
     if (tile_b_done) tile_done_seen++;
+    if (luma_b_done) luma_done_seen++;
+  end
+
+  // RESPONSE PULSES
+  // Each response taken gives one pulse to its own requester within three cycles, in the order
+  // taken: luma_b_done for ID 0 and tile_b_done for ID 1, never both in one cycle.
+  logic [1:0] taken_id[$];
+  int         taken_cycle[$];
+  int         pulse_errors = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (luma_b_done || tile_b_done) begin
+        if (luma_b_done && tile_b_done) begin
+          $display("ERROR cycle %0d: luma_b_done and tile_b_done together", cycle);
+          pulse_errors++;
+        end else if (taken_id.size() == 0) begin
+          $display("ERROR cycle %0d: %s with no response taken", cycle, luma_b_done ? "luma_b_done" : "tile_b_done");
+          pulse_errors++;
+        end else begin
+          if (taken_id[0] != (luma_b_done ? ID_LUMA : ID_TILE)) begin
+            $display("ERROR cycle %0d: %s for a response of ID %0d", cycle, luma_b_done ? "luma_b_done" : "tile_b_done",
+                     taken_id[0]);
+            pulse_errors++;
+          end
+          void'(taken_id.pop_front());
+          void'(taken_cycle.pop_front());
+        end
+      end
+      if (taken_cycle.size() > 0 && cycle - taken_cycle[0] > 3) begin
+        $display("ERROR cycle %0d: no pulse for the response of ID %0d taken in cycle %0d", cycle, taken_id[0],
+                 taken_cycle[0]);
+        pulse_errors++;
+        void'(taken_id.pop_front());
+        void'(taken_cycle.pop_front());
+      end
+      if (axi_bvalid && axi_bready) begin
+        taken_id.push_back(axi_bid);
+        taken_cycle.push_back(cycle);
+      end
+    end
   end
 
   // Count error responses as they are taken
@@ -417,12 +462,12 @@ module dg_axi_master_tb;
   int reset_checks = 0;
 
   task automatic check_reset_values(input string when);
-    logic [10:0] outputs;
+    logic [11:0] outputs;
     outputs = {axi_awvalid, axi_wvalid, axi_wlast, axi_bready, axi_arvalid, axi_rready, loader_r_valid,
-               prev_r_valid, read_last, tile_b_done, bus_error};
+               prev_r_valid, read_last, tile_b_done, luma_b_done, bus_error};
     reset_checks++;
     if (outputs != '0) begin
-      $display("ERROR %s: awvalid wvalid wlast bready arvalid rready loader_r_valid prev_r_valid read_last tile_b_done bus_error = %b",
+      $display("ERROR %s: awvalid wvalid wlast bready arvalid rready loader_r_valid prev_r_valid read_last tile_b_done luma_b_done bus_error = %b",
                when, outputs);
       errors++;
     end
@@ -440,8 +485,8 @@ module dg_axi_master_tb;
     wait (loader_done == BURSTS && prev_done == BURSTS && luma_bursts == BURSTS && tile_bursts == BURSTS
           && luma_sent.size() == 0 && tile_sent.size() == 0 && !luma_aw_valid && !tile_aw_valid);
     repeat (100) @(posedge clk);
-    $display("reads %0d + %0d, write responses to the tile writer %0d, errors %0d sent %0d seen",
-             loader_done, prev_done, tile_done_seen, errors_sent, errors_seen);
+    $display("reads %0d + %0d, write responses to the tile writer %0d and the luma writer %0d, errors %0d sent %0d seen",
+             loader_done, prev_done, tile_done_seen, luma_done_seen, errors_sent, errors_seen);
     $display("write data before its address %0d, with it %0d, after it %0d", data_first, data_together, data_after);
     if (write_order.size() != 0 || write_data.size() != 0 || data_beat != 0) begin
       $display("ERROR %0d addresses and %0d beats left unmatched", write_order.size(), write_data.size());
@@ -452,6 +497,12 @@ module dg_axi_master_tb;
       errors++;
     end
     if (tile_done_seen != tile_responses || tile_responses != BURSTS) errors++;
+    if (luma_done_seen != luma_responses || luma_responses != BURSTS) begin
+      $display("ERROR %0d luma_b_done pulses for %0d ID 0 responses", luma_done_seen, luma_responses);
+      errors++;
+    end
+    if (taken_id.size() != 0) errors++;
+    errors += pulse_errors;
     if (errors_seen == 0 || errors_seen > errors_sent) errors++;
 
     // Reset in mid-traffic, in the cycle after the master took the last beat of a read burst

@@ -7,6 +7,7 @@ module dg_scene_tb;
   logic        frame_error = 1'b0;
   logic        sof_overrun = 1'b0;
   logic        luma_overflow = 1'b0;
+  logic        luma_writes_pending = 1'b0;
   logic        tile_busy = 1'b0;
   logic        template_lock = 1'b0;
   logic [19:0] frame_scene_threshold = 20'h8000;
@@ -58,6 +59,7 @@ module dg_scene_tb;
     .frame_error           (frame_error),
     .sof_overrun           (sof_overrun),
     .luma_overflow         (luma_overflow),
+    .luma_writes_pending   (luma_writes_pending),
     .tile_busy             (tile_busy),
     .template_lock         (template_lock),
     .frame_scene_threshold (frame_scene_threshold),
@@ -217,6 +219,38 @@ module dg_scene_tb;
     end
   end
 
+  // LUMA WRITES PENDING
+  // A test raises luma_writes_pending before its frame and lowers it pending_hold cycles after
+  // frame_complete. No tile_start may come in a cycle with pending high or just after one.
+  int     pending_hold = -1;
+  int     pending_fall = -1;
+  int     pending_errors = 0;
+  logic   pending_before = 1'b0;
+  int     complete_cycle = 0;
+  int     start_cycle = 0;
+  int     store_cycle = 0;              // last prior write of point 255
+  int     weights_cycle = 0;            // weights output first equal to the expected value
+  logic [26:0] weights_expected = '0;
+
+  always @(posedge clk) begin
+    if (frame_complete) begin
+      complete_cycle = cycle;
+      weights_cycle = -1;
+      if (pending_hold >= 0) pending_fall = cycle + pending_hold;
+    end
+    if (cycle == pending_fall) luma_writes_pending <= 1'b0;
+    if (tile_start) begin
+      start_cycle = cycle;
+      if (pending_before || luma_writes_pending) begin
+        $display("ERROR cycle %0d: tile_start with luma writes pending", cycle);
+        pending_errors++;
+      end
+    end
+    pending_before = luma_writes_pending;
+    if (builder_write && builder_grant && builder_point == 8'd255) store_cycle = cycle;
+    if (weights_cycle < 0 && scene_weights == weights_expected) weights_cycle = cycle;
+  end
+
   // RESET
   // The pulses to the register block stay low while rst_n is low and until the first edge after
   // it rises, so that the register block counts no drop or result across a core reset.
@@ -273,11 +307,14 @@ module dg_scene_tb;
   endtask
 
   // REFERENCE
+  // latency is the last kept frame's count of cycles from frame_complete to tile_start.
+  int latency;
+
   // A negative threshold is taken relative to the difference: -1 puts it at the difference, -2 just below.
   int signature_previous [16];
   bit first_kept = 1;
 
-  task automatic kept_frame(int scale, bit lock, int threshold, output bit change_seen);
+  task automatic kept_frame(int scale, bit lock, int threshold, output bit change_seen, input int hold = -1);
     longint sky;
     longint ground;
     longint wall;
@@ -337,9 +374,14 @@ module dg_scene_tb;
 
     template_lock <= lock;
     frame_scene_threshold <= 20'(threshold);
+    weights_expected = {9'(wall_weight), 9'(ground_weight), 9'(sky_weight)};
+    pending_hold = hold;
+    luma_writes_pending <= hold >= 0;
     starts_before = tile_starts;
     run_frame(0, 0);
     while (tile_starts == starts_before) @(posedge clk) #1;
+    pending_hold = -1;
+    latency = start_cycle - complete_cycle;
     if (scene_weights !== {9'(wall_weight), 9'(ground_weight), 9'(sky_weight)}) begin
       $display("ERROR: weights %0d %0d %0d, expected %0d %0d %0d", scene_weights[8:0], scene_weights[17:9],
                scene_weights[26:18], sky_weight, ground_weight, wall_weight);
@@ -431,6 +473,47 @@ module dg_scene_tb;
     // Extremes: all bins empty
     kept_frame(0, 0, 20'h8000, change_seen);
 
+    // Tile start after the last luma write response, on the prior-build path and under the lock.
+    // With nothing pending the start follows the last prior write by two cycles and the weights by
+    // one. A start follows a fall of luma_writes_pending by one cycle, and a fall before the
+    // analysis ends does not delay it.
+    for (int path = 0; path < 2; path++) begin
+      bit lock;
+      int natural;
+      int anchor;
+      int gap;
+      int holds [7];
+      string name;
+      string anchor_name;
+      lock = path == 1;
+      name = lock ? "under the lock" : "with the prior build";
+      anchor_name = lock ? "weights" : "last prior write";
+      kept_frame(800, lock, 20'h8000, change_seen);
+      natural = latency;
+      anchor = lock ? weights_cycle : store_cycle;
+      gap = lock ? 1 : 2;
+      $display("tile start %0d cycles after frame_complete %s, %0d after the %s", natural, name,
+               start_cycle - anchor, anchor_name);
+      if (start_cycle - anchor != gap || anchor <= complete_cycle) begin
+        $display("ERROR: tile start %0d cycles after the %s %s, expected %0d", start_cycle - anchor, anchor_name,
+                 name, gap);
+        errors++;
+      end
+      holds = '{natural / 2, natural - 3, natural - 2, natural - 1, natural, natural + 1, natural + 400};
+      foreach (holds[which]) begin
+        int hold;
+        int expected;
+        hold = holds[which];
+        expected = hold + 2 > natural ? hold + 2 : natural;
+        kept_frame(800, lock, 20'h8000, change_seen, hold);
+        if (latency != expected) begin
+          $display("ERROR: tile start %0d cycles after frame_complete %s with pending falling at %0d, expected %0d",
+                   latency, name, hold, expected);
+          errors++;
+        end
+      end
+    end
+
     // Drops: geometry, luma, overrun at the end and at the start of frame
     while (!front_ready) @(posedge clk) #1;
     frame_accepted <= 1'b1;
@@ -477,7 +560,8 @@ module dg_scene_tb;
       errors++;
     end
 
-    // Core reset in the cycle of a geometry drop pulse, then a kept frame counts as the first
+    // Core reset in the cycle of a geometry drop pulse, then a kept frame counts as the first, which
+    // builds its prior under the lock and waits for the luma writes
     while (!front_ready) @(posedge clk) #1;
     frame_accepted <= 1'b1;
     @(posedge clk) #1;
@@ -500,12 +584,17 @@ module dg_scene_tb;
     rst_n <= 1'b1;
     expect_drops(1, 4, 2, 7);
     first_kept = 1;
-    kept_frame(300, 1, 20'hFFFFF, change_seen);
+    kept_frame(300, 1, 20'hFFFFF, change_seen, 5000);
+    if (latency != 5002) begin
+      $display("ERROR: first tile start after the reset %0d cycles after frame_complete, expected 5002", latency);
+      errors++;
+    end
     if (reset_checks < 10) begin
       $display("ERROR: only %0d cycles checked in reset", reset_checks);
       errors++;
     end
 
+    errors += pending_errors;
     $display("%0d tile starts, %0d errors", tile_starts, errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
