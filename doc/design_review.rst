@@ -96,7 +96,7 @@ every layout run named passes on the current layouts.
    * - S1
      - Room for all beats of 16 outstanding reads costs about 10,000 flip-flops in the loader. With room for only 20 beats the loads take about 1,400 cycles and a residency about 4,700.
      - high
-     - The loader issues reads against the guaranteed drain of the tile that it loads and may hold ``axi_rready`` low for a few cycles. The writer keeps the room rule for D[prev].
+     - The loader issues reads against the guaranteed drain of the tile that it loads and may hold ``axi_rready`` low, for up to 77 cycles. The writer keeps the room rule for D[prev].
      - testbench run ``workload`` (TILE_CYCLES at most 4,000 at latency 20 to 64)
    * - S2
      - Video has no backpressure, so an AXI write stall of 40 cycles loses luma silently.

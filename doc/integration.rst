@@ -57,7 +57,8 @@ Clocks and resets
   the shift mode, the fabric clock, every port budget in ns and the partition's
   budgets are the same at both. At either grade a tile takes at most 4,000
   ``clk`` cycles with the frame buffer's reads returning within about 560 ns
-  (64 cycles at 115 MHz, 70 at 125 MHz).
+  (64 cycles at 115 MHz, 70 at 125 MHz), counted from the read address
+  handshake to the first beat of the burst, with its beats back to back.
 - ``rst_n`` resets the core and may be asserted at any time. It is also
   ARESETn of the AXI4 port, so the fabric must reset its side of that port with
   it. The core leaves reset two ``clk`` edges after ``rst_n`` rises, and each
@@ -213,7 +214,8 @@ Frame-buffer port
   secure data access, as listed below.
 - Every burst is INCR, 16 bytes a beat, at most 16 beats, inside one 4 KB page.
 - The luma writer cannot stall the video input, so the fabric must take a luma
-  burst within 48 cycles. A longer stall drops the frame and sets
+  burst within 48 cycles, counted as the interface specification gives in
+  section Luma plane. A longer stall drops the frame and sets
   ``STATUS.DROP_LUMA``.
 - Plane bases must be 4 KB aligned. A luma plane takes 540 rows of 1,024 bytes
   and a depth plane 540 rows of 2,048 bytes.

@@ -124,20 +124,54 @@ histogram clear after a reset or a dropped frame, or for a kept one the scene
 analysis, the prior build and the wait for its luma write responses, which ends
 with the start of its tile phase). Pairs before the first accepted ``vid_sof`` after a
 reset are ignored. A ``vid_sof`` that arrives during frame-end work drops the
-new frame and sets ``STATUS.DROP_OVERRUN``.
+new frame, which writes nothing, and sets ``STATUS.DROP_OVERRUN``. A
+``vid_sof`` while ``CTRL.RUN`` is 0 is ignored, except that it ends an
+unfinished frame (below). It sets no bit and counts no drop, also during
+frame-end work.
+
+With prompt luma write responses the frame-end work has a fixed length. The
+table gives the earliest cycle in which a ``vid_sof`` at the port is accepted,
+counted from the cycle in which the event that starts the work is at the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame-end work
+     - Counted from
+     - Earliest accepted ``vid_sof``
+   * - scene analysis and prior build of a kept frame
+     - its last pair
+     - 4,153 cycles later
+   * - scene analysis of a kept frame under ``TEMPLATE_LOCK``, no prior build
+     - its last pair
+     - 569 cycles later
+   * - histogram clear after a complete frame that is dropped
+     - its last pair
+     - 293 cycles later
+   * - histogram clear after a geometry error
+     - the pair or ``vid_sof`` that breaks the geometry
+     - 261 cycles later
+   * - histogram clear after a core reset
+     - the cycle in which the core leaves reset
+     - 257 cycles later
 
 A frame is dropped, and ``STATUS.DROP_GEOMETRY`` set, when a line ends with a
 pair count other than ``PAIRS``, when a line runs past ``PAIRS`` pairs, or when
 ``vid_sof`` arrives before ``LINES`` lines have ended. The video input then
-ignores pairs until the next ``vid_sof``. A frame whose ``LINES`` lines have
-ended correctly is complete, and pairs after that are ignored until the next
-``vid_sof``.
+ignores pairs until the next ``vid_sof``. The ``vid_sof`` that ends an
+unfinished frame starts no frame and counts no drop of its own. A frame whose
+``LINES`` lines have ended correctly is complete, and pairs after that are
+ignored until the next ``vid_sof``.
 
-A complete frame is also dropped, with ``STATUS.DROP_OVERRUN``, if the tile
-phase of an earlier frame is still running when it completes, and with
-``STATUS.DROP_LUMA`` if the luma writer overflowed during it (see `Luma
-plane`_). A dropped frame changes nothing but the luma plane that it was being
-written into, the status bits and the histograms, which are cleared.
+A complete frame is also dropped if the tile phase of an earlier frame is
+still running when it completes, or if the luma writer overflowed during it
+(see `Luma plane`_). An accepted frame that is dropped sets one drop bit:
+``DROP_GEOMETRY`` for a geometry error, else ``DROP_LUMA`` for a luma
+overflow, else ``DROP_OVERRUN``. ``DROP_LUMA`` and ``DROP_OVERRUN`` are set
+when its last line ends. Such a frame changes nothing but the luma plane that
+it was being written into, the status bits and the histograms, which are
+cleared. A ``vid_sof`` dropped during frame-end work is a drop of its own and
+sets ``DROP_OVERRUN``.
 
 Luma and downscaling
 --------------------
@@ -182,7 +216,8 @@ cycles of a free-running two-cycle phase and written on odd ones. A counted
 sample that arrives in an odd cycle is held for one cycle, and an update of a
 bin that is still in flight is forwarded, so that gaps in ``vid_valid`` never
 lose or double a count. Both histograms are cleared (256 cycles) after every
-core reset and at the end of every frame, kept or dropped.
+core reset and at the end of every frame, kept or dropped. A ``vid_sof``
+dropped as an overrun starts no clear.
 
 Scene analysis
 --------------
@@ -284,7 +319,9 @@ the reset value (MIN 0, MAX 1023) the limit leaves every ``y`` as the blend
 gives it.
 
 ``y`` is written to plane D as it is, and D[prev] is read back as written, so
-the next frame's blend starts from the limited state.
+the next frame's blend starts from the limited state. A change of ``GEOMETRY``
+does not reset the filter. The next frame's blend reads D[prev] at its own
+coordinates, also where the last map wrote nothing.
 
 Frame buffer layout
 -------------------
@@ -323,24 +360,32 @@ so the next frame is written into the other plane while this one is read. The
 depth plane index also starts at 0. The tile phase writes ``D[index]``, reads
 D[prev] from the base at which the last completed depth map was written, and
 toggles the index when it completes. ``DEPTH_INDEX`` tells the host which plane
-holds the last complete map.
+holds the last complete map. ``DEPTH_BASE0`` may equal ``DEPTH_BASE1``. The
+blend then works in place.
 
 Tile phase
 ----------
 
-The tile phase of a kept frame starts as soon as its prior is built and every
-luma burst sent so far, that frame's and any dropped frame's, has its write
-response, since a read may pass a write that has not been answered. No other
+The tile phase of a kept frame starts once its scene analysis and, where one is
+made, its prior build are done and every luma burst sent so far, that
+frame's and any dropped frame's, has its write response, since a read may pass
+a write that has not been answered. No other
 tile phase can be running then, because a frame that completes during a tile
 phase is dropped. With ``TX = W / 32`` and ``TY = ceil(H / 32)``, tile ``(tx, ty)`` has its
 32 x 32 core at downscaled column ``32 tx`` and row ``32 ty``, and spans 44 x 44
 samples from ``(32 tx - 6, 32 ty - 6)``. Each sweep visits every tile in raster
-order and gives each to the lowest-numbered idle partition. In sweep 2 the
-loader starts a tile no sooner than 950 cycles after it started the one before.
-Sweep ``s + 1``
-starts only after every write response of sweep ``s`` has arrived. When the
-write responses of sweep 2 are in, the frame is done: ``STATUS.FRAME_DONE`` is
-set and ``FRAMES.DONE`` counts up.
+order and gives each to the lowest-numbered idle partition. Sweep ``s + 1``
+starts only after every write response of sweep ``s`` has arrived. When every
+tile of sweep 2 is drained and its write responses are in, the frame is done:
+``STATUS.FRAME_DONE`` is set and ``FRAMES.DONE`` counts up.
+
+The tile phase ends, and ``TILE_BUSY`` falls, 3 cycles after the handshake of
+the last write response of sweep 2 or 5 cycles after the last tile-out beat of
+sweep 2 (see `Partition links`_), whichever is later. ``FRAME_DONE`` is set in
+the next cycle. The tile-out beat can be the later one only where the last tile
+row reaches below ``H``, since its rows at or below ``H`` are drained without
+writes. A frame completes in the third cycle after its last pair is at the port,
+and it is dropped as an overrun if ``TILE_BUSY`` is still 1 in that cycle.
 
 The loader fills a tile from the frame buffer with coordinates clamped to the
 frame, so samples outside the frame repeat the nearest edge sample. Sweep 0
@@ -431,13 +476,15 @@ most 16 beats, and never crosses a 4 KB boundary.
      - 4 beats, one core row of D[prev], in sweep 2 of a frame without a scene change
 
 The loader keeps up to 16 read bursts outstanding. It issues them against the
-guaranteed drain of the tile that it is loading, since a loading partition
-never stops accepting for long, and ``axi_rready`` may drop for a few cycles
-while its row buffer is full. The tile writer issues a D[prev] read only when it
-has room for all of its beats, and a write burst only when all of its data is
-held, so it never stalls a channel. Read data of the two IDs may return in any
-order relative to each other. The luma writer has priority on the write address
-channel.
+guaranteed drain of the tile that it is loading, since a loading partition never
+stops accepting for long, and ``axi_rready`` is low while its row buffer is
+full, for at most 77 cycles. The longest pauses come in sweep 0 of every tile of
+the top tile row, while the loader sends the six tile rows above the frame again
+from its row store and the next fetched row waits. The tile writer issues a
+D[prev] read only when it has room for all of its beats, and a write burst only
+when all of its data is held, so it never stalls a channel. Read data of the two
+IDs may return in any order relative to each other. The luma writer has priority
+on the write address channel.
 
 A write response or read response other than OKAY sets ``STATUS.BUS_ERROR``;
 processing goes on.
@@ -448,9 +495,12 @@ Luma plane
 The luma writer packs downscaled luma into 64-byte bursts of one row, and holds
 up to eight beats. On a full 1080p line the downscaler produces one sample a
 cycle, so a beat is complete every 16 cycles. The frame-buffer fabric must
-therefore take a luma burst, address and all four beats, within 48 cycles. A longer stall overflows the
-buffer: the rest of the frame's luma is discarded, ``STATUS.DROP_LUMA`` is set
-and the frame is dropped at its end.
+therefore take a luma burst, address and all four beats, within 48 cycles from
+the last rise of ``axi_awvalid`` before its address handshake to its last W
+handshake. ``axi_awvalid`` stays high while write addresses queue, so tile
+write addresses that wait ahead of a luma burst count in its 48 cycles. A
+longer stall overflows the buffer: the rest of the frame's luma is discarded
+and the frame is dropped (see `Video input`_).
 
 Luma write responses may come at any latency. While 255 luma bursts wait for
 their responses the luma writer sends no further burst, which overflows its
@@ -463,8 +513,9 @@ The register block is on ``clk``; the AHB slave on ``hclk`` passes each access
 across with a four-phase handshake and inserts wait states until it is done.
 Only 32-bit accesses are supported. An access with another ``ahb_hsize``, and
 every access while the core is in reset, gets a two-cycle ERROR response and has
-no effect. Addresses that are not listed read as zero and ignore writes. Writes
-to read-only fields are ignored.
+no effect. Addresses that are not listed read as zero and ignore writes. Bits
+outside the listed fields read as zero and ignore writes. Writes to read-only
+fields are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -488,7 +539,7 @@ to read-only fields are ignored.
      - ``STATUS``
      - see fields
      - 0
-     - FRAME_DONE [0], DROP_GEOMETRY [1], DROP_OVERRUN [2], DROP_LUMA [3], BUS_ERROR [4] (each write 1 to clear); SCENE_CHANGE [8], TILE_BUSY [9], FRAME_ACTIVE [10] (read-only)
+     - FRAME_DONE [0], DROP_GEOMETRY [1], DROP_OVERRUN [2], DROP_LUMA [3], BUS_ERROR [4] (each write 1 to clear); SCENE_CHANGE [8], TILE_BUSY [9], FRAME_ACTIVE [10] (read-only). TILE_BUSY is 1 from the start of a tile phase until its end, a cycle before its FRAME_DONE is set. FRAME_ACTIVE is 1 from an accepted ``vid_sof`` until that frame is complete or has a geometry error
    * - 0x00C
      - ``IRQ_ENABLE``
      - RW
@@ -533,7 +584,7 @@ to read-only fields are ignored.
      - ``LUMA_BASE0``, ``LUMA_BASE1``
      - RW
      - 0
-     - base [31:12]; [11:0] read as zero
+     - base [31:12]
    * - 0x038, 0x03C
      - ``WORK_BASE0``, ``WORK_BASE1``
      - RW
@@ -548,7 +599,7 @@ to read-only fields are ignored.
      - ``DEPTH_LIMITS``
      - RW
      - 0x03FF0000
-     - MIN [9:0], MAX [25:16]; other bits read as zero
+     - MIN [9:0], MAX [25:16]
    * - 0x050
      - ``WEIGHTS``
      - RO
@@ -586,17 +637,49 @@ even number from 8 to 1,080. The reset value is 960 pairs by 1,080 lines.
 ``DEPTH_LIMITS`` bounds the depth of plane D (see `Temporal blend`_). Every
 pair of values is accepted, MIN above MAX included.
 
+The table gives, for each bit of ``STATUS [4:0]``, the cycles from its cause at
+the ports to the first cycle in which the register holds the bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Cause
+     - Cycles
+   * - FRAME_DONE
+     - handshake of the last write response of sweep 2 (see `Tile phase`_)
+     - 4
+   * - DROP_GEOMETRY
+     - the pair or ``vid_sof`` that breaks the geometry
+     - 5
+   * - DROP_OVERRUN
+     - a ``vid_sof`` dropped during frame-end work
+     - 5, or 6 when the drop of a frame is decided in the same cycle
+   * - DROP_OVERRUN, DROP_LUMA
+     - the last pair of a complete frame that is dropped
+     - 37
+   * - BUS_ERROR
+     - handshake of a write or read response other than OKAY
+     - 3
+
+A frame's drop is decided 32 cycles after it completes, because its last
+edge-histogram update and luma beat land about 20 cycles after that. ``WEIGHTS``
+and ``STATUS.SCENE_CHANGE`` take a frame's values at the start of its tile
+phase, in the first cycle in which ``TILE_BUSY`` reads 1.
+
 ``irq`` is high while any bit of ``STATUS [4:0]`` is set together with its
 enable. It is synchronized into ``hclk`` and registered, so it follows a status
 change by two to three ``hclk`` cycles.
 
 Writing the low word of a template point only stores it in a holding register.
 Writing the high word then writes sky, ground and wall of that point together;
-the prior field is left as it is. Reads return the stored fields directly. The
-template store is shared by the host, the prior builder and the loader: a host
-access waits, with wait states on AHB, until the memory has a free cycle, and is
-never refused. A host write during a tile phase changes the templates for the
-next frame's prior, not the prior in use.
+the prior field is left as it is. There is one holding register for all points,
+so a high-word write takes the last low word written, whichever point it was
+for. Reads return the stored fields directly. The template store is shared by
+the host, the prior builder and the loader: a host access waits, with wait
+states on AHB, until the memory has a free cycle, and is never refused. A host
+write during a tile phase changes the templates for the next frame's prior, not
+the prior in use.
 
 Settings that shape a frame's processing are copied when the frame is accepted
 at its ``vid_sof``: GEOMETRY, LAMBDA, RANGE_LO, RANGE_HI, ALPHA, CUES,
@@ -639,12 +722,14 @@ every access with ERROR; it sees the core reset through a synchronizer, and
 answers ERROR until the crossing is ready again, three ``hclk`` cycles at most
 after the core leaves reset. The pass-through stages have no reset.
 
-``hresetn`` resets the AHB slave alone. The slave's address-phase logic takes
-it directly, so it can accept a transfer in the first ``hclk`` cycle after
-``hresetn`` rises, and inserts wait states until the crossing is ready. The core
-sees ``hresetn`` through a synchronizer: a request that was pending on the core
-side is dropped before it reaches a register, and the core side returns to idle.
-Core registers, frame processing and ``irq`` state are kept.
+``hresetn`` resets the AHB slave alone. The slave's address-phase logic takes it
+directly, so it can accept a transfer in the first ``hclk`` cycle after
+``hresetn`` rises, and inserts wait states until the crossing is ready. If the
+core is in reset, such an access gets up to two wait states before its two-cycle
+ERROR. The core sees ``hresetn`` through a synchronizer: a request that was
+pending on the core side is dropped before it reaches a register, and the core
+side returns to idle. Core registers and frame processing are kept. ``hresetn``
+does not reset ``irq``, which keeps following ``STATUS`` and ``IRQ_ENABLE``.
 
 Each reset must be held low for at least 4 ``hclk`` cycles (80 ns) and at least
 8 ``clk`` cycles, which covers the two-stage synchronizers and the handshake in

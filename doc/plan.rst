@@ -278,14 +278,28 @@ or 383 rounds of four partitions: 383 x 3,790 = 1.45 M cycles. With about
 12,000 cycles at the two sweep barriers and the frame end, the tile phase takes
 about 1.46 M of the 1.917 M cycles of a frame at 60 Hz.
 
+``LANES`` also accepts two and three. A word then takes two cycles in each
+pass, so three lanes are no faster than two, and a residency comes to about
+6,900 cycles. A 1080p tile phase takes 383 x 6,900 = 2.64 M cycles and, with
+the barriers, about 2.66 M, which is longer than a frame. The frame that
+completes during it is dropped as an overrun, so at 60 Hz every second frame is
+kept and the block delivers 30 depth maps a second.
+
 A sweep 1 or 2 load reads 440 beats (4 luma and 6 depth beats a row, 44 rows)
-in 486 link cycles. With the bench's latency of up to 64 cycles, 64 x 440 / 486
-= 58 beats must be in flight, which 16 outstanding row bursts (80 beats)
-cover. Reserving buffer room for all of them would cost about 10,000
-flip-flops, so the loader issues reads against the drain of the tile that it
-loads and may pause ``axi_rready``. A loading partition never stops accepting
-for long, so the pause is short and nothing waits on the writer. The writer
-keeps buffer room for every D[prev] beat that it requests.
+in 486 link cycles. With a read latency of up to 64 cycles, counted from the
+read address handshake to the first beat of the burst with its beats back to
+back, 64 x 440 / 486 = 58 beats must be in flight, which 16 outstanding row
+bursts (80 beats) cover. Reserving buffer room for all of them would cost about
+10,000 flip-flops, so the loader issues reads against the drain of the tile
+that it loads and pauses ``axi_rready`` while its row buffer is full. A pause
+lasts until the loading partition has taken the rows ahead of the waiting one,
+and nothing in it waits on the writer. It is longest in sweep 0 of a tile of
+the top tile row, whose six rows above the frame are sent again from the row
+store. The fourth fetched row is complete three cycles after the header starts
+and waits for the two header words and the 77 words of tile rows 0 to 6, which
+takes 76 cycles, and the master's two-beat skid buffer can add one, so
+``axi_rready`` stays low for up to 77 cycles. The writer keeps buffer room for
+every D[prev] beat that it requests.
 
 In sweep 2 a load (about 530 cycles at 0.9 read beats a cycle) and a drain with
 D[prev] reads (about 385 cycles at 0.5 beats a cycle) cannot share the read
@@ -294,9 +308,8 @@ first round under the next load, and two full 1080p frames then showed a
 longest residency of 4,294 cycles. Sweep 2 tile starts are therefore spaced by
 at least 950 cycles, which lies between a load plus a drain and the natural gap
 between tile starts in that sweep (about 1,005), so only the first round is
-slowed. The same run then gave 3,971 cycles. The margin is small, because six
-D[prev] row buffers cover about 48 cycles of drain against a read latency of up
-to 64.
+slowed. The writer's eight D[prev] row buffers cover about 64 cycles of drain,
+the whole read latency.
 
 Memories
 --------
@@ -475,7 +488,8 @@ the full-height wire between the stages has a whole cycle, and stage 2 has
 they are.
 
 Throughput. The memory fabric's read latency is a time, so the bench's 20 to
-64 cycles at 8.7 ns are 22 to 70 cycles at 8.0 ns. The longest residency was
+64 cycles at 8.7 ns, from the read address handshake to the first beat of a
+burst, are 22 to 70 cycles at 8.0 ns. The longest residency was
 3,950 cycles in the bench's workload run, so the two-frame run is repeated with
 22 to 70 cycles and must keep every residency under 4,000 cycles.
 
@@ -543,9 +557,17 @@ Clock gating follows these rules at both levels:
 Every gate costs the simulator about the same in every cycle, whether it opens or not (about
 0.4% of the workload run's instructions for each gate instance). A unit therefore has one gate
 for all registers that are written rarely and at different times, with each group's own load
-condition kept behind it, and more gates only where they stop many edges. A gate whose
-registers have an asynchronous reset is also open while the core reset is asserted, so that a
-simulation that starts in reset clears them on the clock as well.
+condition kept behind it, and more gates only where they stop many edges.
+
+The gates of ``dg_regs``, ``dg_scene`` and ``dg_template_store`` at the top, and of
+``dg_tin_rx``, ``dg_pass_seq``, ``dg_tout_tx`` and the row window in the partition, are also
+open while reset is asserted, so that a simulation that starts in reset clears their registers
+on the clock as well. The histogram gates open with the clear that the reset requests. The other
+gates have no reset term. Where their registers have an asynchronous reset (the tile writer's
+queue and beat-count gates, the AXI master's write and read address gates, the tile loader's
+tile gate, the prior loader's point gate and the video input's pixel gate), a two-state
+simulation that starts in reset leaves those registers as they started, while in silicon the
+asynchronous clear acts on its level.
 
 The gates per unit:
 

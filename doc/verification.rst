@@ -96,8 +96,9 @@ The memory model stops the run at the first breach of any of these rules:
   between a core reset and the write that sets ``CTRL.RUN``
 
 Read data of ID 0 and ID 1 is returned out of order and interleaved beat by
-beat, in order within an ID, after 20 to 64 cycles per burst. Write responses
-come after a random delay.
+beat, in order within an ID. A burst's data is held back for 20 to 64 cycles
+from its read address handshake, drawn per burst, so that its first beat comes
+no sooner. Write responses come after a random delay.
 
 Beside the frame compares, every run checks that ``pass_out`` equals
 ``pass_in`` two ``clk`` cycles earlier in every cycle, resets included, while
@@ -317,7 +318,8 @@ specification that asks for it:
 - The case loader reads ``limits.hex`` where a case has it. The bench then
   writes ``DEPTH_LIMITS`` with the other registers of each frame and reads it
   back before frame 0. "0x048, ``DEPTH_LIMITS``, RW, 0x03FF0000, MIN [9:0], MAX
-  [25:16]; other bits read as zero" (Registers, register table)
+  [25:16]" (Registers, register table) and "Bits outside the listed fields read
+  as zero and ignore writes." (Registers)
 - While each frame of the limits case is received, after its ``vid_sof``, the
   host writes the next frame's limits with ones in the unused bits, checks that
   ``TILE_BUSY`` is still clear and reads the value back without them. The
@@ -475,17 +477,10 @@ Choices where the specification is open
 
 - Bursts must start on a 16-byte boundary, since every beat is 16 bytes with
   all strobes set.
-- A ``vid_sof`` while ``RUN`` is 0 raises no event. A ``vid_sof`` during the
-  frame-end work of a kept frame is dropped with ``DROP_OVERRUN`` and writes
-  nothing, and it counts in ``FRAMES.DROPPED``.
-- ``FRAME_ACTIVE`` is 0 once the tile phase has started and no further frame
-  has been sent.
-- ``irq`` may fall while ``hresetn`` is low, but it must be back within three
-  ``hclk`` cycles of the release.
-- A full-width luma burst must be taken, address and four beats, within 48
-  cycles, so the 960-pair frame has write stalls of at most 40 cycles. The
-  bench frames of 64 and 128 pairs leave the luma writer far more margin, and
-  there the stalls reach 64 cycles.
+- Write stalls in the 960-pair frame last at most 40 cycles, to keep within
+  the 48 cycles that the fabric has for a luma burst (interface specification,
+  section Luma plane). The bench frames of 64 and 128 pairs leave the luma
+  writer far more margin, and there the stalls reach 64 cycles.
 - The histogram counts of ``expect_<f>_colour.hex`` and
   ``expect_<f>_edge.hex`` are not visible at the ports. They are checked
   through ``WEIGHTS``, the scene change and the planes.
@@ -805,3 +800,17 @@ frame is accepted in the same cycle or one later. An acceptance one cycle
 before ``tile_start`` cannot occur and is not driven. A write still in AHB wait
 states at ``vid_sof`` is decided before the register block and is not covered
 there.
+
+``tests/units/dg_luma_order_tb.sv`` runs the same frames through two copies of
+``dg_top``. One memory model answers each luma write (ID 0) 700 to 6,000 cycles
+after its last beat and makes its data visible to reads only then, and the
+other answers every write within 12 cycles. Six frames of 8 to 76 lines run
+under ``TEMPLATE_LOCK`` and four without it. W0, W1 and D must match bit for
+bit, with ``FRAME_DONE`` as the only event, and the late memory model fails the
+run on any read of a beat whose write has no response yet. The unit benches of
+the luma writer, the scene analyser and the AXI master check the response
+count, the hold at 255 unanswered bursts and the tile-phase start around a
+falling ``luma_writes_pending``. On the RTL before the tile phase waited for
+the luma responses, nine of the ten frames failed (328 reads before their
+write's response). The bench does not cover fabric stalls, widths other than
+64 pairs or dropped frames, whose bursts the wait also counts.
