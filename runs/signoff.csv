@@ -31,31 +31,31 @@ dg_diffuse_125,timed_endpoints,10223
 dg_diffuse_125,wire_length_um,1.02169e+06
 dg_top,bench_cycles,81534
 dg_top,bench_tile_cycles,3888
-dg_top,cell_area_um2,1.32106e+06
+dg_top,cell_area_um2,1.32425e+06
 dg_top,core_area_um2,7.22953e+06
 dg_top,die_area_um2,7.46564e+06
-dg_top,excepted_endpoints,3894
+dg_top,excepted_endpoints,3910
 dg_top,exceptions,10
-dg_top,hold_slack_ns,0.029736
+dg_top,hold_slack_ns,0.068182
 dg_top,max_delays_ns,65.4
 dg_top,period_ns,8.7
-dg_top,power_mw,86.7685
-dg_top,setup_slack_ns,1.65746
-dg_top,synth_cells,42968
-dg_top,timed_endpoints,63556
-dg_top,wire_length_um,4.63175e+06
+dg_top,power_mw,86.6677
+dg_top,setup_slack_ns,1.53152
+dg_top,synth_cells,43240
+dg_top,timed_endpoints,63604
+dg_top,wire_length_um,4.60859e+06
 dg_top_125,bench_cycles,81534
 dg_top_125,bench_tile_cycles,3888
-dg_top_125,cell_area_um2,1.32106e+06
+dg_top_125,cell_area_um2,1.32425e+06
 dg_top_125,core_area_um2,7.22953e+06
 dg_top_125,die_area_um2,7.46564e+06
-dg_top_125,excepted_endpoints,3894
+dg_top_125,excepted_endpoints,3910
 dg_top_125,exceptions,10
-dg_top_125,hold_slack_ns,0.029736
+dg_top_125,hold_slack_ns,0.068182
 dg_top_125,max_delays_ns,89.4
 dg_top_125,period_ns,8
-dg_top_125,power_mw,94.0506
-dg_top_125,setup_slack_ns,0.957461
-dg_top_125,synth_cells,42968
-dg_top_125,timed_endpoints,63556
-dg_top_125,wire_length_um,4.63175e+06
+dg_top_125,power_mw,93.9397
+dg_top_125,setup_slack_ns,0.831517
+dg_top_125,synth_cells,43240
+dg_top_125,timed_endpoints,63604
+dg_top_125,wire_length_um,4.60859e+06
