@@ -814,3 +814,16 @@ falling ``luma_writes_pending``. On the RTL before the tile phase waited for
 the luma responses, nine of the ten frames failed (328 reads before their
 write's response). The bench does not cover fabric stalls, widths other than
 64 pairs or dropped frames, whose bursts the wait also counts.
+
+With the tile phase's wait for the luma write responses (release 2.1) the top's
+draw leaves 2 survivors of 30 and 5 of 20 in control (sign-off's mutant check
+in run 22), so both bars are met. Six are the survivors above. The new one is
+``first_frame`` of the scene analyser held at 0 where the tile phase starts:
+the first kept frame after a reset then takes the template lock and the
+scene-change decision as a later frame would. No run of the bench fails on
+it. A likely reason, which we have not traced, is that no run locks the
+templates on that frame and that its signature difference is above the
+threshold anyway. ``tests/units/dg_scene_tb.sv`` (the
+first tile start after a reset, with the prior built under the lock) and
+``tests/units/dg_luma_order_tb.sv`` fail on a copy of the RTL with this
+flip-flop held at 0, and pass on the RTL.

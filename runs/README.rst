@@ -612,6 +612,33 @@ Runs
      - 138
      - 0
      - 6,046,182
+   * - 22, release 2.1 first pass
+     - dg_top
+     - placed
+     - +0.689
+     - 0.000
+     - -0.730
+     - not kept
+     - not routed
+     - 5,976,305
+   * - 22, release 2.1 first pass
+     - dg_top
+     - clock tree
+     - +1.103
+     - 0.000
+     - +0.100
+     - not routed
+     - not routed
+     - 6,039,236
+   * - 22, release 2.1 first pass
+     - dg_top
+     - routed
+     - +1.090
+     - 0.000
+     - +0.084
+     - 29
+     - 0
+     - 6,049,369
 
 Run 20 is the first pass of release 2.0 at commit 5ba6002 and later, with the flow at 8.0 ns:
 its figures are the flow's own at 8.0 ns, where the sign-off extraction read +0.843 ns at the
@@ -621,6 +648,12 @@ none short of tracks (release 1.3: 8); detailed routing left no violation.
 
 Run 21 is the release run of release 2.0, ``make signoff`` in a clean clone of commit c4cd541;
 both levels' routed DEF files are run 20's byte for byte.
+
+Run 22 is the first pass of release 2.1 at commit 750a29b, whose RTL change (the tile phase
+waits for the luma write responses) touches only the top. Its partition was built again from
+the same RTL and scripts and signed off with run 20's figures (setup +1.544 and +0.844 ns,
+hold +0.054 ns), so the table repeats no partition row. The top's overflow is the global route's last count,
+29 tracks on 28 gcell edges with none short of tracks; detailed routing left no violation.
 
 A checked run passed ``make LEVEL-check`` (floorplan and layout checks). From run 6 on, each
 partition placement was also proved equal to its RTL with ``make diffuse-equivalence``.
