@@ -639,6 +639,24 @@ Runs
      - 29
      - 0
      - 6,049,369
+   * - 23, release 2.1
+     - dg_diffuse
+     - routed
+     - +0.877
+     - 0.000
+     - +0.056
+     - 3
+     - 0
+     - 616,892
+   * - 23, release 2.1
+     - dg_top
+     - routed
+     - +1.090
+     - 0.000
+     - +0.084
+     - 29
+     - 0
+     - 6,049,369
 
 Run 20 is the first pass of release 2.0 at commit 5ba6002 and later, with the flow at 8.0 ns:
 its figures are the flow's own at 8.0 ns, where the sign-off extraction read +0.843 ns at the
@@ -654,6 +672,9 @@ waits for the luma write responses) touches only the top. Its partition was buil
 the same RTL and scripts and signed off with run 20's figures (setup +1.544 and +0.844 ns,
 hold +0.054 ns), so the table repeats no partition row. The top's overflow is the global route's last count,
 29 tracks on 28 gcell edges with none short of tracks; detailed routing left no violation.
+
+Run 23 is the release run of release 2.1, ``make signoff`` in a clean clone of commit e5e315a;
+both levels' routed DEF files are run 22's byte for byte.
 
 A checked run passed ``make LEVEL-check`` (floorplan and layout checks). From run 6 on, each
 partition placement was also proved equal to its RTL with ``make diffuse-equivalence``.
@@ -733,9 +754,9 @@ The release build's counts, as sign-off counts them, are in its record.
 Pictures
 --------
 
-``dg_diffuse_place.png`` and ``dg_top_place.png`` show the placed layouts of run 20 (release 2.0),
-cells, macros and pins without the supply grid. ``dg_diffuse_route.png`` and
-``dg_top_route.png`` show the routed layouts of run 20, signal wires included.
+``dg_diffuse_place.png`` and ``dg_top_place.png`` show the placed layouts of run 20 (release 2.0)
+and run 23 (release 2.1), cells, macros and pins without the supply grid. ``dg_diffuse_route.png``
+and ``dg_top_route.png`` show the routed layouts of the same runs, signal wires included.
 They are the flow's ``3_place.png`` and ``6_final.png``, scaled to 700 and 1,000 pixels wide with
 32 and 64 colours. ``dg_top_eco_cells.png`` shows the top of run 18 after the release 1.4
 ECO, with the 629 cells that it added highlighted (``eco/image.tcl``), scaled to 1,000 pixels wide
