@@ -217,6 +217,10 @@ Frame-buffer port
   burst within 48 cycles, counted as the interface specification gives in
   section Luma plane. A longer stall drops the frame and sets
   ``STATUS.DROP_LUMA``.
+- A write response may come at any latency, but the block reads a plane only
+  after the responses of its writes, so the fabric must give a response only
+  once later reads see the write. Late luma responses delay the start of the
+  tile phase and with it the acceptance of the next frame.
 - Plane bases must be 4 KB aligned. A luma plane takes 540 rows of 1,024 bytes
   and a depth plane 540 rows of 2,048 bytes.
 

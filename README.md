@@ -9,18 +9,18 @@ level is `dg_top`; the partition is `dg_diffuse`, placed four times.
 
 ![Routed top level](runs/dg_top_route.png)
 
-**Status: release 2.0, signed off at both grades.** Release 2.0 is commit c4cd541. Both levels are
-implemented again from RTL that holds release 1.4's `DEPTH_LIMITS` register, and one layout of
-each level is signed off at two speed grades: the specification's 115 MHz (8.7 ns) and a
-125 MHz grade (8.0 ns, `signoff/dg_top_125.toml` and `signoff/dg_diffuse_125.toml`, whose
-limits differ only in the functional core clock). The flow closes at 8.0 ns. Two RTL changes
-came with the grade, each with the report behind it in the release record
-(`runs/2026-12-25-release-2.0.rst`): the tile writer's blend base no longer waits for the row
-compare, and the writer keeps eight rows of the previous depth map instead of six, since the
-memory fabric's latency in cycles grows with the clock. The plan's clocking section gives the
-grade's budgets, and the design review its cases G1 to G5.
+**Status: release 2.1, signed off at both grades.** Release 2.1 is commit e5e315a. It mends a
+read-after-write hazard on the frame-buffer port: the tile phase now starts only when every
+luma write burst has its write response, because AXI orders no read against an earlier write and
+a fabric that answered luma writes late gave the depth map old luma (release record
+`runs/2026-12-25-release-2.1.rst`). The change is in the top alone, and both levels were laid
+out again from RTL. One layout of each level is signed off at two speed grades: the
+specification's 115 MHz (8.7 ns) and a 125 MHz grade (8.0 ns, `signoff/dg_top_125.toml` and
+`signoff/dg_diffuse_125.toml`, whose limits differ only in the functional core clock). The flow
+closes at 8.0 ns. The plan's clocking section gives the grade's budgets, and the design review
+its cases G1 to G5.
 
-In the release run (run 21: a clean clone of commit c4cd541 with an empty build folder, one
+In the release run (run 23: a clean clone of commit e5e315a with an empty build folder, one
 uninterrupted `make signoff`, then `make`) every sign-off ran with `--release`:
 
 - `dg_diffuse` and `dg_diffuse_125`: SIGNOFF PASS, 30 checks each.
@@ -30,18 +30,19 @@ uninterrupted `make signoff`, then `make`) every sign-off ran with `--release`:
   1080p frames at both read latencies, the link monitor and the strict antenna run. `make`
   wrote the hand-off set of both grades and read it back (HANDOFF PASS, 30 files).
 
-`tb/pending` holds only its locked row, and no item was open. The top's hold margin is
-+0.030 ns, against +0.075 ns in release 1.4, and neither level has metal fill or a density
-check (release record, What is missed).
+`tb/pending` holds only its locked row, and no item was open. Neither level has metal fill or
+a density check. The locked testbench has no run with late write responses, which a unit
+testbench covers (release record, What is missed).
 
-Release 1.4 (commit 7c2e046, an ECO on release 1.3) is rebuilt with `make signoff` in a clean
-clone of that commit. From release 2.0 on the depth limits are part of the RTL, and `make` no
-longer runs the ECO.
+Release 2.0 (commit c4cd541) is rebuilt with `make signoff` in a clean clone of that commit,
+and release 1.4 (commit 7c2e046, an ECO on release 1.3) in a clean clone of its own; from
+release 2.0 on `make` runs no ECO.
 
 **RTL freeze.** The RTL was frozen at commit 47e3b9f. Changes since: the histograms' clear
 (commit ded4fd2), release 1.3's clock gates and row window storage, release 1.4's depth limits,
-and release 2.0's two writer changes above. The outline that 52% partition utilization and the
-floorplan gave at the freeze is held as the specification's goal at both levels; the floorplan
+release 2.0's two writer changes (the blend base without the row compare, eight rows of the
+previous depth map) and release 2.1's wait for the luma write responses. The outline that 52% partition utilization
+and the floorplan gave at the freeze is held as the specification's goal at both levels; the floorplan
 script states it in um:
 
 | Level | Width | Height | Area |
@@ -51,30 +52,30 @@ script states it in um:
 
 ## Targets and results
 
-Each figure comes from the release run of release 2.0 (run 21) and names the check or script
+Each figure comes from the release run of release 2.1 (run 23) and names the check or script
 that gave it. Where the grade changes a figure, it is given as 115 MHz / 125 MHz (the run
 table is `runs/README.rst`).
 
 | Target | Required | Measured | From |
 |---|---|---|---|
-| Power, typical corner, bench workload | at most 105.2 mW (115 MHz), 114.4 mW (125 MHz) | partition 14.55 / 15.77 mW; top, partitions included, 86.77 / 94.05 mW (release 1.4: 87.1 mW) | sign-off power |
-| Setup at slow (1.08 V, 125 C), both modes, 5% OCV | met at 8.7 and 8.0 ns | partition +1.544 / +0.844 ns; top +1.657 / +0.957 ns | sign-off slack |
-| Hold at slow and fast, both modes | met | partition +0.054 ns; top +0.030 ns (both grades) | sign-off slack |
-| Flat timing of both levels at sign-off's extraction, both modes and corners, partition budgets at all four placements | met at both grades | setup +1.543 / +0.843 ns (func), +4.476 ns (shift); hold +0.030 ns; far link inputs 3.835 of 5.5 ns (`u_part2`) | `make flat-timing`, `make flat-timing-125` |
+| Power, typical corner, bench workload | at most 105.2 mW (115 MHz), 114.4 mW (125 MHz) | partition 14.55 / 15.77 mW; top, partitions included, 86.67 / 93.94 mW | sign-off power |
+| Setup at slow (1.08 V, 125 C), both modes, 5% OCV | met at 8.7 and 8.0 ns | partition +1.544 / +0.844 ns; top +1.532 / +0.832 ns | sign-off slack |
+| Hold at slow and fast, both modes | met | partition +0.054 ns; top +0.068 ns (both grades) | sign-off slack |
+| Flat timing of both levels at sign-off's extraction, both modes and corners, partition budgets at all four placements | met at both grades | setup +1.531 / +0.831 ns (func), +3.016 ns (shift); hold +0.061 ns; far link inputs 3.462 of 5.5 ns (`u_part2`) | `make flat-timing`, `make flat-timing-125` |
 | Partition cells | about 16,000 | 16,628 synthesized, four lanes | sign-off size |
-| Top cells | about 15,000 | 42,968 synthesized; the plan gives the size by unit | sign-off size |
+| Top cells | about 15,000 | 43,240 synthesized; the plan gives the size by unit | sign-off size |
 | Outline | 1.3 : 1, held since the RTL freeze | 3,115.2 x 2,396.52 um (1.300 : 1) | sign-off goals |
 | Tile residency, bench workload | at most 4,000 cycles | 3,888 | testbench run `workload` |
 | Tile residency, two 1080p frames | at most 4,000 cycles | 3,914 and 3,914 (read latency 20 to 64 cycles); 3,923 and 3,923 (22 to 70 cycles, the same time at 125 MHz) | `make frame-cycles` |
 | Tile phase per frame | 1.54 M of 1.917 M cycles | 1.519 M and 1.518 M | `make frame-cycles` |
-| Depth maps against the model | bit-exact | bit-exact in every testbench run and both 1080p frames | testbench, `make frame-cycles` |
-| Coverage, lines and branches | 90% | partition 97.7% and 94.1%; top 99.3% and 98.3% | sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 28 and 16; top 28 and 16 | sign-off mutants |
+| Depth maps against the model | bit-exact | bit-exact in every testbench run and both 1080p frames; with luma write responses 700 to 6,000 cycles late, equal to a prompt fabric's | testbench, `make frame-cycles`, unit testbench `dg_luma_order_tb` |
+| Coverage, lines and branches | 90% | partition 97.7% and 94.1%; top 99.3% and 98.2% | sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 28 and 16; top 28 and 15 | sign-off mutants |
 | Four-state reset run | no unknown control output | passes, both orders of release | `make xcheck` |
 | Pass-through register stages | exactly two on all 272 bits | two on every bit | `make passthrough` |
 | Scan chains | at most 1,000 flops, every chain shifts | 32 top chains and 3 partition chains of at most 808 flops | `make scan-shift` |
-| Clock skew at the registers, SRAM branch lead | within 0.35 ns; 0.4 to 0.8 ns | partition 0.118 ns, 0.63 ns; top 0.240 ns, 0.57 to 0.66 ns | `make clock-report` |
-| Static IR drop | 1.5% per level | partition 0.027% / 0.030%; top 0.105% / 0.114% | sign-off ir |
+| Clock skew at the registers, SRAM branch lead | within 0.35 ns; 0.4 to 0.8 ns | partition 0.118 ns, 0.63 ns; top 0.161 ns, 0.60 to 0.67 ns | `make clock-report` |
+| Static IR drop | 1.5% per level | partition 0.027% / 0.030%; top 0.124% / 0.135% | sign-off ir |
 | DRC and LVS | clean | both levels clean at both grades (no violation, LVS matched) | sign-off drc, lvs |
 | Antennas across the partition edge | no marker | none in 31 rules | `make antenna-strict` |
 
